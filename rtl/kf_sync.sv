@@ -1,0 +1,26 @@
+// Two-stage synchronizer for one level signal.
+module kf_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage0;
+  logic stage1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage0 <= RESET_VALUE;
+      stage1 <= RESET_VALUE;
+    end else begin
+      stage0 <= d;
+      stage1 <= stage0;
+    end
+  end
+
+  assign q = stage1;
+
+endmodule
