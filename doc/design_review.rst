@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone. The
+reviewers worked concrete cases through it and reported only faults they could show. A
+second review of the plan added the cases R-1 to R-6. Each row gives the failing case,
+its severity, the fix (or the reason for none) and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Lane ``l`` wrote only bank ``l mod 8``, so at four lanes banks 4 to 7 were never
+       written and at 12 lanes four lanes collided on banks 0 to 3.
+     - serious
+     - Row ``q`` is owned by lane ``q mod LANES`` and stored in bank ``q mod 8``. Each
+       bank's write port selects among the lanes that own its rows. Above eight lanes
+       each lane operation issues in two phases.
+     - the model comparison at ``LANES`` = 4, 7, 8 and 12 against one set of expected
+       outputs
+   * - DR-2
+     - Commands, readings, divide results and interpolated ``H`` entries had no path
+       into the lanes or banks.
+     - serious
+     - A broadcast bus carries a bank word, a sample word, the divide result or an
+       interpolator result to every lane, and ``BWRITE`` writes the last three into
+       any bank.
+     - workload run, bit-exact on every estimate word
+   * - DR-3
+     - Mirroring ``P`` on write needed writes into banks the lane cannot reach, so the
+       lower triangle went stale from the second sample on.
+     - serious
+     - ``P`` is stored whole and every element is computed by the lane that owns its
+       row. ``P = P⁻ − W W'`` and the symmetrized ``P⁻`` use the same sequence of
+       roundings from both sides, so the two halves are equal bit for bit without
+       mirror writes.
+     - workload run with ``P`` and ``K`` read back over AHB and compared with the model
+   * - DR-4
+     - The latency after the last reading word was 110 cycles, not 40, because ``ŷ``
+       was not ready and each reading word costs six FMAs a lane.
+     - minor
+     - ``HAx`` and ``G`` are formed in the background update, and each innovation is
+       folded in as its word arrives.
+     - ``latency_cycles`` against the specification's bound
+   * - DR-5
+     - Uneven row ownership, a 16-entry register file and a serial interpolator gave
+       3,100 to 3,450 update cycles.
+     - minor
+     - 32-entry register file with interleaved accumulations, interpolator alongside
+       ``P⁻``, every element's work independent of the lane count.
+     - ``update_cycles`` against the 3,600-cycle limit
+   * - DR-6
+     - The toggle handshake was not reset-safe: a phantom access after an AHB reset, a
+       write reported OKAY during a core reset without running, a stalled bus during a
+       long core reset.
+     - serious
+     - Four-phase level handshake reset to 0 on both sides, request only when the
+       synchronized acknowledge is low, held fields stable until acknowledged, and a
+       core-in-reset flag that makes the slave answer ERROR.
+     - reset runs: each reset alone in mid-traffic and at every cycle of a crossing
+       transfer, both together, at minimum length
+   * - DR-7
+     - A transfer just after the bus reset was dropped with OKAY, and a strobe just
+       after a core reset was lost silently.
+     - serious
+     - The slave uses the bus reset directly. A strobe is ignored while ``smp_ready``
+       is low, which it is until software starts the sequencer.
+     - an access in the first cycle after each reset, a strobe in each of the first
+       cycles after the core reset
+   * - DR-8
+     - One NaN reading or one non-positive pivot made ``x``, ``K`` and ``P`` NaN for
+       good.
+     - serious
+     - Clean-commit rules, spare copies of ``K`` and ``P`` swapped only after a clean
+       update, pivot floor, state defined after reset, one update before the first
+       strobe.
+     - error run: NaN reading, NaN command, infinite reading, near-singular ``S``,
+       recovery on the next clean sample
+   * - DR-9
+     - Lanes 0 to 3 need about 0.58 mm² beside a field strip of 0.34 mm².
+     - serious
+     - Each lane's region wraps from the side strip into the north or south band next
+       to its home bank.
+     - placed density and lane-region utilization in the placement record
+   * - DR-10
+     - A 70 um pin channel with 20 um halos leaves 30 um for 400 flip-flops and puts
+       capture flops over 20 um from their pins.
+     - serious
+     - 100 um channels with 5 um halos on the pin edges.
+     - channel utilization, DOUT-to-capture distance and SRAM read paths in the
+       placement record
+   * - DR-11
+     - Repairing the 1.05 ns SRAM input hold with buffers takes about 2.4% of cell
+       area, over the 2% limit.
+     - serious
+     - SRAM address, data, mask and enable registers are clocked on the falling edge.
+     - hold-buffer area after the clock tree and hold slack at both corners
+   * - DR-12
+     - The cell ceiling of 200,000 was taken to break the 1.5 size bar and the
+       machine's capacity.
+     - minor
+     - No change to the ceiling. All synthesized cells are kept under about 150,000.
+     - first synthesis cell counts in the runs table
+   * - DR-13
+     - The 3% drop was said to need sharing with the SoC's grid.
+     - not a fault
+     - None. The block is one level and the limit is its own drop from its supply pins.
+     - the sign-off drop check
+   * - DR-14
+     - The scan flop's setup (0.32 ns) was understated, leaving an FMA stage 0.16 ns
+       for wires.
+     - minor
+     - FMA stages are held to 5.0 ns of logic.
+     - placed slow-corner timing within 5% of the period
+   * - R-1
+     - With ``P⁻ = 7``, ``R = 1e-7`` rounding gives ``P = −8.3e-7``, which is finite
+       and committed. The next pivot floor, relative to a negative diagonal, is
+       negative too, so every later update fails.
+     - serious
+     - The pivot floor is the programmed ``PIVOT_FLOOR``, derived from ``R``, and every
+       diagonal entry of ``P`` is raised to ``DIAG_FLOOR`` before commit.
+     - the stiff case (``P⁻/R`` above 1e7) in the model and the bench
+   * - R-2
+     - After a core reset mid-sample, the source's held words enter the buffer and
+       shift every later sample.
+     - serious
+     - An accepted strobe empties the buffer and the next word is word 0; words outside
+       a sample are discarded and counted.
+     - gaps run (words before the first strobe, a tenth word) and the core reset run
+   * - R-3
+     - A core reset within the SRAM address hold window can corrupt a stored word, and
+       earlier updates have already overwritten the loaded ``P``.
+     - serious
+     - A core reset leaves every SRAM undefined and the sequencer halted. Software
+       reloads the schedule, the maps, the matrices and the initial ``P`` before
+       ``CTRL.RUN``.
+     - the both-resets run reloads and runs a sample
+   * - R-4
+     - The core-in-reset flag, set asynchronously, changes inside running AHB logic,
+       which can give a one-cycle ERROR or hang the bus.
+     - serious
+     - Both edges of the core reset level pass through two ``fabric_clk`` flip-flops
+       before the slave uses them.
+     - core reset run, with the reset swept over the crossing transfer
+   * - R-5
+     - An AHB reset during a core-side access clears the held fields or lets the old
+       acknowledge complete the next access.
+     - serious
+     - The held fields are not reset by the bus reset, and the acknowledge synchronizer
+       is reset only by the core reset, so a new request waits for the old acknowledge
+       to drop.
+     - AHB reset run, swept over every cycle of a crossing transfer
+   * - R-6
+     - Rows leave as they finish, so a late non-finite row leaves a mixed estimate, and
+       a NaN command makes the prediction NaN too.
+     - serious
+     - All 24 values are gathered and checked before the 12 words are sent. A non-finite
+       command is replaced by the last clean one.
+     - error run
