@@ -1,0 +1,94 @@
+import numpy as np
+import pytest
+
+import cases
+import fp32
+import isa
+import kalman
+
+# The bit-exact estimate must stay within this fraction of the float64 filter's own standard
+# deviation of every state, for every clean sample of the workload and errors cases.
+TOLERANCE = 0.01
+
+
+def estimates(outputs):
+    return [np.array([fp32.b2f((word >> (32 * half)) & 0xFFFFFFFF)
+                      for word in words for half in (0, 1)]) for _, words in outputs]
+
+
+@pytest.mark.parametrize("case", ["workload", "errors"])
+def test_model_follows_float64(generated, case):
+    directory, summary = generated
+    model = summary[cases.DEFAULT_LANES][case]
+    system = cases.build_system(case)
+    commands, readings, x0 = cases.trajectory(case, system, 10)
+    samples = cases.sample_words(commands, readings, case)
+    reference = kalman.Filter(system, x0)
+    for (error, _), estimate, values in zip(model.outputs, estimates(model.outputs), samples):
+        command = np.array([fp32.b2f(v) for v in values[:6]])
+        reading = np.array([fp32.b2f(v) for v in values[6:]])
+        expected, flagged = reference.sample(command, reading)
+        assert error == int(flagged)
+        sigma = np.sqrt(np.diag(reference.P))
+        assert np.max(np.abs(estimate - expected) / sigma) < TOLERANCE
+
+
+def test_errors_flag_exactly_the_faulty_samples(generated):
+    directory, summary = generated
+    flags = [error for error, _ in summary[cases.DEFAULT_LANES]["errors"].outputs]
+    assert flags == [0, 0, 1, 0, 1, 0, 1, 0, 0, 0]
+
+
+def test_stiff_case_stays_finite(generated):
+    directory, summary = generated
+    model = summary[cases.DEFAULT_LANES]["stiff"]
+    assert model.clamped
+    for estimate in estimates(model.outputs):
+        assert np.all(np.isfinite(estimate))
+
+
+def test_stiff_case_follows_float64(generated):
+    """Listed miss: at P/R above 1e7 the FP32 factor clamps pivots and the estimate diverges."""
+    directory, summary = generated
+    model = summary[cases.DEFAULT_LANES]["stiff"]
+    system = cases.build_system("stiff")
+    commands, readings, x0 = cases.trajectory("stiff", system, 10)
+    reference = kalman.Filter(system, x0)
+    for estimate, command, reading in zip(estimates(model.outputs), commands, readings):
+        expected, _ = reference.sample(command, reading)
+        sigma = np.sqrt(np.diag(reference.P))
+        assert np.max(np.abs(estimate - expected) / sigma) < TOLERANCE
+
+
+def test_errors_case_clamps_a_pivot(generated):
+    """Listed miss: the errors case has no sample whose S is near-singular enough to clamp."""
+    directory, summary = generated
+    assert summary[cases.DEFAULT_LANES]["errors"].clamped
+
+
+def test_identical_estimates_at_every_lane_count(generated):
+    directory, summary = generated
+    reference = summary[cases.DEFAULT_LANES]
+    for lanes in cases.ALL_LANES:
+        for case in ("workload", "errors", "stiff"):
+            assert summary[lanes][case].outputs == reference[case].outputs
+
+
+@pytest.mark.parametrize("lanes", cases.ALL_LANES)
+def test_schedule_fits_table(generated, lanes):
+    """Listed miss: the schedule does not fit the 256-word table at any lane count."""
+    directory, summary = generated
+    assert summary[lanes]["words"] <= isa.TABLE_WORDS
+
+
+def test_update_cycles_at_eight_lanes(generated):
+    """Listed miss: the counted update exceeds the 3,600-cycle limit at eight lanes."""
+    directory, summary = generated
+    assert max(summary[8]["workload"].update_cycles) <= 3600
+
+
+@pytest.mark.parametrize("lanes,limit", [(4, 300), (7, 300), (8, 160), (12, 160)])
+def test_latency(generated, lanes, limit):
+    """Listed miss at every lane count: the counted latency exceeds its limit."""
+    directory, summary = generated
+    assert max(summary[lanes]["workload"].latencies) <= limit
