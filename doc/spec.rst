@@ -122,7 +122,7 @@ Units
      - ``kf_est_out``
      - 24-value buffer and stream control
 
-``LANES`` is the sizing parameter, 4 to 12, default 8.
+``LANES`` is the sizing parameter, 4 to 12. The trial synthesis gave 173,282 logic cells at eight lanes and 107,136 at four, about 16,500 a lane, so the default is 4, the value nearest the planned 100,000.
 
 Memories and data layout
 ------------------------
@@ -533,6 +533,9 @@ of row ``delta``:
    * - 15
      - ``MARK``
      - bit 0: update starts, bit 1: update ends, bit 2: sample ends (status counters)
+   * - 16
+     - ``REPEAT``
+     - repeat the next block of words, table below
 
 A ``SKIP`` or ``OUT_SEND`` condition is ``(flags and mask) != 0`` with mask in bits 7:4
 and the flags ``U_BAD`` (bit 4), ``Y_BAD`` (5), ``LANE_BAD`` (6), ``DS_BAD`` (7), negated
@@ -549,6 +552,20 @@ in the order ``ra``, ``rb``, ``rd``, ``element``, ``delta``, ``slot`` from the h
 Register and element offsets wrap modulo 32, ``delta`` modulo 32 and ``slot`` modulo 8.
 A body holds no control instruction other than ``DS``, ``BWRITE``, ``POSITION``,
 ``OUT_VALUE`` and ``NOP``, and loops do not nest.
+
+``REPEAT`` runs the next ``length`` words (bits 31:24, plus one) ``count`` times (bits
+39:32, plus one), with ``b`` counting the passes from 0. In every word of the block,
+``LOOP`` bodies included, the fields ``ra``, ``rb``, ``rd``, ``element``, ``delta`` and
+``slot`` are offset by ``b × step``, with 2-bit steps in bits 23:12 coded and ordered as
+for ``LOOP``. The offsets of an enclosing ``REPEAT``, of this one and of a ``LOOP`` add.
+Bits 11:10 adjust the inner count of every ``LOOP`` in the block by ``+b`` (1) or ``−b``
+(3); a ``LOOP`` whose inner count comes to zero or less is skipped with its body.
+``REPEAT`` blocks nest two deep. A block ends on its last word, an inner block ends no
+later than the outer one, and no ``JUMP`` or ``SKIP`` leaves a block.
+
+In ``LOOP`` and ``REPEAT`` the destination of ``BWRITE`` moves with its source: its
+destination element takes the ``element`` offset and its destination row the ``delta``
+offset.
 
 Stalls
 ~~~~~~

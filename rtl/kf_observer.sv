@@ -2,7 +2,7 @@
 module kf_observer
   import kf_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4  // set by the trial synthesis count, 4 to 12
 ) (
   input  logic        core_clk,
   input  logic        fabric_clk,
