@@ -281,7 +281,11 @@ AHB reset alone. The held address, data and direction are not reset by
 always follows the core's acknowledge. A transfer cut by an AHB reset is therefore
 either performed completely by the core or not at all, and which one is not defined. A
 transfer whose address phase comes in the first cycle after ``ahb_hresetn`` rises is
-accepted, and waits only until the acknowledge of a cut transfer has dropped.
+accepted. Its request starts no earlier than five ``fabric_clk`` cycles after the reset
+ends, and only once the acknowledge of a cut transfer has dropped. The five cycles cover
+an acknowledge that the core raises for a cut transfer after the reset, which could
+otherwise reach the synchronizer just after the next request rose and complete it with
+old data.
 
 Both together. The core reset governs. Transfers get ERROR until the flag clears.
 
