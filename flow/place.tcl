@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(LAYOUT_DIR)/3_scan_swap.odb
+read_sdc $::env(SDC)
+set_dont_use [split [string trim [read [open $::env(DONT_USE)]]] \n]
+set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+set_routing_layers -signal $signal_layers
+
+# LANE REGIONS
+source $::env(LAYOUT_DIR)/4_1_regions.tcl
+set block [ord::get_db_block]
+set members [open $::env(LAYOUT_DIR)/4_1_lanes.txt]
+set missing 0
+while {[gets $members line] >= 0} {
+  lassign [split $line " "] lane name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr missing
+    continue
+  }
+  [$block findGroup lane_$lane] addInst $inst
+}
+close $members
+foreach group [$block getGroups] {
+  puts "lane regions: [$group getName] holds [llength [$group getInsts]] cells"
+}
+if {$missing > 0} {
+  error "lane regions: $missing members not in the database"
+}
+
+# SRAM CAPTURE FLIP-FLOPS
+# The flip-flop that each A_DOUT drives is put at its pin, in the two nearest rows clear of the
+# halo, alternately by bit, and held there through global placement. Left to the placer they
+# drift towards the crossbar and the read path loses its wire budget.
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[$scan_master getSite] getWidth]
+set row_height [[$scan_master getSite] getHeight]
+set halo [expr {round($halo_pin_edge * $dbu)}]
+set captures {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set bit 0
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+      set first [expr {([$outline yMin] - $halo - [$core yMin]) / $row_height - 1}]
+      set row [expr {$first - $bit % 2}]
+    } else {
+      set first [expr {([$outline yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height}]
+      set row [expr {$first + $bit % 2}]
+    }
+    incr bit
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[$flop getMaster] ne $scan_master || [[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      set width [[$flop getMaster] getWidth]
+      set x [expr {[$core xMin] + round(double($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+      $flop setLocation $x [expr {[$core yMin] + $row * $row_height}]
+      $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+      $flop setPlacementStatus FIRM
+      lappend captures $flop
+    }
+  }
+}
+puts "placed: [llength $captures] capture flip-flops at their SRAM pins"
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -skip_io
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+
+# The legalizer treats a region as a fence and pushes other cells out of it, so the groups
+# are dissolved once global placement has used them. The outlines stay for the reports.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+
+foreach flop $captures {
+  $flop setPlacementStatus PLACED
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_design_area
+report_worst_slack -max
+report_tns
+write_stage 4_place

@@ -1,0 +1,74 @@
+# DESIGN
+set design_top kf_observer
+set threads 8
+
+# FLOORPLAN
+set core_utilization 0.62
+set core_aspect 1.6
+set core_margin_x 9.60                  ;# 20 sites
+set core_margin_y 7.56                  ;# 2 rows
+set site CoreSite
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set bank_instances {^gen_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$}
+set map_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set map_instances {^u_interp\.gen_map\[(\d+)\]\.u_map\.u_macro$}
+set table_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set table_instances {^u_seq\.u_table\.u_macro$}
+set halo_pin_edge 5.0
+set halo_other 20.0
+set pin_channel 100.0                   ;# least, between facing pin edges
+set column_gap 60.0
+
+# Metal2 and Metal4 run north-south, Metal1, Metal3 and Metal5 east-west.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal1-TopMetal1
+
+# PINS
+set pin_layer_north Metal2
+set pin_layer_side Metal3
+set pin_pitch_north 4.80
+set pin_pitch_side 4.20
+set pins_west {smp_strobe smp_valid smp_ready smp_data*}
+set pins_east {est_valid est_last est_error est_data*}
+set pins_north {scan_in* scan_en test_mode core_rst_n fabric_clk ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans*
+  ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready core_clk ahb_hwdata* ahb_hreadyout
+  ahb_hresp ahb_hrdata* scan_out*}
+set pin_centre_north core_clk           ;# the clock enters at the middle of the north edge
+
+# POWER GRID
+set rail_width 0.44
+# Metal5 straps lie between the rails, so the rails' via stacks up to TopMetal1 pass them.
+set m5_strap_width 2.0
+set m5_strap_pitch 30.24                ;# 8 rows
+set m5_strap_offset 1.89                ;# strap centre, mid-row
+set m5_strap_spacing 13.12              ;# VSS 4 rows above VDD
+# One TopMetal1 pair straddles the middle of the core, so the short rails between the bank
+# columns are crossed by both nets.
+set tm1_strap_width 6.0
+set tm1_strap_pitch 90.0
+set tm1_strap_spacing 4.0
+
+# SCAN
+set scan_flop sg13g2_sdfrbpq_1
+set scan_lockup sg13g2_dllrq_1
+set scan_chains 8
+set sync_first_stage {_sync\.stage0}
+
+# LANE REGIONS
+set lane_instances {^gen_lane\[(\d+)\]\.u_lane\.}
+set lane_density 0.62
+
+# PLACEMENT
+# Wire values per um for estimates before routing, from the correlation of OpenROAD-flow-scripts
+# for this kit with its extraction rules (kohm and pF).
+set wire_resistance 2.07259e-3
+set wire_capacitance 1.73072e-4
+set clock_wire_resistance 2.48603e-3
+set clock_wire_capacitance 1.44812e-4
+set place_density 0.66
+
+# PLACED REPORTS
+set crossbar_start {^gen_bank\[\d+\]\.u_bank\.capture}
+set lane_operand {^gen_lane\[\d+\]\.u_lane\.operand}
+set fma_instances {^gen_lane\[\d+\]\.u_lane\.u_fma\.}
