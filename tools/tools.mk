@@ -1,0 +1,27 @@
+# SYNTHESIS
+SYNTH ?= gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= high
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR ?= laypnr
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# SIMULATION
+SIM ?= poppy
+SIM_RUN = $(SIM) sim
+
+# EQUIVALENCE
+EQUIV ?= eqcheck
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 7200
+EQUIV_RUN = $(EQUIV) --config
+
+# LAYOUT DATABASE READER
+# The router's own database is read back by the router, since OpenROAD can't open it.
+ODB_READER ?= $(PNR)
+
+TOOL_VERSIONS = $(SYNTH) $(PNR) $(SIM) $(EQUIV)
