@@ -46,6 +46,7 @@ package kf_pkg;
   localparam logic [5:0] OP_OUT_VALUE = 6'd13;
   localparam logic [5:0] OP_OUT_SEND = 6'd14;
   localparam logic [5:0] OP_MARK = 6'd15;
+  localparam logic [5:0] OP_REPEAT = 6'd16;
 
   // FMA MODES
   localparam logic [2:0] MODE_MAX = 3'd7;

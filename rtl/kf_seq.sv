@@ -1,4 +1,4 @@
-// Schedule sequencer with its fetch, loop engine, dispatch pipeline and host access.
+// Schedule sequencer with its fetch, loop and repeat engines, dispatch pipeline and host access.
 module kf_seq
   import kf_pkg::*;
 #(
@@ -272,8 +272,8 @@ module kf_seq
   logic        loop_first;           // first pass, body taken from the queue
   logic [1:0]  loop_index;
   logic [1:0]  loop_last;
-  logic [7:0]  inner_total;
-  logic [7:0]  inner_left;
+  logic [9:0]  inner_total;          // inner count less one, after the repeat adjustment
+  logic [9:0]  inner_left;
   logic [5:0]  outer_left;
   logic [11:0] inner_steps;
   logic [11:0] outer_steps;
@@ -283,6 +283,28 @@ module kf_seq
   logic        replay;
 
   assign replay = loop_active && !loop_first;
+
+  // REPEAT STATE
+  // Level 0 is the outer block. The offset and count adjustment of a level already
+  // include those of the level around it.
+  logic [1:0]  repeat_depth;
+  logic [7:0]  block_start [2];
+  logic [7:0]  block_next [2];       // first address after the block
+  logic [7:0]  passes_left [2];
+  logic [11:0] block_steps [2];
+  logic [1:0]  block_adjust [2];
+  offset_t     block_offset [2];
+  logic [9:0]  block_count_adjust [2];   // signed
+  logic        shared_end;           // inner block ends on the last word of the outer one
+  logic        top;
+  offset_t     repeat_offset;
+  logic [9:0]  count_adjust;         // signed
+  logic [7:0]  words_to_end;         // words between the issue address and the block end
+
+  assign top = repeat_depth == 2'd2;
+  assign repeat_offset = repeat_depth == 2'd0 ? '0 : block_offset[top];
+  assign count_adjust = repeat_depth == 2'd0 ? '0 : block_count_adjust[top];
+  assign words_to_end = block_next[top] - issue_pc - 8'd1;
 
   // HEAD INSTRUCTION
   logic [47:0] head;
@@ -320,6 +342,7 @@ module kf_seq
   logic is_out_value;
   logic is_out_send;
   logic is_mark;
+  logic is_repeat;
 
   assign is_halt = head_code == OP_HALT;
   assign is_wait_strobe = head_code == OP_WAIT_STROBE;
@@ -336,6 +359,7 @@ module kf_seq
   assign is_out_value = head_code == OP_OUT_VALUE;
   assign is_out_send = head_code == OP_OUT_SEND;
   assign is_mark = head_code == OP_MARK;
+  assign is_repeat = head_code == OP_REPEAT;
 
   // CONDITION FLAGS
   logic lane_bad;
@@ -375,6 +399,19 @@ module kf_seq
   logic advance;
   logic redirect;
   logic [7:0] redirect_pc;
+  logic [10:0] adjusted_inner;
+  logic loop_empty;                  // adjusted inner count of zero or less
+  logic [4:0] skip_words;
+  logic redirect_to_end;
+  logic loop_start;
+  logic pass_end;
+  logic loop_done;
+  logic loop_continues;
+  logic block_end;
+  logic inner_again;
+  logic outer_again;
+  logic back_edge;
+  logic [7:0] next_pc;
 
   assign issue = head_valid && !stalled;
   assign halt_now = (issue && is_halt)
@@ -382,9 +419,29 @@ module kf_seq
   assign two_phase = LANES > 8 && head_lane;
   assign advance = issue && !(two_phase && !phase);
   assign pop = advance && !replay && !is_halt;
-  assign redirect = issue && (is_jump || (is_skip && condition));
-  assign redirect_pc = is_jump ? head[7:0] : issue_pc + 8'd1 + {4'd0, head[3:0]};
-  assign flush = redirect || halt_now || start;
+
+  assign adjusted_inner = 11'(head[39:32]) + {count_adjust[9], count_adjust};
+  assign loop_empty = adjusted_inner[10];
+  assign skip_words = is_skip ? {1'b0, head[3:0]} : 5'(head[25:24]) + 5'd1;
+  assign redirect = issue && (is_jump || (is_skip && condition) || (is_loop && loop_empty));
+  assign redirect_pc = is_jump ? head[7:0] : issue_pc + 8'd1 + 8'(skip_words);
+  assign redirect_to_end = is_jump ? head[7:0] == block_next[top] : 8'(skip_words) == words_to_end;
+
+  // BLOCK END
+  // The block ends when the issue address would move to the word after it, by a pop, by
+  // the exit of a loop whose body closes the block, or by a redirect to that word.
+  assign loop_start = issue && is_loop && !loop_empty;
+  assign loop_done = pass_end && inner_left == 10'd0 && outer_left == 6'd0;
+  assign loop_continues = (loop_active && !loop_done) || loop_start;
+  assign block_end = repeat_depth != 2'd0 && advance && !halt_now && !loop_continues
+                  && (redirect ? redirect_to_end
+                      : pop ? words_to_end == 8'd0
+                      : words_to_end == 8'hFF);
+  assign inner_again = passes_left[top] != 8'd0;
+  assign outer_again = top && shared_end && passes_left[0] != 8'd0;
+  assign back_edge = block_end && (inner_again || outer_again);
+  assign next_pc = back_edge ? block_start[inner_again ? top : 1'b0] : redirect_pc;
+  assign flush = redirect || back_edge || halt_now || start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,8 +459,8 @@ module kf_seq
       phase <= issue && two_phase && !phase && !start;
       if (start) begin
         issue_pc <= '0;
-      end else if (redirect) begin
-        issue_pc <= redirect_pc;
+      end else if (redirect || back_edge) begin
+        issue_pc <= next_pc;
       end else if (pop) begin
         issue_pc <= issue_pc + 8'd1;
       end
@@ -436,8 +493,8 @@ module kf_seq
         fetch_request <= 1'b1;
       end else if (halt_now || halted) begin
         fetch_request <= 1'b0;
-      end else if (redirect) begin
-        fetch_pc <= redirect_pc;
+      end else if (redirect || back_edge) begin
+        fetch_pc <= next_pc;
         fetch_request <= 1'b1;
       end else begin
         fetch_pc <= fetch_pc + 8'(fetch_request);
@@ -456,10 +513,6 @@ module kf_seq
   end
 
   // LOOP ENGINE
-  logic pass_end;
-  logic loop_start;
-
-  assign loop_start = issue && is_loop;
   assign pass_end = loop_active && advance && loop_index == loop_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -473,40 +526,132 @@ module kf_seq
       outer_left <= '0;
       inner_steps <= '0;
       outer_steps <= '0;
-      offset <= '0;
       outer_offset <= '0;
     end else if (start) begin
       loop_active <= 1'b0;
-      offset <= '0;
-      outer_offset <= '0;
     end else if (loop_start) begin
       loop_active <= 1'b1;
       loop_first <= 1'b1;
       loop_index <= '0;
       loop_last <= head[25:24];
-      inner_total <= head[39:32];
-      inner_left <= head[39:32];
+      inner_total <= adjusted_inner[9:0];
+      inner_left <= adjusted_inner[9:0];
       outer_left <= head[31:26];
       inner_steps <= head[23:12];
       outer_steps <= head[11:0];
+      outer_offset <= offset;
     end else if (pass_end) begin
       loop_index <= '0;
       loop_first <= 1'b0;
-      if (inner_left != 8'd0) begin
-        inner_left <= inner_left - 8'd1;
-        offset <= add_steps(offset, inner_steps);
+      if (inner_left != 10'd0) begin
+        inner_left <= inner_left - 10'd1;
       end else if (outer_left != 6'd0) begin
         outer_left <= outer_left - 6'd1;
         inner_left <= inner_total;
         outer_offset <= add_steps(outer_offset, outer_steps);
-        offset <= add_steps(outer_offset, outer_steps);
       end else begin
         loop_active <= 1'b0;
-        offset <= '0;
-        outer_offset <= '0;
       end
     end else if (loop_active && advance) begin
       loop_index <= loop_index + 2'd1;
+    end
+  end
+
+  // ISSUE OFFSET
+  // Outside a loop the offset is that of the innermost block, and a loop starts from it.
+  // A back-edge steps the level in the next cycle, which the refetch leaves free of issue,
+  // to keep the late issue decision off the level registers.
+  logic    again;
+  logic    again_level;
+  offset_t stepped_offset;
+
+  assign stepped_offset = add_steps(block_offset[again_level], block_steps[again_level]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      again <= 1'b0;
+      again_level <= 1'b0;
+    end else begin
+      again <= back_edge && !start;
+      again_level <= inner_again && top;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else if (start) begin
+      offset <= '0;
+    end else if (again) begin
+      offset <= stepped_offset;
+    end else if (block_end) begin
+      offset <= top && !shared_end ? block_offset[0] : '0;
+    end else if (pass_end) begin
+      if (inner_left != 10'd0) begin
+        offset <= add_steps(offset, inner_steps);
+      end else if (outer_left != 6'd0) begin
+        offset <= add_steps(outer_offset, outer_steps);
+      end else begin
+        offset <= repeat_offset;
+      end
+    end
+  end
+
+  // REPEAT ENGINE
+  logic       repeat_start;
+  logic       push_level;
+  logic [7:0] pushed_next;
+
+  function automatic logic [9:0] adjust_step(input logic [1:0] code);
+    case (code)
+      2'd1: adjust_step = 10'd1;
+      2'd3: adjust_step = 10'h3FF;
+      default: adjust_step = 10'd0;
+    endcase
+  endfunction
+
+  // A third level is a program error and is not entered.
+  assign repeat_start = issue && is_repeat && !top;
+  assign push_level = repeat_depth[0];
+  assign pushed_next = issue_pc + head[31:24] + 8'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_depth <= '0;
+      shared_end <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        block_start[k] <= '0;
+        block_next[k] <= '0;
+        passes_left[k] <= '0;
+        block_steps[k] <= '0;
+        block_adjust[k] <= '0;
+        block_offset[k] <= '0;
+        block_count_adjust[k] <= '0;
+      end
+    end else if (start) begin
+      repeat_depth <= '0;
+    end else if (again) begin
+      passes_left[again_level] <= passes_left[again_level] - 8'd1;
+      block_offset[again_level] <= stepped_offset;
+      block_count_adjust[again_level] <= block_count_adjust[again_level] + adjust_step(block_adjust[again_level]);
+    end else if (block_end && !inner_again) begin
+      if (outer_again) begin
+        repeat_depth <= 2'd1;
+      end else if (top && shared_end) begin
+        repeat_depth <= 2'd0;
+      end else begin
+        repeat_depth <= repeat_depth - 2'd1;
+      end
+    end else if (repeat_start) begin
+      repeat_depth <= repeat_depth + 2'd1;
+      shared_end <= push_level && pushed_next == block_next[0];
+      block_start[push_level] <= issue_pc + 8'd1;
+      block_next[push_level] <= pushed_next;
+      passes_left[push_level] <= head[39:32];
+      block_steps[push_level] <= head[23:12];
+      block_adjust[push_level] <= head[11:10];
+      block_offset[push_level] <= offset;
+      block_count_adjust[push_level] <= count_adjust;
     end
   end
 
@@ -557,7 +702,7 @@ module kf_seq
 
   // OPERATION AT ISSUE
   // Only lane operations take the ra, rb, rd and slot offsets. In a control instruction
-  // those bits belong to its own fields.
+  // those bits belong to its own fields. The destination of BWRITE moves with its source.
   logic       host_bank_access;
   operation_t issued;
   logic [3:0] region_field;
@@ -588,8 +733,8 @@ module kf_seq
       4'd4: issued.region = k_select ? 4'd3 : 4'd4;
       default: issued.region = region_field;
     endcase
-    issued.element = is_bwrite ? head[12:8] : head_element;
-    issued.delta = is_bwrite ? head[17:13] : head_delta;
+    issued.element = is_bwrite ? head[12:8] + offset.element : head_element;
+    issued.delta = is_bwrite ? head[17:13] + offset.delta : head_delta;
     issued.ra = head[24:20] + offset.ra;
     issued.rb = head[19:15] + offset.rb;
     issued.rd = head[14:10] + offset.rd;
