@@ -15,6 +15,8 @@ module kf_fma (
   localparam logic [31:0] QNAN = 32'h7FC0_0000;
   localparam int          WIDTH = 77;           // sum window, addend above product
   localparam int          SHIFT_MAX = 100;      // addend wholly below the window
+  localparam int          FRAME = WIDTH - 2;    // product columns up to the window's sign bit
+  localparam int          DIGITS = 13;          // radix-4 digits of the multiplier
 
   // VALID PIPELINE
   logic valid_1;
@@ -38,7 +40,7 @@ module kf_fma (
     end
   end
 
-  // STAGE 1: UNPACK AND SPECIAL OPERANDS
+  // STAGE 1: UNPACK, SPECIAL OPERANDS AND MULTIPLIER DIGITS
   logic [7:0]  exp_a;
   logic [7:0]  exp_b;
   logic [7:0]  exp_c;
@@ -89,21 +91,41 @@ module kf_fma (
   assign product_exp = $signed({3'd0, exp_a}) + $signed({3'd0, exp_b}) - 11'sd100;
   assign shift_raw = product_exp - $signed({3'd0, exp_c});
 
-  logic [23:0] man_a_1;
-  logic [23:0] man_b_1;
-  logic [23:0] man_c_1;
-  logic [7:0]  exp_c_1;
+  // radix-4 digits of the multiplier
+  logic [DIGITS-2:0] digit_one;
+  logic [DIGITS-2:0] digit_two;
+  logic [24:0]       multiplier;
+
+  assign multiplier = {1'b1, b[22:0], 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < DIGITS - 1; i++) begin
+      digit_one[i] = multiplier[2*i+1] ^ multiplier[2*i];
+      digit_two[i] = multiplier[2*i+2 -: 3] == 3'b100 || multiplier[2*i+2 -: 3] == 3'b011;
+    end
+  end
+
+  // The product is only used when a and b are both normal, so their hidden bits are taken
+  // as set. The top digit is then always +1 and the one below it always negative.
+  logic [22:0]        fraction_a_1;
+  logic [DIGITS-2:0]  digit_one_1;
+  logic [DIGITS-2:0]  digit_two_1;
+  logic [DIGITS-3:0]  digit_negative_1;
+  logic [23:0]        man_c_1;
+  logic [7:0]         exp_c_1;
   logic signed [10:0] product_exp_1;
   logic signed [10:0] shift_raw_1;
-  logic        sign_p_1;
-  logic        subtract_1;
-  logic        special_1;
-  logic [31:0] special_value_1;
+  logic               sign_p_1;
+  logic               subtract_1;
+  logic               special_1;
+  logic [31:0]        special_value_1;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      man_a_1 <= zero_a ? 24'd0 : {1'b1, a[22:0]};
-      man_b_1 <= zero_b ? 24'd0 : {1'b1, b[22:0]};
+      fraction_a_1 <= a[22:0];
+      digit_one_1 <= digit_one;
+      digit_two_1 <= digit_two;
+      digit_negative_1 <= {b[21], b[19], b[17], b[15], b[13], b[11], b[9], b[7], b[5], b[3], b[1]};
       man_c_1 <= zero_c ? 24'd0 : {1'b1, c[22:0]};
       exp_c_1 <= exp_c;
       product_exp_1 <= product_exp;
@@ -115,11 +137,81 @@ module kf_fma (
     end
   end
 
-  // STAGE 2: PRODUCT AND ADDEND ALIGNMENT
+  // STAGE 2: PRODUCT TREE AND ADDEND ALIGNMENT
+  // Each radix-4 digit row is the selected multiple with its sign bits folded into constants,
+  // and the negative-digit carry sits in the free slot of the next row. The constant ones run
+  // to the top of the frame, so the rows add to the product modulo 2^FRAME with no overflow
+  // left for the addition below.
+  logic [23:0]      man_a;
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic [DIGITS-1:0] negative;
+  logic [FRAME-1:0] rows [DIGITS];
+
+  assign man_a = {1'b1, fraction_a_1};
+  assign one = {1'b1, digit_one_1};
+  assign two = {1'b0, digit_two_1};
+  assign negative = {2'b01, digit_negative_1};
+
+  always_comb begin
+    rows = '{default: '0};
+    for (int i = 0; i < DIGITS; i++) begin
+      logic [24:0] multiple;
+
+      multiple = ({25{one[i]}} & {1'b0, man_a}) | ({25{two[i]}} & {man_a, 1'b0});
+      rows[i][2*i +: 25] = multiple ^ {25{negative[i]}};
+      if (i == 0) begin
+        rows[i][27:25] = {!negative[i], negative[i], negative[i]};
+      end else if (i < DIGITS - 1) begin
+        rows[i][2*i+25 +: 2] = {1'b1, !negative[i]};
+      end else begin
+        rows[DIGITS-1][FRAME-1:2*DIGITS+23] = '1;
+      end
+      if (i < DIGITS - 1) begin
+        rows[i+1][2*i] = negative[i];
+      end
+    end
+  end
+
+  // REDUCTION TREE
+  // carry row without its zero bit 0, dropping the carry out of the frame
+  function automatic logic [2*FRAME-2:0] compress(input logic [FRAME-1:0] x,
+                                                  input logic [FRAME-1:0] y,
+                                                  input logic [FRAME-1:0] z);
+    logic [FRAME-2:0] majority;
+    majority = (x[FRAME-2:0] & y[FRAME-2:0]) | (x[FRAME-2:0] & z[FRAME-2:0]) | (y[FRAME-2:0] & z[FRAME-2:0]);
+    compress = {x ^ y ^ z, majority};
+  endfunction
+
+  logic [FRAME-1:0] level_1 [9];
+  logic [FRAME-1:0] level_2 [6];
+  logic [FRAME-1:0] level_3 [4];
+  logic [FRAME-1:0] level_4 [3];
+  logic [FRAME-1:0] product_sum;
+  logic [FRAME-1:0] product_carry;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      {level_1[2*i], level_1[2*i+1]} = {compress(rows[3*i], rows[3*i+1], rows[3*i+2]), 1'b0};
+    end
+    level_1[8] = rows[12];
+    for (int i = 0; i < 3; i++) begin
+      {level_2[2*i], level_2[2*i+1]} = {compress(level_1[3*i], level_1[3*i+1], level_1[3*i+2]), 1'b0};
+    end
+    for (int i = 0; i < 2; i++) begin
+      {level_3[2*i], level_3[2*i+1]} = {compress(level_2[3*i], level_2[3*i+1], level_2[3*i+2]), 1'b0};
+    end
+    {level_4[0], level_4[1]} = {compress(level_3[0], level_3[1], level_3[2]), 1'b0};
+    level_4[2] = level_3[3];
+    {product_sum, product_carry} = {compress(level_4[0], level_4[1], level_4[2]), 1'b0};
+  end
+
+  // ADDEND ALIGNMENT
   logic               addend_big;
   logic [6:0]         shift;
   logic signed [10:0] base;
   logic [100:0]       aligned;
+  logic [WIDTH:0]     addend;
 
   assign addend_big = man_c_1[23] && shift_raw_1 < 0;
 
@@ -136,9 +228,18 @@ module kf_fma (
   // exponent of the window top
   assign base = addend_big ? $signed({3'd0, exp_c_1}) : product_exp_1;
   assign aligned = {man_c_1, 77'd0} >> shift;
+  assign addend = {1'b0, aligned[100:24]} ^ {(WIDTH + 1){subtract_1}};
 
-  logic [47:0]        product_2;
-  logic [WIDTH-1:0]   addend_2;
+  // ADDEND MERGE
+  // The addend is inverted for a subtraction, so the sum below lacks the +1 of its two's
+  // complement and the next stage adds it where needed.
+  logic [FRAME-1:0]   merge_sum;
+  logic [FRAME-2:0]   merge_carry;
+
+  assign {merge_sum, merge_carry} = compress(product_sum, product_carry, addend[WIDTH:3]);
+
+  logic [WIDTH:0]     sum_2;
+  logic [WIDTH:4]     carry_2;
   logic               sticky_2;
   logic signed [10:0] base_2;
   logic               sign_p_2;
@@ -148,8 +249,8 @@ module kf_fma (
 
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      product_2 <= man_a_1 * man_b_1;
-      addend_2 <= aligned[100:24];
+      sum_2 <= {merge_sum, addend[2:0]};
+      carry_2 <= merge_carry;
       sticky_2 <= |aligned[23:0];
       base_2 <= base;
       sign_p_2 <= sign_p_1;
@@ -160,26 +261,25 @@ module kf_fma (
   end
 
   // STAGE 3: WIDE ADDITION
-  logic [WIDTH-1:0] window_p;
-  logic [WIDTH-1:0] sum;
+  // For a subtraction the total is the difference less one. With sticky addend bits that is
+  // exactly the truncated difference, otherwise the incremented total is. A negative
+  // difference is the complement of the total.
+  logic [WIDTH:0]   total;
+  logic [WIDTH:0]   total_plus;
   logic [WIDTH:0]   difference;
-  logic [WIDTH-1:0] reverse;
   logic [WIDTH-1:0] magnitude;
   logic             sign;
 
-  assign window_p = {26'd0, product_2, 3'd0};
-  assign sum = window_p + addend_2;
-  assign difference = {1'b0, window_p} - {1'b0, addend_2} - {{WIDTH{1'b0}}, sticky_2};
-  assign reverse = addend_2 - window_p;
+  assign total = sum_2 + {carry_2, 4'd0};
+  assign total_plus = sum_2 + {carry_2, 4'd0} + 1'b1;
+  assign difference = sticky_2 ? total : total_plus;
 
-  // A negative difference has no sticky addend bits, because an addend
-  // shifted below the window is always smaller than the product.
   always_comb begin
     if (!subtract_2) begin
-      magnitude = sum;
+      magnitude = total[WIDTH-1:0];
       sign = sign_p_2;
     end else if (difference[WIDTH]) begin
-      magnitude = reverse;
+      magnitude = ~total[WIDTH-1:0];
       sign = !sign_p_2;
     end else begin
       magnitude = difference[WIDTH-1:0];
@@ -206,13 +306,24 @@ module kf_fma (
   end
 
   // STAGE 4: NORMALIZATION
+  // Pairs of blocks merge level by level. The ones below the window stop the count at WIDTH.
   function automatic logic [6:0] leading_zeros(input logic [WIDTH-1:0] value);
-    leading_zeros = 7'(WIDTH);
-    for (int i = 0; i < WIDTH; i++) begin
-      if (value[i]) begin
-        leading_zeros = 7'(WIDTH - 1 - i);
+    logic [127:0] found;
+    logic [6:0]   count [128];
+
+    found = {value, {(128 - WIDTH){1'b1}}};
+    count = '{default: '0};
+    for (int level = 0; level < 7; level++) begin
+      for (int block = 0; block < (64 >> level); block++) begin
+        if (found[2*block+1]) begin
+          count[block] = count[2*block+1];
+        end else begin
+          count[block] = count[2*block] | 7'(1 << level);
+        end
+        found[block] = found[2*block+1] || found[2*block];
       end
     end
+    leading_zeros = count[0];
   endfunction
 
   logic [6:0] zeros;
