@@ -15,10 +15,10 @@ module kf_interp (
   input  logic [31:0] sensor_y [12],
   output logic        busy,
   output logic        done,
-  input  logic [6:0]  read_index_bus,
-  input  logic [6:0]  read_index_bwrite,
-  output logic [31:0] read_value_bus,
-  output logic [31:0] read_value_bwrite,
+  input  logic [6:0]  read_index_bus,      // t+6
+  input  logic [6:0]  read_index_bwrite,   // t+4
+  output logic [31:0] read_value_bus,      // t+7, registered
+  output logic [31:0] read_value_bwrite,   // t+4, from the index in the same cycle
   input  logic        map_host_enable,
   input  logic        map_host_write,
   input  logic [1:0]  map_host_select,
@@ -360,8 +360,12 @@ module kf_interp (
   // The host port is used only while the sequencer is halted. A program reads the
   // results of its interpolation, which waits for busy to fall, before it can halt, so
   // host and interpolation accesses never meet on a macro and need no arbitration.
+  // The incremented corner indices are registers, so the falling-edge address registers
+  // of the macros see only selects.
   logic [3:0]  ix;
   logic [3:0]  iy;
+  logic [3:0]  ix_next;           // ix + 1
+  logic [3:0]  iy_next;           // iy + 1
   logic [63:0] map_data [3];
   logic [63:0] map_capture [3];
   logic        map_write;
@@ -375,7 +379,7 @@ module kf_interp (
 
     assign request = read_request[2*k];
     assign enable = request[2] || (map_host_enable && map_host_select == 2'(k));
-    assign read_address = {iy + {3'd0, request[0]}, ix + {3'd0, request[1]}};
+    assign read_address = {request[0] ? iy_next : iy, request[1] ? ix_next : ix};
 
     kf_sram_256x64 u_map (
       .clk        (clk),
@@ -470,6 +474,8 @@ module kf_interp (
     if (index_transfer) begin
       ix <= ux.index;
       iy <= uy.index;
+      ix_next <= ux.index + 4'd1;
+      iy_next <= uy.index + 4'd1;
       fx <= fraction;
     end
     if (fraction_y_transfer) begin
@@ -645,13 +651,19 @@ module kf_interp (
   end
 
   // READ PORTS
+  logic [31:0] bus_read;
+
   always_comb begin
-    read_value_bus = '0;
+    bus_read = '0;
     read_value_bwrite = '0;
     for (int i = 0; i < RESULTS; i++) begin
-      read_value_bus = read_value_bus | (result_value[i] & {32{read_index_bus == 7'(i)}});
+      bus_read = bus_read | (result_value[i] & {32{read_index_bus == 7'(i)}});
       read_value_bwrite = read_value_bwrite | (result_value[i] & {32{read_index_bwrite == 7'(i)}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_value_bus <= bus_read;
   end
 
   // BUSY AND DONE

@@ -232,6 +232,8 @@ module kf_observer
   kf_xbar #(
     .LANES (LANES)
   ) u_xbar (
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
     .capture             (capture),
     .operand_select      (operand_select),
     .broadcast           (broadcast),

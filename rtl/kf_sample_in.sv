@@ -16,10 +16,10 @@ module kf_sample_in
   output logic        sample_y_bad,
   output logic        overrun_pulse,
   output logic        extra_word_pulse,
-  input  logic [3:0]  read_index_bus,
-  input  logic [3:0]  read_index_bwrite,
-  output logic [63:0] read_word_bus,
-  output logic [63:0] read_word_bwrite
+  input  logic [3:0]  read_index_bus,      // t+6
+  input  logic [3:0]  read_index_bwrite,   // t+4
+  output logic [63:0] read_word_bus,       // t+7, registered
+  output logic [63:0] read_word_bwrite     // t+4, from the index in the same cycle
 );
 
   localparam int COMMAND_WORDS = 3;
@@ -77,7 +77,11 @@ module kf_sample_in
     end
   end
 
-  assign read_word_bus = buffer[read_index_bus];
+  // READ PORTS
+  always_ff @(posedge clk) begin
+    read_word_bus <= buffer[read_index_bus];
+  end
+
   assign read_word_bwrite = buffer[read_index_bwrite];
 
   // NON-FINITE FLAGS

@@ -32,13 +32,13 @@ module kf_seq
   // dispatch
   output bank_request_t   bank_request [NUM_BANKS],   // t+5
   output logic [31:0]     host_bank_data,             // t+5
-  output bwrite_t         bwrite,                     // t+5
+  output bwrite_t         bwrite,                     // t+4, the crossbar registers the value for t+5
   output lane_op_t        store_op,                   // t+4
   output logic [LANES-1:0] store_active,              // t+4
   output logic [LANES-1:0] store_high_half,           // t+4
   output lane_op_t        exec_op,                    // t+7
   output lane_select_t    lane_select [LANES],        // t+7
-  output broadcast_t      broadcast,                  // t+7
+  output broadcast_t      broadcast,                  // t+6, the crossbar registers the selects for t+7
   output action_t         action,                     // t+7
   input  logic [63:0]     bus_word,                   // t+7
 
@@ -818,36 +818,42 @@ module kf_seq
     store_op.negate = stage[4].negate;
   end
 
-  // BWRITE VALUE AT t+5
+  // BWRITE VALUE SELECT AT t+4
+  // The value is read a cycle ahead of the bank request, so the crossbar can register it
+  // and the falling-edge write data register of the bank sees only its write-source mux.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bwrite <= '0;
     end else begin
-      bwrite.source <= stage[4].bwrite ? bus_source(stage[4].value_source) : BUS_NONE;
-      bwrite.sample_word <= stage[4].value_element[4:1];
-      bwrite.sample_high <= stage[4].value_element[0];
-      bwrite.interp_index <= interp_index(stage[4].value_delta, stage[4].value_element);
+      bwrite.source <= stage[3].bwrite ? bus_source(stage[3].value_source) : BUS_NONE;
+      bwrite.sample_word <= stage[3].value_element[4:1];
+      bwrite.sample_high <= stage[3].value_element[0];
+      bwrite.interp_index <= interp_index(stage[3].value_delta, stage[3].value_element);
     end
   end
 
-  // LANE OPERATION, BUS AND ACTIONS AT t+7
+  // BUS SELECT AT t+6
+  // One cycle ahead of the bus, so the crossbar and the units register the selects and
+  // the read values and the bus in t+7 is an AND-OR of registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast <= '0;
     end else begin
-      if (stage[6].lane && stage[6].bus_operand) begin
-        broadcast.source <= bus_source(stage[6].value_source);
-      end else if (stage[6].single && !stage[6].single_write) begin
+      if (stage[5].lane && stage[5].bus_operand) begin
+        broadcast.source <= bus_source(stage[5].value_source);
+      end else if (stage[5].single && !stage[5].single_write) begin
         broadcast.source <= BUS_BANK;
       end else begin
         broadcast.source <= BUS_NONE;
       end
-      broadcast.bank <= stage[6].host ? 3'(host_page - 5'd2) : stage[6].value_delta[2:0];
-      broadcast.sample_word <= stage[6].value_element[4:1];
-      broadcast.interp_index <= interp_index(stage[6].value_delta, stage[6].value_element);
-      broadcast.high_half <= stage[6].host ? host_address[2] : stage[6].value_element[0];
+      broadcast.bank <= stage[5].host ? 3'(host_page - 5'd2) : stage[5].value_delta[2:0];
+      broadcast.sample_word <= stage[5].value_element[4:1];
+      broadcast.interp_index <= interp_index(stage[5].value_delta, stage[5].value_element);
+      broadcast.high_half <= stage[5].host ? host_address[2] : stage[5].value_element[0];
     end
   end
+
+  // LANE OPERATION AND ACTIONS AT t+7
 
   always_comb begin
     exec_op.kind = stage[7].lane && stage[7].kind != KIND_STORE ? stage[7].kind : KIND_CONTROL;
@@ -872,8 +878,10 @@ module kf_seq
   end
 
   // HOST ACCESS COMPLETION
-  // Registers answer in the next cycle, the table and map macros in the third and the
-  // banks in the seventh, when the word is on the broadcast bus.
+  // The read data is selected in the cycle that the access ends (the next cycle for
+  // registers, the third for the table and map macros, the seventh for the banks, when
+  // the word is on the broadcast bus) and registered once more with the done pulse, so
+  // the crossing register in the interface sees a register and no select.
   logic host_quick;
   logic host_error_q;
   logic host_macro_2;
@@ -885,6 +893,7 @@ module kf_seq
       host_error_q <= 1'b0;
       table_host <= 1'b0;
       map_host_enable <= 1'b0;
+      map_host_select <= 2'd0;
       host_macro_2 <= 1'b0;
       host_macro_3 <= 1'b0;
     end else begin
@@ -892,30 +901,43 @@ module kf_seq
       host_error_q <= host_valid && host_bad;
       table_host <= host_valid && table_window && halted;
       map_host_enable <= host_valid && map_window && halted;
+      map_host_select <= 2'(host_page - 5'd10);
       host_macro_2 <= table_host || map_host_enable;
       host_macro_3 <= host_macro_2;
     end
   end
 
   assign map_host_write = host_write;
-  assign map_host_select = 2'(host_page - 5'd10);
   assign map_host_address = host_address[10:3];
   assign map_host_wdata = {host_wdata, host_wdata};
   assign map_host_mask = host_address[2] ? 2'b10 : 2'b01;
 
-  assign host_done = host_quick || host_macro_3 || stage[7].host;
-  assign host_error = host_error_q;
+  logic [31:0] host_read_value;
 
   always_comb begin
     if (bank_window) begin
-      host_rdata = host_address[2] ? bus_word[63:32] : bus_word[31:0];
+      host_read_value = host_address[2] ? bus_word[63:32] : bus_word[31:0];
     end else if (map_window) begin
-      host_rdata = host_address[2] ? map_host_rdata[63:32] : map_host_rdata[31:0];
+      host_read_value = host_address[2] ? map_host_rdata[63:32] : map_host_rdata[31:0];
     end else if (table_window) begin
-      host_rdata = host_address[2] ? {16'd0, fetch_data[47:32]} : fetch_data[31:0];
+      host_read_value = host_address[2] ? {16'd0, fetch_data[47:32]} : fetch_data[31:0];
     end else begin
-      host_rdata = register_read_data;
+      host_read_value = register_read_data;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_done <= 1'b0;
+      host_error <= 1'b0;
+    end else begin
+      host_done <= host_quick || host_macro_3 || stage[7].host;
+      host_error <= host_error_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    host_rdata <= host_read_value;
   end
 
 endmodule

@@ -4,36 +4,56 @@ module kf_xbar
 #(
   parameter int LANES = 8
 ) (
-  input  logic [63:0]  capture [NUM_BANKS],
-  input  logic [3:0]   operand_select [LANES],
-  input  broadcast_t   broadcast,
-  input  bwrite_t      bwrite,
-  input  logic [63:0]  sample_word,
-  input  logic [63:0]  sample_bwrite_word,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [63:0]  capture [NUM_BANKS],      // t+7
+  input  logic [3:0]   operand_select [LANES],   // t+7
+  input  broadcast_t   broadcast,                // t+6
+  input  bwrite_t      bwrite,                   // t+4
+  input  logic [63:0]  sample_word,              // t+7, registered in the sample unit
+  input  logic [63:0]  sample_bwrite_word,       // t+4
   input  logic [31:0]  divide_result,
-  input  logic [31:0]  interp_value,
-  input  logic [31:0]  interp_bwrite_value,
-  output logic [63:0]  operand_word [LANES],
-  output logic [63:0]  bus_word,
-  output logic [31:0]  bus_value,
-  output logic [31:0]  bwrite_data
+  input  logic [31:0]  interp_value,             // t+7, registered in the interpolator
+  input  logic [31:0]  interp_bwrite_value,      // t+4
+  output logic [63:0]  operand_word [LANES],     // t+7
+  output logic [63:0]  bus_word,                 // t+7
+  output logic [31:0]  bus_value,                // t+7
+  output logic [31:0]  bwrite_data               // t+5
 );
 
   localparam logic [3:0] SELECT_BUS = 4'd8;
 
-  // BROADCAST BUS
+  // BUS SELECT REGISTERS
   logic [NUM_BANKS-1:0] bus_from_bank;
-  logic [63:0]          bus_other;
+  logic                 bus_from_sample;
+  logic                 bus_from_divide;
+  logic                 bus_from_interp;
+  logic                 bus_high_half;
 
-  always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bus_from_bank[bank] = broadcast.source == BUS_BANK && broadcast.bank == 3'(bank);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_from_bank <= '0;
+      bus_from_sample <= 1'b0;
+      bus_from_divide <= 1'b0;
+      bus_from_interp <= 1'b0;
+      bus_high_half <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        bus_from_bank[bank] <= broadcast.source == BUS_BANK && broadcast.bank == 3'(bank);
+      end
+      bus_from_sample <= broadcast.source == BUS_SAMPLE;
+      bus_from_divide <= broadcast.source == BUS_DIVIDE;
+      bus_from_interp <= broadcast.source == BUS_INTERP;
+      bus_high_half <= broadcast.high_half;
     end
   end
 
-  assign bus_other = ({64{broadcast.source == BUS_SAMPLE}} & sample_word)
-                   | ({64{broadcast.source == BUS_DIVIDE}} & {divide_result, divide_result})
-                   | ({64{broadcast.source == BUS_INTERP}} & {interp_value, interp_value});
+  // BROADCAST BUS
+  logic [63:0] bus_other;
+
+  assign bus_other = ({64{bus_from_sample}} & sample_word)
+                   | ({64{bus_from_divide}} & {divide_result, divide_result})
+                   | ({64{bus_from_interp}} & {interp_value, interp_value});
 
   always_comb begin
     bus_word = bus_other;
@@ -42,7 +62,7 @@ module kf_xbar
     end
   end
 
-  assign bus_value = broadcast.high_half ? bus_word[63:32] : bus_word[31:0];
+  assign bus_value = bus_high_half ? bus_word[63:32] : bus_word[31:0];
 
   // LANE OPERANDS
   // A lane that takes the bus gets the bank captures through its own select terms, so
@@ -70,12 +90,28 @@ module kf_xbar
   end
 
   // BWRITE VALUE
+  // The sample and interpolator values are read in t+4 and registered. The divide result
+  // is a register already and is still taken in t+5, so a BWRITE after DS sees the same
+  // result as before and the DS stall distance is unchanged.
   logic [31:0] sample_value;
+  logic [31:0] bwrite_value;
+  logic        bwrite_divide;
 
   assign sample_value = bwrite.sample_high ? sample_bwrite_word[63:32] : sample_bwrite_word[31:0];
 
-  assign bwrite_data = ({32{bwrite.source == BUS_SAMPLE}} & sample_value)
-                     | ({32{bwrite.source == BUS_DIVIDE}} & divide_result)
-                     | ({32{bwrite.source == BUS_INTERP}} & interp_bwrite_value);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bwrite_divide <= 1'b0;
+    end else begin
+      bwrite_divide <= bwrite.source == BUS_DIVIDE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bwrite_value <= ({32{bwrite.source == BUS_SAMPLE}} & sample_value)
+                  | ({32{bwrite.source == BUS_INTERP}} & interp_bwrite_value);
+  end
+
+  assign bwrite_data = bwrite_value | ({32{bwrite_divide}} & divide_result);
 
 endmodule
