@@ -575,6 +575,8 @@ Issue waits, and nothing in flight stops, while:
 * ``WAIT_STROBE`` has no accepted strobe
 * an instruction reads sample value ``v`` before word ``v div 2`` of the sample arrived
 * an instruction reads the divide unit, or issues ``DS``, while a ``DS`` is in flight
+  (a ``BWRITE`` of the divide result waits two cycles longer than a lane reader, because
+  it takes the value in the cycle before the bank access)
 * an instruction reads the interpolator while an interpolation is in flight
 * ``OUT_SEND`` is issued while the previous estimate is still being sent
 

@@ -74,6 +74,8 @@ module kf_seq
   localparam int QUEUE_DEPTH = 4;
   localparam int BODY_MAX = 4;
   localparam logic [4:0] DS_READ_GAP = 5'd20;   // issue cycles from DS to its first reader, less one
+  // BWRITE takes the divide result in t+5, two cycles before a lane reader, so it waits two more.
+  localparam logic [4:0] DS_WRITE_GAP = 5'd22;
 
   // DISPATCHED OPERATION
   typedef struct packed {
@@ -371,6 +373,7 @@ module kf_seq
   // STALLS
   logic [7:0] wait_count;
   logic [4:0] ds_count;              // issue cycles until a DS result can be read
+  logic [4:0] ds_write_count;        // the same for BWRITE
   logic       interp_pending;
   logic       send_pending;
   logic       phase;                 // second issue cycle of a lane operation
@@ -388,6 +391,7 @@ module kf_seq
                 && (wait_count != 8'd0
                     || (reads_sample && sample_words <= head_element[4:1])
                     || (reads_divide && ds_count != 5'd0)
+                    || (reads_divide && is_bwrite && ds_write_count != 5'd0)
                     || (reads_interp && interp_pending)
                     || (is_out_send && (send_pending || est_sending))
                     || (is_wait_strobe && !strobe_taken));
@@ -676,6 +680,7 @@ module kf_seq
       k_select <= 1'b0;
       wait_count <= '0;
       ds_count <= '0;
+      ds_write_count <= '0;
       interp_pending <= 1'b0;
       send_pending <= 1'b0;
     end else begin
@@ -694,6 +699,11 @@ module kf_seq
         ds_count <= DS_READ_GAP;
       end else if (ds_count != 5'd0) begin
         ds_count <= ds_count - 5'd1;
+      end
+      if (issue && is_ds) begin
+        ds_write_count <= DS_WRITE_GAP;
+      end else if (ds_write_count != 5'd0) begin
+        ds_write_count <= ds_write_count - 5'd1;
       end
       interp_pending <= (issue && is_interpolate) || (interp_pending && !interp_done);
       send_pending <= (issue && is_out_send) || (send_pending && !est_sending);
