@@ -1,19 +1,20 @@
 Floorplan and placement
 =======================
 
-``kf_observer`` is laid out as one flat level. The eight covariance banks form a field in
-the middle of the core, the FMA lanes lie on both sides of it, the three map macros run
-along the south edge and the schedule table sits in the north band under the register
-port. The flow's settings are in ``flow/settings.tcl``, and ``make floorplan``,
-``make power-grid``, ``make scan-swap`` and ``make place`` build the stages in
-``build/layout``. ``make place-report`` writes the placed figures below, and
-``make check-floorplan`` holds the placed layout to the targets of this note.
+``kf_observer`` is laid out as one flat level. The eight covariance banks stand in two
+columns against the west and east edges of the core, the four FMA lanes lie between the
+columns, the three map macros run along the south edge and the schedule table sits in the
+north band under the register port. The flow's settings are in ``flow/settings.tcl``, and
+``make floorplan``, ``make power-grid``, ``make scan-swap`` and ``make place`` build the
+stages in ``build/layout``. ``make place-report`` writes the placed figures below,
+``make check-floorplan`` holds the placed layout to the targets of this note, and
+``make placed-def`` writes the placed DEF that the early sign-off run reads.
 
 .. image:: images/placed.png
-   :alt: placed layout, with the bank field, the lane regions and the map row
+   :alt: placed layout, with the bank columns, the lanes between them and the map row
 
-The picture is written by ``make placed-picture`` from the placed DEF of the run in the
-results table.
+The picture is written by ``make placed-picture`` from the placed DEF of the four-lane run
+in the results table.
 
 Outline
 -------
@@ -42,15 +43,34 @@ and south.
      - 1.60 mm²
      - 1.10 mm²
      - about 2,640 x 1,650 um
-   * - first synthesis with eight lanes (used for the results below)
-     - 187,948
-     - 2.81 mm²
+   * - trial synthesis with four lanes (used for the results below)
+     - 117,199
+     - 1.81 mm²
      - 1.10 mm²
-     - 3,175.20 x 1,984.50 um
+     - 2,740.32 x 1,712.34 um
 
-The outline follows the netlist until RTL freeze. The present netlist has nearly twice
-the planned cells, so its core is 1.51 times the planned area and every distance below
-grows with it.
+The outline follows the netlist until RTL freeze.
+
+Data flow
+---------
+
+The arrangement follows from what each lane reads and writes.
+
+* Every lane reads every bank through the crossbar, 64 bits from a capture register next to
+  the bank's ``A_DOUT`` pins into the lane's operand register, in one cycle and over at
+  most 2.0 mm.
+* At four lanes lane ``l`` owns rows ``l``, ``l + 4``, ``l + 8`` and so on, which are stored
+  in banks ``l`` and ``l + 4``. These two home banks are the only ones that the lane writes.
+* ``A_DOUT[i]`` lies at the same offset along the pin edge of every bank (10.6 um plus
+  11.24 um a bit for the low half, 425.2 um onwards for the high half). Since every bank
+  is R0 or MX, bit ``i`` of all banks in one column lines up on one vertical.
+
+With the banks in one field in the middle and the lanes beside it, every crossbar bit runs
+across the whole field, over the macros, and a lane on one side is at least 1,640 um from
+the far bits of the other column before any vertical distance. With one column against each
+side edge and the lanes between them, bit ``i`` of the west and of the east column are
+1,915.68 um apart, so a select half-way is 958 um from both, and no crossbar wire has to
+cross a column. That is the arrangement used.
 
 Macros
 ------
@@ -82,12 +102,15 @@ orientation from the pin edge and writes the placement.
    * - gap between the pairs
      - 42.16 um
      - two 20 um halos rounded up to whole rows from channel to channel
-   * - column gap
-     - 60 um
-     - plan, 20 um of it placeable for the sequencer's address trunk
-   * - field
-     - 1,629.28 x 721.40 um
-     - 2 x 784.48 + 60, and 4 x 118.78 + 2 x 102.06 + 42.16
+   * - bank column
+     - 784.48 x 721.40 um
+     - 4 x 118.78 + 2 x 102.06 + 42.16
+   * - column places
+     - x = 29.76 and 1,945.44 um
+     - one halo inside the west and east core edges, on the site grid
+   * - span between the columns
+     - 1,091.20 um
+     - core width less two columns and four halos
    * - map row
      - 3 x 784.48 + 2 x 40 um
      - centred on the south edge, pin edges on a row boundary, MX
@@ -96,13 +119,15 @@ orientation from the pin edge and writes the placement.
      - centred in the north band, R0
 
 Bank ``b`` sits in column ``b // 4`` (0 west) and row ``b % 4`` from the north. Rows 0 and
-2 are R0 and rows 1 and 3 MX, so each pair faces one channel. The field is centred
-between the top of the map row and the north edge rather than on the core, so that the
-bands above and below it come out equal (549 and 548 um on the present outline) and the
-lanes on both sides get the same room. Every macro is placed on the site grid, with its
-pin edge on a row boundary, and held fixed. Each macro has one placement blockage that
-covers its outline and halo. Rows are cut 20 um beside and 5 um above and below the
-macros, so no row runs under a macro or in the 40 um gaps of the map row.
+2 are R0 and rows 1 and 3 MX, so each pair faces one channel, and the two home banks of
+lane ``l`` stand level with each other on both sides of the lanes. The columns are
+centred between the top of the map row and the north edge, so that the bands above and
+below them come out equal (413.10 and 411.88 um). Every macro is placed on the site grid,
+with its pin edge on a row boundary, and held fixed. Each macro has one placement blockage
+that covers its outline and halo. Rows are cut 20 um beside and 5 um above and below the
+macros, so no row runs under a macro, in the 20 um between a column and the core edge or
+in the 40 um gaps of the map row. The rows of each channel run on into the span between
+the columns.
 
 Pins
 ----
@@ -131,7 +156,10 @@ rising bit index.
      - Metal2
      - 4.80 um (10 tracks)
 
-The west and east runs are centred on their edges, and the north run is placed so that
+The bank columns fill the middle of both side edges, so the west and east runs (277 um
+each) are centred between the top halo of the banks and the north end of the edge. The
+sample input unit and the estimate output then sit in the north-west and north-east
+corners, next to their pins and near the sequencer. The north run is placed so that
 ``core_clk`` lies at the middle of the north edge. Signals route on Metal1 to TopMetal1,
 and nothing of the block is drawn on TopMetal2.
 
@@ -160,11 +188,8 @@ its pins and ``VDDARRAY!`` the far 73.3 um, so a VDD strap pitch under 38.8 - 2 
 puts a whole strap over each, whatever the bank's place. At 30.24 um (eight rows) the two
 straps and their spacing take about 13 of the 72 Metal5 tracks of a pitch, 18 %, which
 leaves over 80 % to the crossbar. The straps lie in the middle of a row, because a strap
-over a rail of the other net blocks that rail's via stack to TopMetal1.
-
-The rails in the 20 um between the bank columns are only crossed by straps placed there,
-so the TopMetal1 pair is centred on the core. ``check_power_grid`` passes for VDD and VSS
-after the grid and again after placement.
+over a rail of the other net blocks that rail's via stack to TopMetal1. ``check_power_grid``
+passes for VDD and VSS after the grid and again after placement.
 
 Scan
 ----
@@ -182,30 +207,79 @@ with SCE on ``scan_en``. After global placement the chains are stitched by locat
 * the AND gate that drives ``scan_out[i]`` takes the chain's last Q in place of
   ``scan_in[i]``, and ``scan_in[i]`` feeds the chain's first scan input
 
-The present netlist gives seven chains of 3,238 and one of 3,237 flip-flops.
+The four-lane netlist gives five chains of 2,229 and three of 2,228 flip-flops.
 
-Lane regions
-------------
+Placement regions
+-----------------
 
-Lanes 0 to 3 lie west of the field and lanes 4 to 7 east. Each quadrant holds two
-L-shaped regions. The inner one runs up the strip beside the field and turns into the band
-over the field's outer row, and the outer one runs along the core edge and turns above the
-first. The lanes whose home banks border a band (0, 3, 4 and 7) take the inner shapes. Each
-region is sized for its lane's cells at 62 %, or half its quadrant where that is smaller.
-The members are the lane's registers by name and the cells whose named neighbours all
-belong to that lane, since synthesis names only the registers.
+``flow/lane_regions.py`` draws three kinds of region from the placed macros and the
+netlist. The global placer uses them, and the groups are dissolved before legalization,
+because the legalizer treats any region as a fence and drove other cells up to 900 um out
+of them on the eight-lane runs. The outlines stay in the database for the reports.
 
-The global placer keeps the members inside, and other cells may enter. The legalizer
-treats any region as a fence and drove other cells up to 900 um out of them on the first
-runs, so the groups are dissolved once global placement is done. The region outlines stay
-in the database for the reports.
+Crossbar band. The AND-OR selects of the lane operands and of the broadcast bus are the
+cells that capture registers of two or more banks reach without passing a register (3,819
+cells, 36,705 um² in this netlist). They get a suggested region across the span between
+the columns, centred on the middle line of the columns, sized at 62 %. Left free, the
+placer drew them towards the interpolator at the south edge, and the route from a bank in
+the north-east to lane 0 ran through them, 4.6 mm long.
+
+Lanes. A lane's members are its registers by name and the cells whose named neighbours
+all belong to that lane, since synthesis names only the registers. Lane ``l`` lies level
+with bank row ``l``, between its two home banks. Lanes 1 and 2 fill the span above and below
+the crossbar band at 62 %. Lanes 0 and 3 fill the span beyond them, up to the schedule
+table's halo in the north and the maps' halo in the south, and take what they still lack
+from the corners over and under both columns, next to the span. All are suggested regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - region
+     - boxes
+     - y range
+   * - crossbar
+     - 36,705 um²
+     - 65,986 um²
+     - 1
+     - 896 to 956 um
+   * - lane 0
+     - 257,420 um²
+     - 415,619 um²
+     - 3
+     - 1,307 to 1,720 um
+   * - lane 1
+     - 305,148 um²
+     - 494,896 um²
+     - 1
+     - 956 to 1,410 um
+   * - lane 2
+     - 258,597 um²
+     - 420,661 um²
+     - 1
+     - 510 to 896 um
+   * - lane 3
+     - 257,570 um²
+     - 416,764 um²
+     - 3
+     - 134 to 545 um
+
+Lane 1 comes out larger, probably because the member search gives it more of the logic that
+the lanes share. That was not traced.
+
+Channel fences. Each pin channel is an exclusive region for the registered cells of its
+two banks (286 cells a channel, captures, input registers and clock gates). Left open, the
+channels filled to 91 % with sequencer, sample-input and broadcast logic, whose wires then
+crossed the column over the macros, and the capture flip-flops were pushed up to 95 um
+from their pins.
 
 Placement
 ---------
 
 The placement stage runs:
 
-1. the lane regions
+1. the regions and fences
 2. the SRAM capture flip-flops (the one that each ``A_DOUT`` drives) put at their pins, in
    the two rows next to the pin-edge halo, alternately by bit, and held through global
    placement
@@ -217,96 +291,119 @@ The placement stage runs:
 Timing uses ``constraints/func.sdc`` (5 % derates, setup uncertainty 0.194 ns) at the
 slow corner with estimated parasitics.
 
+The DEF written by the placement stage names the TopVia1 arrays of the grid by a generate
+rule that the sign-off's technology LEF calls by another name, and that LEF cannot read it.
+``make placed-def`` therefore writes ``build/layout/4_placed.def`` with the generated vias
+spelled out as shapes (``flow/fixed_vias.py``).
+
 Results
 -------
 
-The figures are from ``make place`` and ``make place-report`` on the eight-lane netlist of
-187,948 cells. They rest on ideal clocks and on estimated wires, and the SRAM read paths
-on the kit's Liberty views.
+The figures are from ``make place`` and ``make place-report`` on the four-lane netlist of
+117,199 cells, with the eight-lane run on the earlier floorplan beside them. They rest on
+ideal clocks and on estimated wires, and the SRAM read paths on the kit's Liberty views.
+Both runs took under a minute for the placement stage and about a minute for the report on
+8 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - eight lanes, central field
+     - four lanes, side columns
    * - setup WNS / TNS, slow corner
-     - -2.251 ns / -1,612.9 ns (1,985 of 29,918 endpoints failing)
+     - -2.251 / -1,612.9 ns
+     - -3.618 / -2,432.8 ns (1,806 of 21,915 endpoints failing)
    * - SRAM read, worst
      - +0.378 ns
+     - +0.377 ns
    * - crossbar (capture to lane operand), worst
      - -0.129 ns, 3 of 512 failing
-   * - FMA, worst
-     - -0.809 ns, 191 of 4,728 failing
+     - +1.516 ns, none of 256 failing
    * - ports, worst
      - +1.245 ns in, +1.199 ns out
+     - +2.435 ns in, +1.016 ns out
    * - core utilization after repair
      - 70.6 %
+     - 72.0 %
    * - lane regions
      - 65.0 to 69.9 %
-   * - pin channels, upper and lower
-     - 90.0 % and 92.8 %
+     - 69.9 to 71.4 %
+   * - crossbar band
+     - none
+     - 80.6 %
+   * - pin channels
+     - 90.0 and 92.8 %
+     - 30.8 to 43.0 %
    * - longest crossbar route, along the path's pins
-     - 4,185 um (limit 2,000 um)
+     - 4,185 um
+     - 2,654 um (limit 2,000 um)
+   * - bank capture flip-flops beyond 20 um of their pins
+     - 320 of 512
+     - 179 of 512
    * - A_DOUT to capture flip-flop, banks
      - mean 19.5 to 30.3 um, longest 61.6 um
+     - mean 14.8 to 22.6 um, longest 34.1 um
    * - A_DOUT to capture flip-flop, maps and table
      - mean 13.0 to 18.4 um, longest 29.9 um
+     - mean 13.0 to 20.6 um, longest 31.5 um
    * - global routing
-     - 11,922 gcells over capacity, 144 of them at the channel mouths
-   * - run time, placement stage
-     - 48 to 86 s on 8 threads
+     - 11,922 gcells over capacity
+     - 13,076 gcells over capacity, 7,326 of them over the banks
 
-The paths that set the WNS are the RTL's, not the floorplan's:
+The early sign-off run (``signoff run --early``) on ``build/layout/4_placed.def`` of the
+same run gave SIGNOFF PARTIAL, with lock, sdc, constrained and exceptions passing in both
+modes (2 min 47 s). The plain ``4_place.def`` stopped it at the DEF reader (ODB-0421 on the
+TopVia1 array rule), which is why ``make placed-def`` exists.
+
+The paths that set the WNS come from the RTL's structure, not from the floorplan:
 
 * the write-source select in front of the banks' falling-edge input registers
-  (``u_seq.bwrite`` to ``write_data_q``, -2.25 ns on 512 endpoints). Over 30 cells sit in
-  the half cycle, although the ``bwrite`` registers already lie in the column gap at the
-  middle of the field.
+  (``u_seq.bwrite`` to ``write_data_q``, -3.62 ns on all 512 endpoints). It now reaches both
+  columns, 1.9 mm apart, within the half cycle.
 * ``u_seq.broadcast`` to every lane operand, the interpolator, the divide unit and the
-  estimate buffer in one cycle (-2.04 ns)
-* the AHB read-data select into ``u_ahb.read_data_core`` (-1.98 ns)
-* the FMA multiplier stage (``man_a_1`` to ``product_2``, -0.81 ns)
+  estimate buffer in one cycle, -1.33 ns, 1,037 of 1,152 endpoints failing
+* the AHB read-data select into ``u_ahb.read_data_core``, -1.36 ns on all 32 bits
+* the FMA multiplier stage (``man_a_1`` to ``product_2``, -0.27 ns, 26 of 2,364 failing)
+
+The bank address, enable and mask registers, which the sequencer also drives across the
+span, pass with +0.37 ns.
 
 Ideas judged at placement
 -------------------------
+
+All rows are four-lane runs on the same netlist and outline.
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - WNS / TNS before
-     - WNS / TNS after
+     - before
+     - after
      - kept
-   * - capture flip-flops placed at the SRAM pins
-     - -9.69 / -18,595 ns, SRAM read -0.323 ns
-     - -7.95 / -10,217 ns, SRAM read +0.381 ns
+   * - channel fences for the bank port cells
+     - channels 68 to 93 %, 219 captures beyond 20 um, 11,528 gcells over
+     - channels 32 to 40 %, 171 beyond 20 um, 9,914 gcells over
      - yes
-   * - ``repair_timing`` in the placement stage
-     - -7.95 / -10,217 ns
-     - -2.25 / -1,613 ns
+   * - crossbar band on the middle line
+     - crossbar +0.586 ns, longest 4,558 um, 9,914 gcells over, WNS -3.863 ns
+     - crossbar +1.516 ns, longest 2,654 um, 13,076 gcells over, WNS -3.618 ns
      - yes
-   * - partial blockage (50 %) over the pin channels
-     - -2.25 / -1,613 ns
-     - -6.29 / -3,297 ns
-     - no
 
-The first two rows were taken on successive netlists of the same RTL, 190,265 and 187,948
-cells. The partial blockage was meant to keep the channels for the bank ports, since the
-placer fills them with the divide unit and the sample buffer. The legalizer took it as a
-full blockage and emptied the channels, which moved the capture flip-flops 200 um from
-their pins.
+The band is kept because the crossbar is held to its length and slack. The 3,162 gcells of
+overflow that it adds lie, like the rest, in the west half of the core, and all of them are
+counted before the clock tree and without layer adjustments.
 
 Open items
 ----------
 
-* Placed WNS is -2.25 ns against the goal of -0.32 ns. The four path groups above need
-  RTL work (a register stage before the bank write select, a broadcast tree of registers,
-  a shorter AHB read select, and the FMA multiplier split).
-* The channels are 90 % full, and 320 of the 512 bank capture flip-flops end more than
-  20 um from their pins after legalization. Soft blockages at the channel mouths are not
-  the remedy, since only 1.2 % of the congested gcells lie there.
-* Global routing overflows over the bank field, where the crossbar crosses the macros on
-  Metal5 and TopMetal1. The crossbar route estimate (4.2 mm) is twice the 2.0 mm budget,
-  partly because the present core is 1.5 times the planned area.
+* The longest crossbar route is 2,654 um against 2,000 um. The longest routes all end in
+  lane 0, whose region has to reach round the ends of the columns and starts 350 um north
+  of the band.
+* Global routing overflows almost only over the west column (vertical), and hardly over the
+  east one. The cause is not found yet. In the first four-lane run, with open channels, the
+  nets seen there came from the sequencer, the sample input unit and the interpolator.
+* 179 of the 512 bank capture flip-flops end more than 20 um from their pins after
+  legalization, though none is beyond 35 um. Their SRAM read paths still pass.
 * The floorplan and scan check (``scripts/check_floorplan.py``) does not check the
   lockup latch's clock pin or chain wire length.

@@ -29,12 +29,12 @@ define layout_stage
 	@start=$$(date +%s); \
 	env $(LAYOUT_ENV) $(PIN_CPUS) $(PNR_RUN) flow/$(2) > $(LAYOUT_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(outline|lane regions|scan swap|scan stitch|placed|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
+	grep -E '^(outline|regions|scan swap|scan stitch|placed|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
 	echo "$(1) ended with $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
 endef
 
-.PHONY: floorplan power-grid scan-swap place place-report placed-picture check-floorplan
+.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power-grid: $(LAYOUT_DIR)/2_power_grid.odb
@@ -52,8 +52,9 @@ $(LAYOUT_DIR)/1_2_macros.tcl: $(LAYOUT_DIR)/1_1_outline.odb flow/place_macros.py
 	$(PYTHON) flow/place_macros.py --settings flow/settings.tcl --def $(LAYOUT_DIR)/1_1_outline.def \
 	    --lef $(MACRO_LEFS) --out $@
 
-$(LAYOUT_DIR)/1_3_pins.tcl: $(LAYOUT_DIR)/1_1_outline.odb flow/place_pins.py $(LAYOUT_PYTHON)
-	$(PYTHON) flow/place_pins.py --settings flow/settings.tcl --def $(LAYOUT_DIR)/1_1_outline.def --out $@
+$(LAYOUT_DIR)/1_3_pins.tcl: $(LAYOUT_DIR)/1_1_outline.odb $(LAYOUT_DIR)/1_2_macros.tcl flow/place_pins.py $(LAYOUT_PYTHON)
+	$(PYTHON) flow/place_pins.py --settings flow/settings.tcl --def $(LAYOUT_DIR)/1_1_outline.def \
+	    --macros $(LAYOUT_DIR)/1_2_macros.tcl --out $@
 
 $(LAYOUT_DIR)/1_floorplan.sha: $(LAYOUT_DIR)/1_1_outline.odb $(LAYOUT_DIR)/1_2_macros.tcl $(LAYOUT_DIR)/1_3_pins.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^) flow/floorplan_finish.tcl $(LAYOUT_COMMON),floorplan)
@@ -86,6 +87,14 @@ $(LAYOUT_DIR)/4_place.sha: $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/4_1_regio
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha
 	$(call layout_stage,4_place,place.tcl)
+
+# PLACED DEF FOR SIGN-OFF
+# The sign-off reads the layout with the flow platform's technology LEF, which names the
+# TopVia1 array rule differently, so the grid's generated vias are written out as shapes.
+placed-def: $(LAYOUT_DIR)/4_placed.def
+
+$(LAYOUT_DIR)/4_placed.def: $(LAYOUT_DIR)/4_place.odb flow/fixed_vias.py
+	$(PYTHON) flow/fixed_vias.py --def $(LAYOUT_DIR)/4_place.def --out $@
 
 # PLACED REPORTS
 place-report: $(LAYOUT_DIR)/4_place_report.txt

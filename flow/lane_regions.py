@@ -1,5 +1,6 @@
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -20,6 +21,41 @@ def read_connections(path):
         if 1 < len(members) <= FANOUT_LIMIT:
             nets.append(members)
     return nets
+
+
+def crossbar_cells(path, layout, capture_pattern):
+    """Unnamed cells that the capture registers of two or more banks reach without passing a
+    register: the AND-OR selects of the lane operands and of the broadcast bus."""
+    text = open(path).read()
+    body = re.search(r"^NETS\b[^;]*;(.*?)^END NETS", text, re.M | re.S).group(1)
+    outputs = {"X", "Y", "Q", "Q_N", "GCLK"}
+    driven = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
+    for statement in body.split(";"):
+        head = re.match(r"\s*-\s*(\S+)", statement)
+        if not head:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            inst = plain_name(inst)
+            if pin in outputs:
+                driven[inst].append(head.group(1))
+            else:
+                loads[head.group(1)].append(inst)
+    reached = collections.defaultdict(set)
+    front = []
+    for inst, nets in driven.items():
+        match = re.match(capture_pattern, inst)
+        if match:
+            front.extend((net, int(match.group(1))) for net in nets)
+    while front:
+        net, bank = front.pop()
+        for inst in loads[net]:
+            if inst not in layout.components or re.match(r"^[A-Za-z]\w*(\[\d+\])?\.", inst):
+                continue
+            if bank not in reached[inst]:
+                reached[inst].add(bank)
+                front.extend((following, bank) for following in driven[inst])
+    return {inst for inst, banks in reached.items() if len(banks) > 1}
 
 
 def lane_members(layout, nets, lane_pattern):
@@ -50,18 +86,34 @@ def lane_members(layout, nets, lane_pattern):
     return {name: lane for name, lane in tag.items() if lane >= 0}
 
 
-def l_shapes(target, u_field, u_centre, v_field, v_edge):
-    """Two L-shaped regions of a quadrant, in a frame where u runs from the core edge towards
-    the middle and v from the field's middle outwards. The inner one hugs the field and turns
-    into the band over it, the outer one runs along the core edge and turns above the first."""
-    u_split = u_field / 2
-    v_turn = (target + (u_centre - u_field) * v_field) / (u_centre - u_split)
-    v_turn = min(max(v_turn, v_field + 10.0), v_edge - 10.0)
-    inner = [(u_split, 0.0, u_field, v_turn), (u_field, v_field, u_centre, v_turn)]
-    u_end = u_split + (target - u_split * v_edge) / (v_edge - v_turn)
-    u_end = min(max(u_end, u_split), u_centre)
-    outer = [(0.0, 0.0, u_split, v_edge), (u_split, v_turn, u_end, v_edge)]
-    return inner, outer
+def snap(value, origin, step):
+    return origin + round((value - origin) / step) * step
+
+
+def side_boxes(inner, outer, middle, sign, limit, corner, centre, row):
+    """Regions of the two lanes on one side of the middle line, as (x0, y0, x1, y1) boxes. The
+    inner lane fills the span between the columns from the middle line outwards, and the outer
+    lane the span beyond it up to the limit. What the outer lane still lacks is taken from the
+    corners over or under both columns, next to the span."""
+    west, east = centre
+    width = east - west
+    inner_height = math.ceil(inner / width / row) * row
+    inner_end = middle + sign * inner_height
+    if sign * (limit - inner_end) < 2 * row:
+        sys.exit("lane regions: the inner lane needs %.0f um of %.0f" % (inner_height, abs(limit - middle)))
+    outer_height = min(math.ceil(outer / width / row) * row, abs(limit - inner_end))
+    outer_end = inner_end + sign * outer_height
+    boxes_inner = [(west, min(middle, inner_end), east, max(middle, inner_end))]
+    boxes_outer = [(west, min(inner_end, outer_end), east, max(inner_end, outer_end))]
+    missing = outer - width * outer_height
+    if missing > 0:
+        low, high = corner
+        wing = missing / 2 / (high - low)
+        if wing > west - 2 * row:
+            sys.exit("lane regions: %.0f um2 of the outer lane find no room" % missing)
+        boxes_outer.append((west - wing, low, west, high))
+        boxes_outer.append((east, low, east + wing, high))
+    return boxes_inner, boxes_outer
 
 
 def main():
@@ -88,10 +140,10 @@ def main():
     for name, lane in lanes.items():
         master = cells[layout.components[name].master]
         area[lane] += master.width * master.height
-    if sorted(area) != list(range(8)):
-        sys.exit("lanes found: %s" % sorted(area))
+    if sorted(area) != list(range(4)):
+        sys.exit("lanes found: %s, the regions are drawn for four" % sorted(area))
 
-    # FIELD AND BANDS
+    # COLUMNS, MAPS AND TABLE
     def outline(pattern):
         boxes = []
         for component in layout.components.values():
@@ -100,59 +152,103 @@ def main():
                 boxes.append((component.x, component.y, component.x + macro.width, component.y + macro.height))
         return boxes
     banks = outline(settings["bank_instances"])
+    bank_box = {}
+    bank_names = set()
+    for component in layout.components.values():
+        match = re.match(settings["bank_instances"], component.name)
+        if match:
+            macro = cells[component.master]
+            bank_box[int(match.group(1))] = (component.x, component.y, component.x + macro.width,
+                                             component.y + macro.height)
+            bank_names.add(component.name)
     maps = outline(settings["map_instances"])
     table = outline(settings["table_instances"])[0]
-    field_x0 = min(b[0] for b in banks) - halo
-    field_x1 = max(b[2] for b in banks) + halo
+    core_middle = (core_x0 + core_x1) / 2
+    west = max(b[2] for b in banks if b[2] < core_middle) + halo
+    east = min(b[0] for b in banks if b[0] > core_middle) - halo
     field_y0 = min(b[1] for b in banks) - halo
     field_y1 = max(b[3] for b in banks) + halo
-    middle_y = (field_y0 + field_y1) / 2
-    maps_top = max(b[3] for b in maps) + halo_pin
-    centre_half = (table[2] - table[0]) / 2 + halo
-    centre_x = (core_x0 + core_x1) / 2
+    middle = core_y0 + round(((field_y0 + field_y1) / 2 - core_y0) / row) * row
+    ceiling = table[1] - halo_pin
+    floor = max(b[3] for b in maps) + halo_pin
 
-    # L-SHAPED REGIONS
-    # Lanes 0 to 3 lie west and 4 to 7 east. The lanes whose home banks border a band (0, 3,
-    # 4 and 7) take the inner shapes, the others the outer ones.
+    # CROSSBAR BAND
+    # The selects sit on the middle line between the two columns, where bit i of every bank
+    # is equally far, and not where the interpolator and the sequencer would draw them.
     density = number(settings, "lane_density")
-    quadrants = {
-        (0, 1): (+1, +1, core_y1), (3, 2): (+1, -1, maps_top),
-        (4, 5): (-1, +1, core_y1), (7, 6): (-1, -1, maps_top),
-    }
+    crossbar = crossbar_cells(args.def_file, layout, settings["crossbar_start"])
+    for name in crossbar:
+        if name in lanes:
+            master = cells[layout.components[name].master]
+            area[lanes.pop(name)] -= master.width * master.height
+    crossbar_area = sum(cells[layout.components[name].master].width * cells[layout.components[name].master].height
+                        for name in crossbar)
+    half_band = math.ceil(crossbar_area / density / (east - west) / 2 / row) * row
+    shapes = {"crossbar": [(west, middle - half_band, east, middle + half_band)]}
+    areas = {"crossbar": crossbar_area}
+
+    # LANE REGIONS
+    # Lane l lies level with bank row l, between its two home banks l and l + 4. Lanes 1 and
+    # 2 lie on both sides of the crossbar band, lanes 0 and 3 beyond them, and these reach
+    # round the ends of the columns where the span between them is used up.
+    north = side_boxes(area[1] / density, area[0] / density, middle + half_band, +1, ceiling,
+                       (field_y1, core_y1), (west, east), row)
+    south = side_boxes(area[2] / density, area[3] / density, middle - half_band, -1, floor,
+                       (floor, field_y0), (west, east), row)
+    shapes.update({"lane_1": north[0], "lane_0": north[1], "lane_2": south[0], "lane_3": south[1]})
+    areas.update({"lane_%d" % lane: area[lane] for lane in range(4)})
     lines = ["set block [ord::get_db_block]", "set dbu [$block getDbUnitsPerMicron]"]
-    for (inner_lane, outer_lane), (sign_x, sign_y, edge_y) in quadrants.items():
-        edge_x = core_x0 if sign_x > 0 else core_x1
-        u_field = abs((field_x0 if sign_x > 0 else field_x1) - edge_x)
-        u_centre = abs(centre_x - centre_half - edge_x) if sign_x > 0 else abs(centre_x + centre_half - edge_x)
-        v_field = abs((field_y1 if sign_y > 0 else field_y0) - middle_y)
-        v_edge = abs(edge_y - middle_y)
-        room = u_field * v_edge + (u_centre - u_field) * (v_edge - v_field)
-        target = min(max(area[inner_lane], area[outer_lane]) / density, room / 2)
-        shapes = l_shapes(target, u_field, u_centre, v_field, v_edge)
-        for lane, boxes in zip((inner_lane, outer_lane), shapes):
-            name = "lane_%d" % lane
-            lines.append("set region [odb::dbRegion_create $block %s]" % name)
-            lines.append("$region setRegionType SUGGESTED")
-            total = 0.0
-            for u0, v0, u1, v1 in boxes:
-                xs = sorted((edge_x + sign_x * u0, edge_x + sign_x * u1))
-                ys = sorted((middle_y + sign_y * v0, middle_y + sign_y * v1))
-                x0 = core_x0 + round((xs[0] - core_x0) / site) * site
-                x1 = core_x0 + round((xs[1] - core_x0) / site) * site
-                y0 = core_y0 + round((ys[0] - core_y0) / row) * row
-                y1 = core_y0 + round((ys[1] - core_y0) / row) * row
-                total += (x1 - x0) * (y1 - y0)
-                lines.append("odb::dbBox_create $region [expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}] "
-                             "[expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}]" % (x0, y0, x1, y1))
-            lines.append("odb::dbGroup_create $region %s" % name)
-            print("lane %d: %.0f um2 of cells, region %.0f um2, %.0f %% full, %d boxes" % (
-                lane, area[lane], total, 100.0 * area[lane] / total, len(boxes)))
+    for name, boxes in sorted(shapes.items()):
+        lines.append("set region [odb::dbRegion_create $block %s]" % name)
+        lines.append("$region setRegionType SUGGESTED")
+        total = 0.0
+        for box in boxes:
+            x0, x1 = (snap(v, core_x0, site) for v in (box[0], box[2]))
+            y0, y1 = (snap(v, core_y0, row) for v in (box[1], box[3]))
+            total += (x1 - x0) * (y1 - y0)
+            lines.append("odb::dbBox_create $region [expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}] "
+                         "[expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}]" % (x0, y0, x1, y1))
+        lines.append("odb::dbGroup_create $region %s" % name)
+        print("%s: %.0f um2 of cells, region %.0f um2, %.0f %% full, %d boxes, y %.0f to %.0f" % (
+            name, areas[name], total, 100.0 * areas[name] / total, len(boxes),
+            min(b[1] for b in boxes), max(b[3] for b in boxes)))
+
+    # CHANNEL FENCES
+    # Each pin channel is fenced for the port cells of its two banks during global placement.
+    # Left open, it fills with sequencer and broadcast logic whose wires then cross the
+    # column over the macros.
+    members = {name: "lane_%d" % lane for name, lane in lanes.items()}
+    members.update((name, "crossbar") for name in crossbar)
+    faces = collections.defaultdict(list)
+    for component in layout.components.values():
+        match = re.match(settings["bank_instances"], component.name)
+        if match:
+            faces[int(match.group(1)) // 4].append((component.y, int(match.group(1))))
+    port_pattern = settings["bank_ports"]
+    for column, name in ((0, "west"), (1, "east")):
+        rows = [index for _, index in sorted(faces[column], reverse=True)]
+        for pair, level in (((rows[0], rows[1]), "upper"), ((rows[2], rows[3]), "lower")):
+            upper, lower = (bank_box[index] for index in pair)
+            box = (upper[0], lower[3] + halo_pin, upper[2], upper[1] - halo_pin)
+            group = "channel_%s_%s" % (name, level)
+            lines.append("set region [odb::dbRegion_create $block %s]" % group)
+            lines.append("$region setRegionType EXCLUSIVE")
+            lines.append("odb::dbBox_create $region [expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}] "
+                         "[expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}]" % box)
+            lines.append("odb::dbGroup_create $region %s" % group)
+            count = 0
+            for component in layout.components.values():
+                match = re.match(port_pattern, component.name)
+                if match and int(match.group(1)) in pair and component.name not in bank_names:
+                    members[component.name] = group
+                    count += 1
+            print("%s: %d port cells of banks %d and %d" % (group, count, pair[0], pair[1]))
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     with open(args.members, "w") as out:
-        for name, lane in sorted(lanes.items()):
-            out.write("%d %s\n" % (lane, name))
+        for name, group in sorted(members.items()):
+            out.write("%s %s\n" % (group, name))
 
 
 if __name__ == "__main__":

@@ -6,26 +6,26 @@ set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_routing_layers -signal $signal_layers
 
-# LANE REGIONS
+# PLACEMENT REGIONS
 source $::env(LAYOUT_DIR)/4_1_regions.tcl
 set block [ord::get_db_block]
 set members [open $::env(LAYOUT_DIR)/4_1_lanes.txt]
 set missing 0
 while {[gets $members line] >= 0} {
-  lassign [split $line " "] lane name
+  lassign [split $line " "] group name
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     incr missing
     continue
   }
-  [$block findGroup lane_$lane] addInst $inst
+  [$block findGroup $group] addInst $inst
 }
 close $members
 foreach group [$block getGroups] {
-  puts "lane regions: [$group getName] holds [llength [$group getInsts]] cells"
+  puts "regions: [$group getName] holds [llength [$group getInsts]] cells"
 }
 if {$missing > 0} {
-  error "lane regions: $missing members not in the database"
+  error "regions: $missing members not in the database"
 }
 
 # SRAM CAPTURE FLIP-FLOPS

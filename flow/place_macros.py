@@ -79,11 +79,16 @@ def main():
     field_centre = (map_top + halo_pin + core_y1) / 2
     lower_channel = snap_down(field_centre - field_height / 2 + height, core_y0, row)
     upper_channel = lower_channel + channel + pair_gap
-    west_x = snap_down(centre_x - number(settings, "column_gap") / 2 - bank.width, core_x0, site)
-    east_x = snap_up(west_x + bank.width + number(settings, "column_gap"), core_x0, site)
+    # The columns stand against the west and east core edges, one halo in, so that the lanes
+    # between them are equally far from both and no crossbar wire has to cross a column.
+    west_x = snap_up(core_x0 + halo, core_x0, site)
+    east_x = snap_down(core_x1 - halo - bank.width, core_x0, site)
+    if east_x - west_x - bank.width < 4 * halo:
+        sys.exit("core too narrow for two bank columns: %.2f um" % (core_x1 - core_x0))
 
     # Bank b sits in column b // 4 and row b % 4 from the north, with rows 0 and 2 turned
-    # to face south into a channel and rows 1 and 3 to face north.
+    # to face south into a channel and rows 1 and 3 to face north. Banks l and l + 4, the two
+    # home banks of lane l, are therefore level with each other on both sides of the lanes.
     placements = []
     row_bottom = {
         0: upper_channel + channel,
@@ -123,11 +128,10 @@ def main():
 
     print("field: columns at x %.2f and %.2f, rows at y %s" % (
         west_x, east_x, " ".join("%.2f" % row_bottom[level] for level in range(4))))
-    print("field: %.2f x %.2f um, channels %.2f um, pair gap %.2f um" % (
-        east_x + bank.width - west_x, field_height, channel, pair_gap - 2 * height))
-    print("field: side strips %.2f and %.2f um, north band %.2f um, south band %.2f um above the maps" % (
-        west_x - halo - core_x0, core_x1 - east_x - bank.width - halo,
-        core_y1 - field_top, row_bottom[3] - halo - map_top - halo_pin))
+    print("field: columns %.2f um tall, channels %.2f um, pair gap %.2f um" % (
+        field_height, channel, pair_gap - 2 * height))
+    print("field: lanes span %.2f um between the columns, north band %.2f um, south band %.2f um above the maps" % (
+        east_x - west_x - bank.width - 2 * halo, core_y1 - field_top, row_bottom[3] - halo - map_top - halo_pin))
 
 
 if __name__ == "__main__":

@@ -24,10 +24,21 @@ def side_pins(ports, patterns, taken):
     return ordered
 
 
+def bank_field_top(path, pattern):
+    """Top of the bank halos, from the blockage lines of the macro placement."""
+    tops = [float(match.group(2)) for match in re.finditer(
+        r"^create_blockage -inst \{(\S+)\} -region \{\S+ \S+ \S+ (\S+)\}", open(path).read(), re.M)
+        if re.match(pattern, match.group(1))]
+    if not tops:
+        sys.exit("%s: no bank blockages" % path)
+    return max(tops)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--macros", required=True, help="macro placement script")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -58,12 +69,17 @@ def main():
                      "-force_to_die_boundary" % (name, layer, x, die_y1 - 0.5))
 
     # WEST AND EAST EDGES
-    # Pins run from north to south in list order, centred on the edge.
+    # The bank columns fill the middle of both side edges, so the pins run from north to
+    # south in list order, centred between the bank halos and the north end of the edge.
     step = number(settings, "pin_pitch_side")
     layer = settings["pin_layer_side"]
+    field_top = bank_field_top(args.macros, settings["bank_instances"])
     for side, x in (("west", die_x0 + 0.5), ("east", die_x1 - 0.5)):
         names = plan[side]
-        start = (die_y0 + die_y1) / 2 + (len(names) - 1) * step / 2
+        span = (len(names) - 1) * step
+        if span > die_y1 - field_top - 2 * step:
+            sys.exit("%d %s pins do not fit above the bank field" % (len(names), side))
+        start = (field_top + die_y1) / 2 + span / 2
         start = die_y0 + math.floor((start - die_y0) / pitch_y) * pitch_y
         for index, name in enumerate(names):
             y = start - index * step

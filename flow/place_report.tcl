@@ -147,11 +147,10 @@ foreach inst [$block getInsts] {
 }
 set halo [expr {round($halo_pin_edge * $dbu)}]
 set channels {}
-foreach {upper lower name} {0 1 upper 2 3 lower} {
+foreach {upper lower name} {0 1 west_upper 2 3 west_lower 4 5 east_upper 6 7 east_lower} {
   set top [[dict get $banks $upper] getBBox]
   set bottom [[dict get $banks $lower] getBBox]
-  set east [[dict get $banks [expr {$upper + 4}]] getBBox]
-  set box [list [$top xMin] [expr {[$bottom yMax] + $halo}] [$east xMax] [expr {[$top yMin] - $halo}]]
+  set box [list [$top xMin] [expr {[$bottom yMax] + $halo}] [$top xMax] [expr {[$top yMin] - $halo}]]
   lassign [fill [list $box] $cells] percent area
   puts [format "channel %s: %.1f %% of %.0f um2" $name $percent $area]
   lappend channels $box
@@ -202,6 +201,8 @@ global_route -allow_congestion -congestion_report_file $congestion_file
 set mouth [expr {round(50 * $dbu)}]
 set total 0
 set at_mouths 0
+set over_banks 0
+set bank_boxes [lmap inst [dict values $banks] {set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
 if {![file exists $congestion_file]} {
   error "global routing wrote no congestion report"
 }
@@ -219,5 +220,12 @@ foreach {all x0 y0 x1 y1} $markers {
       break
     }
   }
+  foreach box $bank_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      incr over_banks
+      break
+    }
+  }
 }
-puts "congestion: $total gcells over capacity, $at_mouths of them at the channel mouths"
+puts "congestion: $total gcells over capacity, $at_mouths of them at the channel mouths, $over_banks over the banks"

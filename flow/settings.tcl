@@ -17,7 +17,6 @@ set table_instances {^u_seq\.u_table\.u_macro$}
 set halo_pin_edge 5.0
 set halo_other 20.0
 set pin_channel 100.0                   ;# least, between facing pin edges
-set column_gap 60.0
 
 # Metal2 and Metal4 run north-south, Metal1, Metal3 and Metal5 east-west.
 set track_pitch_x 0.48
@@ -43,8 +42,7 @@ set m5_strap_width 2.0
 set m5_strap_pitch 30.24                ;# 8 rows
 set m5_strap_offset 1.89                ;# strap centre, mid-row
 set m5_strap_spacing 13.12              ;# VSS 4 rows above VDD
-# One TopMetal1 pair straddles the middle of the core, so the short rails between the bank
-# columns are crossed by both nets.
+# One TopMetal1 pair straddles the middle of the core, where the lanes lie.
 set tm1_strap_width 6.0
 set tm1_strap_pitch 90.0
 set tm1_strap_spacing 4.0
@@ -55,9 +53,10 @@ set scan_lockup sg13g2_dllrq_1
 set scan_chains 8
 set sync_first_stage {_sync\.stage0}
 
-# LANE REGIONS
+# PLACEMENT REGIONS
 set lane_instances {^gen_lane\[(\d+)\]\.u_lane\.}
 set lane_density 0.62
+set bank_ports {^gen_bank\[(\d+)\]\.}
 
 # PLACEMENT
 # Wire values per um for estimates before routing, from the correlation of OpenROAD-flow-scripts
@@ -69,6 +68,6 @@ set clock_wire_capacitance 1.44812e-4
 set place_density 0.66
 
 # PLACED REPORTS
-set crossbar_start {^gen_bank\[\d+\]\.u_bank\.capture}
+set crossbar_start {^gen_bank\[(\d+)\]\.u_bank\.capture}
 set lane_operand {^gen_lane\[\d+\]\.u_lane\.operand}
 set fma_instances {^gen_lane\[\d+\]\.u_lane\.u_fma\.}

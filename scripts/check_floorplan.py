@@ -18,7 +18,7 @@ ASPECT_TOLERANCE = 0.01
 HALO_PIN_EDGE = 5.0
 HALO_OTHER = 20.0
 PIN_CHANNEL = 100.0
-COLUMN_GAP = 60.0
+SITE = 0.48
 SIDES = {
     "west": ["smp_*"],
     "east": ["est_*"],
@@ -57,7 +57,6 @@ def check_settings(check, settings):
     check.expect(number(settings, "halo_pin_edge") >= HALO_PIN_EDGE, "settings: halo_pin_edge below 5 um")
     check.expect(number(settings, "halo_other") >= HALO_OTHER, "settings: halo_other below 20 um")
     check.expect(number(settings, "pin_channel") >= PIN_CHANNEL, "settings: pin_channel below 100 um")
-    check.expect(near(number(settings, "column_gap"), COLUMN_GAP, 1e-9), "settings: column_gap is not 60 um")
     check.expect(settings["signal_layers"] == SIGNAL_LAYERS,
                  "settings: signal layers %s, target %s" % (settings["signal_layers"], SIGNAL_LAYERS))
     for name in ("pin_layer_north", "pin_layer_side"):
@@ -159,10 +158,16 @@ def check_macros(check, settings, layout, cells):
                 bottom = boxes[banks[column + upper + 1].name]
                 check.expect(top[1] - bottom[3] >= PIN_CHANNEL - 0.01,
                              "macros: channel under %s is %.2f um" % (banks[column + upper].name, top[1] - bottom[3]))
+        # The columns stand one halo inside the west and east core edges, and the two home
+        # banks of a lane sit level with each other.
         for level in range(4):
             west, east = boxes[banks[level].name], boxes[banks[level + 4].name]
-            check.expect(near(east[0] - west[2], COLUMN_GAP, 0.5) and west[2] <= east[0],
-                         "macros: columns %.2f um apart at row %d" % (east[0] - west[2], level))
+            check.expect(HALO_OTHER <= west[0] - core[0] < HALO_OTHER + SITE,
+                         "macros: west column %.2f um from the core edge at row %d" % (west[0] - core[0], level))
+            check.expect(HALO_OTHER <= core[2] - east[2] < HALO_OTHER + SITE,
+                         "macros: east column %.2f um from the core edge at row %d" % (core[2] - east[2], level))
+            check.expect(near(west[1], east[1], 0.005),
+                         "macros: row %d at y %.2f in the west and %.2f in the east" % (level, west[1], east[1]))
 
 
 def side_of(pin, die):

@@ -23,7 +23,7 @@ CORE = (9600, 7560, 2649600, 1655640)          # 2640 x 1648.08 um, 436 rows
 DIE = (0, 0, 2659200, 1663200)
 BANK_SIZE = (784480, 118780)
 TABLE_SIZE = (596480, 118780)
-BANK_X = (505520, 1350000)
+BANK_X = (29760, 1845120)
 BANK_Y = {0: (1000460, "N"), 1: (779620, "FS"), 2: (620840, "N"), 3: (400000, "FS")}
 MAP_X = (148160, 972640, 1797120)
 MAP_Y = 9740
@@ -144,8 +144,8 @@ def test_good_layout_passes(tmp_path, good):
 
 
 @pytest.mark.parametrize("old, new, miss", [
-    ("gen_bank\\[0\\].u_bank.u_sram.u_macro %s + FIXED ( 505520 1000460 ) N" % BANK,
-     "gen_bank\\[0\\].u_bank.u_sram.u_macro %s + FIXED ( 505520 1000460 ) FS" % BANK,
+    ("gen_bank\\[0\\].u_bank.u_sram.u_macro %s + FIXED ( 29760 1000460 ) N" % BANK,
+     "gen_bank\\[0\\].u_bank.u_sram.u_macro %s + FIXED ( 29760 1000460 ) FS" % BANK,
      "gen_bank[0].u_bank.u_sram.u_macro faces north"),
     ("u_seq.u_table.u_macro %s + FIXED ( 1031360 1400000 ) N" % TABLE,
      "u_seq.u_table.u_macro %s + FIXED ( 1031360 1400000 ) FS" % TABLE,
@@ -159,9 +159,11 @@ def test_good_layout_passes(tmp_path, good):
     ("NEW TopMetal1 6000 + SHAPE STRIPE ( 1324600 7340 )",
      "NEW TopMetal2 6000 + SHAPE STRIPE ( 1324600 7340 )",
      "supply net VDD has wires on TopMetal2"),
-    ("RECT ( 485520 995460 )", "RECT ( 495520 995460 )",
+    ("RECT ( 9760 995460 )", "RECT ( 19760 995460 )",
      "gen_bank[0].u_bank.u_sram.u_macro halo 10.00 um on the west"),
-    ("( 1350000 400000 ) FS", "( 1340000 400000 ) FS", "columns 50.00 um apart at row 3"),
+    ("( 1845120 400000 ) FS", "( 1835520 400000 ) FS", "east column 29.60 um from the core edge at row 3"),
+    ("( 29760 400000 ) FS", "( 39360 400000 ) FS", "west column 29.76 um from the core edge at row 3"),
+    ("( 29760 400000 ) FS", "( 29760 403780 ) FS", "row 3 at y 403.78 in the west and 400.00 in the east"),
     ("- link_3 ( chain_3_a Q ) ( chain_3_b SCD ) ;", "- link_3 ( chain_3_a Q ) ;",
      "chain 3 does not reach scan_out[3]"),
     ("- filler_0 sg13g2_buf_16", "- filler_0 sg13g2_dfrbpq_1", "flip-flops are not sg13g2_sdfrbpq_1"),
