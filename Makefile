@@ -94,3 +94,25 @@ tool-versions:
 
 # LAYOUT
 -include flow/flow.mk
+
+# TESTS
+# The test command of the README and of CI. Sign-off's own checks run through the signoff
+# command with their own output folders, since a run empties its folder.
+SIGNOFF_CONFIG = signoff/kf_observer.toml
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test test-python test-unit signoff-function signoff-early
+
+test: test-python test-unit signoff-function check-floorplan signoff-early equiv
+
+test-python:
+	$(PYTHON) -m pytest -q tests/model tests/scripts tests/unit
+
+test-unit:
+	$(MAKE) -f tools/unit.mk unit UNIT_BUILD=$(BUILD)/unit
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/function
+
+signoff-early: $(LAYOUT_DIR)/4_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
