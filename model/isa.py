@@ -36,12 +36,13 @@ INTERPOLATE = 12
 OUT_VALUE = 13
 OUT_SEND = 14
 MARK = 15
+REPEAT = 16
 
 CONTROL_NAMES = {
     NOP: "NOP", HALT: "HALT", WAIT_STROBE: "WAIT_STROBE", LOOP: "LOOP", JUMP: "JUMP",
     SKIP: "SKIP", CLEAR_FLAGS: "CLEAR_FLAGS", FLIP: "FLIP", WAIT: "WAIT", DS: "DS",
     BWRITE: "BWRITE", POSITION: "POSITION", INTERPOLATE: "INTERPOLATE",
-    OUT_VALUE: "OUT_VALUE", OUT_SEND: "OUT_SEND", MARK: "MARK",
+    OUT_VALUE: "OUT_VALUE", OUT_SEND: "OUT_SEND", MARK: "MARK", REPEAT: "REPEAT",
 }
 KIND_NAMES = {FMA: "FMA", LOAD: "LOAD", STORE: "STORE"}
 
@@ -85,8 +86,10 @@ DS_BAD = 8
 DS_RECIP = 0
 DS_SQRT = 1
 
-# loop step codes
+# loop and repeat step codes
 STEP_CODES = {0: 0, 1: 1, 2: 2, -1: 3}
+ADJUST_CODES = {0: 0, 1: 1, -1: 3}
+ADJUST_VALUES = {0: 0, 1: 1, 3: -1}
 STEP_VALUES = {0: 0, 1: 1, 2: 2, 3: -1}
 STEP_FIELDS = ("ra", "rb", "rd", "element", "delta", "slot")
 
@@ -280,13 +283,7 @@ def mark(bits):
 
 def loop_word(body, inner=1, outer=1, inner_steps=None, outer_steps=None):
     """LOOP word for a body of 1 to 4 instructions; steps are dicts of field -> 0, 1, 2, -1."""
-    bits = 0
-    for shift, steps in ((12, inner_steps or {}), (0, outer_steps or {})):
-        for name in steps:
-            if name not in STEP_FIELDS:
-                raise ValueError("unknown step field %s" % name)
-        for index, name in enumerate(STEP_FIELDS):
-            bits |= STEP_CODES[steps.get(name, 0)] << (shift + 10 - 2 * index)
+    bits = _steps_field(inner_steps or {}, 12) | _steps_field(outer_steps or {}, 0)
     bits |= _put(body - 1, 1, 0, "body") << 24
     bits |= _put(outer - 1, 5, 0, "outer") << 26
     bits |= _put(inner - 1, 7, 0, "inner") << 32
@@ -298,11 +295,41 @@ def loop_fields(word):
     body = _field(word, 25, 24) + 1
     outer = _field(word, 31, 26) + 1
     inner = _field(word, 39, 32) + 1
-    steps = []
-    for shift in (12, 0):
-        steps.append({name: STEP_VALUES[_field(word, shift + 11 - 2 * index, shift + 10 - 2 * index)]
-                      for index, name in enumerate(STEP_FIELDS)})
-    return body, inner, outer, steps[0], steps[1]
+    return body, inner, outer, _steps_of(word, 12), _steps_of(word, 0)
+
+
+def _steps_field(steps, shift):
+    bits = 0
+    for name in steps:
+        if name not in STEP_FIELDS:
+            raise ValueError("unknown step field %s" % name)
+    for index, name in enumerate(STEP_FIELDS):
+        bits |= STEP_CODES[steps.get(name, 0)] << (shift + 10 - 2 * index)
+    return bits
+
+
+def _steps_of(word, shift):
+    return {name: STEP_VALUES[_field(word, shift + 11 - 2 * index, shift + 10 - 2 * index)]
+            for index, name in enumerate(STEP_FIELDS)}
+
+
+def repeat_word(length, count, steps=None, adjust=0):
+    """REPEAT word for a block of 1 to 256 words run 1 to 256 times."""
+    bits = _steps_field(steps or {}, 12)
+    bits |= ADJUST_CODES[adjust] << 10
+    bits |= _put(length - 1, 7, 0, "length") << 24
+    bits |= _put(count - 1, 7, 0, "count") << 32
+    return CONTROL << 46 | REPEAT << 40 | bits
+
+
+def repeat_fields(word):
+    """Block length, pass count, step dict and inner-count adjustment (+1, -1 or 0)."""
+    length = _field(word, 31, 24) + 1
+    count = _field(word, 39, 32) + 1
+    code = _field(word, 11, 10)
+    if code == 2:
+        raise ValueError("reserved count adjustment in REPEAT word %#014x" % word)
+    return length, count, _steps_of(word, 12), ADJUST_VALUES[code]
 
 
 def assemble(item):
@@ -320,9 +347,12 @@ def disassemble(word):
             ins.delta, ins.ra, ins.rb, ins.rd, ins.mode, " neg" if ins.neg else "",
             " low" if ins.low else "")
         return text
+    show = lambda steps: ",".join("%s%+d" % (k, v) for k, v in steps.items() if v)
+    if ins.op == REPEAT:
+        length, count, steps, adjust = repeat_fields(word)
+        return "REPEAT length=%d count=%d [%s] adjust=%+d" % (length, count, show(steps), adjust)
     if ins.op == LOOP:
         body, inner, outer, inner_steps, outer_steps = loop_fields(word)
-        show = lambda steps: ",".join("%s%+d" % (k, v) for k, v in steps.items() if v)
         return "LOOP body=%d inner=%d [%s] outer=%d [%s]" % (body, inner, show(inner_steps),
                                                            outer, show(outer_steps))
     return "%s reg=%d el=%d d=%d bits=%#x" % (ins.name, ins.region, ins.element, ins.delta,

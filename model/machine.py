@@ -76,6 +76,8 @@ class Machine:
             raise ScheduleError("program of %d words" % len(self.program))
         self.pad = pad
         self.table_words = table_words
+        self.redirect_bubbles = 2
+        self.blocks = []
         self.padding = {}
         self.loop_depth = 0
         self.interp_cycles = interp_cycles
@@ -245,9 +247,9 @@ class Machine:
                 row = lane
             else:
                 row = lane + self.lanes * ins.slot
-            ok = row < rows and not (ins.low and row >= 12)
-            if ins.slot == 7 and not ok:
-                raise ScheduleError("slot 7 with lane %d inactive at pc %d" % (lane, self.pc))
+            # With slot 7 every lane is active; an access that needs its row then fails in
+            # locate() when the row is outside the region.
+            ok = ins.slot == 7 or (row < rows and not (ins.low and row >= 12))
             if ok:
                 active.append((lane, row, 1 if lane >= 8 else 0))
         return active
@@ -566,9 +568,9 @@ class Machine:
                 self.last_update_cycles = cycle - self.update_start
                 self.update_cycles.append(self.last_update_cycles)
                 self.profiles.append((self.update_start, cycle, dict(self.pc_first)))
-            if bits & 4:
-                if self.strobe_cycle is None:
-                    raise ScheduleError("sample end outside a sample at pc %d" % self.pc)
+            # A sample end before the first accepted strobe (the update after CTRL.RUN)
+            # records nothing here.
+            if bits & 4 and self.strobe_cycle is not None:
                 self.last_sample_cycles = cycle - self.strobe_cycle
                 self.sample_cycles.append(self.last_sample_cycles)
         else:
@@ -599,35 +601,83 @@ class Machine:
             raise ScheduleError("pc %d outside the program" % address)
         return self.program[address]
 
-    def run_loop(self, word):
+    def offsets(self):
+        """Field offsets of the enclosing REPEAT blocks and their inner-count adjustment."""
+        total = {name: 0 for name in isa.STEP_FIELDS}
+        adjust = 0
+        for block in self.blocks:
+            for name in isa.STEP_FIELDS:
+                total[name] += block["pass"] * block["steps"][name]
+            adjust += block["pass"] * block["adjust"]
+        return total, adjust
+
+    def run_loop(self, word, base):
         body, inner, outer, inner_steps, outer_steps = isa.loop_fields(word)
-        base = [isa.decode(self.word(self.pc + 1 + k)) for k in range(body)]
-        for k, ins in enumerate(base):
-            if ins.kind == isa.CONTROL:
-                if ins.op not in isa.BODY_CONTROLS:
-                    raise ScheduleError("%s in a loop body at pc %d" % (ins.name, self.pc + 1 + k))
-                for name in ("ra", "rb", "rd", "slot"):
-                    if ins.op != isa.NOP and (inner_steps[name] or outer_steps[name]):
-                        raise ScheduleError("register or slot step on a control instruction")
+        offset, adjust = self.offsets()
+        inner += adjust
         loop_pc = self.pc
+        self.check_inside(loop_pc + body)
         self.pc_first.setdefault(loop_pc, self.now)
+        if inner <= 0:
+            self.now += 1 + self.redirect_bubbles
+            self.executed += 1
+            self.pc = loop_pc + 1 + body
+            return
+        code = [isa.decode(self.word(loop_pc + 1 + k)) for k in range(body)]
+        for k, ins in enumerate(code):
+            if ins.kind == isa.CONTROL and ins.op not in isa.BODY_CONTROLS:
+                raise ScheduleError("%s in a loop body at pc %d" % (ins.name, loop_pc + 1 + k))
         self.now += 1
+        self.executed += 1
         self.loop_depth = 1
         self.loop_pc = loop_pc
         self.loop_start = self.now
         for j in range(outer):
             for i in range(inner):
-                for k, ins in enumerate(base):
+                for k, ins in enumerate(code):
                     self.pc = loop_pc + 1 + k
-                    fields = {}
-                    for name in isa.STEP_FIELDS:
-                        value = getattr(ins, name) + i * inner_steps[name] + j * outer_steps[name]
-                        fields[name] = value % (8 if name == "slot" else 32)
-                    if ins.kind == isa.CONTROL:
-                        fields = {"element": fields["element"], "delta": fields["delta"]}
-                    self.issue(replace_fields(ins, fields))
+                    shift = {name: offset[name] + i * inner_steps[name] + j * outer_steps[name]
+                             for name in isa.STEP_FIELDS}
+                    self.issue(apply_offsets(ins, shift))
         self.loop_depth = 0
         self.pc = loop_pc + 1 + body
+
+    # REPEAT BLOCKS
+
+    def start_repeat(self, word):
+        length, count, steps, adjust = isa.repeat_fields(word)
+        if len(self.blocks) == 2:
+            raise ScheduleError("REPEAT nested three deep at pc %d" % self.pc)
+        start = self.pc + 1
+        end = start + length
+        self.check_inside(end - 1)
+        if end > len(self.program):
+            raise ScheduleError("REPEAT block at pc %d runs past the program" % self.pc)
+        self.pc_first.setdefault(self.pc, self.now)
+        self.now += 1
+        self.executed += 1
+        self.blocks.append({"start": start, "end": end, "count": count, "pass": 0,
+                            "steps": steps, "adjust": adjust})
+        self.pc = start
+
+    def check_inside(self, last):
+        """A word at address last must lie inside every enclosing block."""
+        for block in self.blocks:
+            if not block["start"] <= last < block["end"]:
+                raise ScheduleError("word %d crosses the end of a block at pc %d" % (last, self.pc))
+
+    def close_blocks(self):
+        """Back edge or exit of every block that ends before the current pc."""
+        while self.blocks and self.pc == self.blocks[-1]["end"]:
+            block = self.blocks[-1]
+            if block["pass"] + 1 < block["count"]:
+                block["pass"] += 1
+                self.pc = block["start"]
+                self.now += self.redirect_bubbles
+                return
+            self.blocks.pop()
+        if self.blocks and not self.blocks[-1]["start"] <= self.pc < self.blocks[-1]["end"]:
+            raise ScheduleError("control left a block at pc %d" % self.pc)
 
     def strobe(self):
         """Accept the next sample; returns False when there is none."""
@@ -652,14 +702,22 @@ class Machine:
         self.samples = samples
         self.overruns = []
         self.pc = 0
+        self.blocks = []
         while not self.halted:
             if self.executed > max_instructions:
                 raise ScheduleError("instruction limit reached")
             word = self.word(self.pc)
             ins = isa.decode(word)
-            if ins.kind == isa.CONTROL and ins.op == isa.LOOP:
-                self.run_loop(word)
+            if ins.kind == isa.CONTROL and ins.op == isa.REPEAT:
+                self.start_repeat(word)
                 continue
+            if ins.kind == isa.CONTROL and ins.op == isa.LOOP:
+                self.run_loop(word, self.pc)
+                self.close_blocks()
+                continue
+            offset, _ = self.offsets()
+            if self.blocks:
+                ins = apply_offsets(ins, offset)
             if ins.kind == isa.CONTROL and ins.op in (isa.HALT, isa.WAIT_STROBE, isa.JUMP,
                                                       isa.SKIP, isa.WAIT):
                 cycle = self.schedule(ins, self.earliest(ins))
@@ -669,31 +727,51 @@ class Machine:
                 if ins.op == isa.HALT:
                     self.halted = True
                 elif ins.op == isa.WAIT_STROBE:
+                    if self.blocks:
+                        raise ScheduleError("WAIT_STROBE inside a block at pc %d" % self.pc)
                     if not self.strobe():
                         self.halted = True
                         break
                     self.pc += 1
                 elif ins.op == isa.JUMP:
+                    if self.blocks:
+                        raise ScheduleError("JUMP inside a block at pc %d" % self.pc)
                     self.pc = ins.low_bits & (0xFFFF if self.table_words > isa.TABLE_WORDS else 0xFF)
+                    self.now += self.redirect_bubbles
                 elif ins.op == isa.SKIP:
                     count = ins.low_bits & 0xF
                     if self.condition_holds(ins.low_bits, cycle):
-                        for k in range(1, count + 1):
-                            skipped = isa.decode(self.word(self.pc + k))
-                            if skipped.kind == isa.CONTROL and skipped.op == isa.LOOP:
-                                raise ScheduleError("SKIP over a LOOP at pc %d" % self.pc)
+                        if count:
+                            self.check_inside(self.pc + count)
                         self.pc += count + 1
+                        self.now += self.redirect_bubbles
                     else:
                         self.pc += 1
                 else:
                     self.pc += 1
+                self.close_blocks()
                 continue
             self.issue(ins)
             self.pc += 1
+            self.close_blocks()
         return self.outputs
 
 
-def replace_fields(ins, fields):
+def apply_offsets(ins, shift):
+    """The instruction with loop and block offsets added to its stepping fields."""
+    if ins.kind != isa.CONTROL:
+        fields = {name: (getattr(ins, name) + shift[name]) % (8 if name == "slot" else 32)
+                  for name in isa.STEP_FIELDS}
+        return replace(ins, **fields)
+    if not (shift["element"] or shift["delta"]):
+        return ins
+    fields = {"element": (ins.element + shift["element"]) % 32,
+              "delta": (ins.delta + shift["delta"]) % 32}
+    if ins.op == isa.BWRITE:
+        bits = ins.low_bits
+        row = ((bits >> 13) + shift["delta"]) & 0x1F
+        element = ((bits >> 8) + shift["element"]) & 0x1F
+        fields["low_bits"] = (bits & ~(0x3FF << 8)) | row << 13 | element << 8
     return replace(ins, **fields)
 
 

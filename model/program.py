@@ -1,107 +1,131 @@
+import contextlib
 import math
 
 import isa
 from isa import (AB, BROADCAST, CONST, DIVIDE, HS, INTERP, K_LIVE, K_SPARE, MW, NONE, P_LIVE,
-                 P_SPARE, PARTNER, ROW, RN, SAMPLE, SC, UV, WORK, XV)
-from isa import MODE_RB_RD, MODE_RB_X, MODE_RB_ZERO, MODE_X_RB, MODE_X_RD, MODE_X_ZERO
+                 P_SPARE, PARTNER, ROW, RN, SAMPLE, UV, WORK, XV)
+from isa import MODE_RB_RD, MODE_RB_X, MODE_X_RB, MODE_X_ZERO
 
 ONE = 31
 ZERO = 30
 STATES = 24
 SENSORS = 12
 
-# XV elements
-X_STATE, X_PRIOR, X_POST, X_AX, X_Q0, X_Q1, X_PARITY, X_COPARITY = range(8)
+# XV elements: state, own and partner entries of A, A x, Q in column order, own and next
+# entries of Q
+X_STATE, X_AOWN, X_APART, X_AX, X_Q0, X_Q1, X_QOWN, X_QNEXT = range(8)
 # HS elements
 H_G, H_HAX, H_YHAT = 6, 12, 13
-# HS element holding the last clean command above eight lanes
-COMMAND_ELEMENT = 15
-# P_SPARE element holding 1/C[j][j] next to the copied factor
-RECIP_ELEMENT = 12
+# WORK rows 0 to 11: S and then C (elements 0 to 11), h (12 to 23, rigid then flexible)
+W_H = 12
+W_FLEX = 18
 
 
 class Emitter:
-    """Program builder with the padding WAITs found by the simulator."""
+    """Program tree of words, loops and repeat blocks, flattened with padding WAITs."""
 
-    def __init__(self, lanes):
-        self.lanes = lanes
-        self.phases = 2 if lanes > 8 else 1
-        self.items = []
-        self.labels = {}
-        self.jumps = []
-        self.steps = []
+    def __init__(self):
+        self.root = []
+        self.stack = [self.root]
+        self.blocks = []
+        self.keys = 0
 
-    def label(self, name):
-        self.labels[name] = len(self.items)
+    def key(self):
+        self.keys += 1
+        return self.keys
 
-    def step(self, name):
-        self.steps.append((name, len(self.items)))
+    def add(self, node):
+        self.stack[-1].append(node)
 
     def emit(self, *items):
-        self.items.extend(items)
+        for item in items:
+            self.add(("word", self.key(), item))
+
+    def label(self, name):
+        self.add(("label", name))
+
+    def step(self, name):
+        self.add(("step", name))
 
     def jump(self, name):
-        self.jumps.append(len(self.items))
-        self.items.append(("jump", name))
-
-    def wait(self, cycles):
-        while cycles > 0:
-            self.items.append(isa.wait(min(cycles, 256)))
-            cycles -= 256
+        self.add(("jump", self.key(), name))
 
     def loop(self, body, inner=1, inner_steps=None, outer=1, outer_steps=None):
-        if inner < 1 or outer < 1:
+        """LOOP node; inner is the count as written, before any REPEAT adjustment."""
+        adjusting = any(block[4] for block in self.blocks)
+        if inner * outer == 1 and not adjusting:
+            self.emit(*body)
             return
-        if inner * outer == 1:
-            self.items.extend(body)
-            return
-        self.items.append(isa.loop_word(len(body), inner, outer, inner_steps, outer_steps))
-        self.items.extend(body)
+        self.add(("loop", self.key(), isa.loop_word(len(body), inner, outer, inner_steps,
+                                                    outer_steps), list(body)))
+
+    @contextlib.contextmanager
+    def repeat(self, count, steps=None, adjust=0):
+        node = ("repeat", self.key(), count, steps or {}, adjust, [])
+        self.add(node)
+        self.stack.append(node[5])
+        self.blocks.append(node)
+        yield node
+        self.blocks.pop()
+        self.stack.pop()
 
     def assemble(self, pads):
-        """Words with WAITs before the items in pads, and the map from pc to item."""
-        position = []
-        words = []
-        for index, item in enumerate(self.items):
-            cycles = pads.get(index, 0)
-            while cycles > 0:
-                words.append(isa.wait(min(cycles, 256)))
-                position.append(index)
-                cycles -= 256
-            position.append(index)
-            words.append(item)
-        pc_of = {}
-        for pc, index in enumerate(position):
-            pc_of.setdefault(index, pc)
-        first = {}
-        for pc, index in enumerate(position):
-            first.setdefault(index, pc)
-        result = []
-        for item in words:
-            if isinstance(item, tuple):
-                target = first[self.labels[item[1]]]
-                result.append(isa.encode(isa.jump(target, wide=len(words) > isa.TABLE_WORDS)))
-            else:
-                result.append(isa.assemble(item))
-        steps = [(name, first[index]) for name, index in self.steps]
-        return result, position, steps
+        """Words, the item key of every pc, and the first pc of every step."""
+        words, keys, labels, steps = [], [], {}, []
+
+        def flatten(nodes):
+            for node in nodes:
+                kind = node[0]
+                if kind == "label":
+                    labels[node[1]] = len(words)
+                    continue
+                if kind == "step":
+                    steps.append((node[1], len(words)))
+                    continue
+                key = node[1]
+                cycles = pads.get(key, 0)
+                while cycles > 0:
+                    words.append(isa.encode(isa.wait(min(cycles, 256))))
+                    keys.append(key)
+                    cycles -= 256
+                if kind == "word":
+                    words.append(isa.assemble(node[2]))
+                    keys.append(key)
+                elif kind == "jump":
+                    words.append(("jump", node[2]))
+                    keys.append(key)
+                elif kind == "loop":
+                    words.append(node[2])
+                    keys.append(key)
+                    for item in node[3]:
+                        words.append(isa.assemble(item))
+                        keys.append(key)
+                else:
+                    _, _, count, block_steps, adjust, children = node
+                    at = len(words)
+                    words.append(None)
+                    keys.append(key)
+                    flatten(children)
+                    words[at] = isa.repeat_word(len(words) - at - 1, count, block_steps, adjust)
+
+        flatten(self.root)
+        wide = len(words) > isa.TABLE_WORDS
+        for pc, word in enumerate(words):
+            if isinstance(word, tuple):
+                words[pc] = isa.encode(isa.jump(labels[word[1]], wide=wide))
+        return words, keys, steps
 
 
-def lane_count(rows, lanes):
+def slots(rows, lanes):
     return math.ceil(rows / lanes)
 
 
 class Generator:
     def __init__(self, lanes):
         self.lanes = lanes
-        self.ns = lane_count(STATES, lanes)
-        self.nh = lane_count(SENSORS, lanes)
-        self.e = Emitter(lanes)
-
-    # HELPERS
-
-    def sensor_width(self, slot):
-        return min(SENSORS, (slot + 1) * self.lanes)
+        self.ns = slots(STATES, lanes)
+        self.nh = slots(SENSORS, lanes)
+        self.e = Emitter()
 
     # INIT
 
@@ -111,109 +135,92 @@ class Generator:
         e.emit(isa.load(ONE, ROW, CONST, 0, slot=7))
         e.emit(isa.fma(ONE, ZERO, ROW, CONST, 0, rb=ONE, mode=MODE_RB_X, neg=1, slot=7))
 
-        # PARITY TABLE
+        # parity pattern, read back at relative element 0
         e.loop([isa.store(ZERO, WORK, 0), isa.store(ONE, WORK, 1)],
                inner=12, inner_steps={"element": 2}, outer=self.ns, outer_steps={"slot": 1})
-        e.loop([isa.load(0, ROW, WORK, 0, relative=1)],
-               inner=self.ns, inner_steps={"rd": 1, "slot": 1})
-        e.loop([isa.fma(0, 8, ROW, CONST, 0, rb=ONE, mode=MODE_RB_X, neg=1)],
-               inner=self.ns, inner_steps={"ra": 1, "rd": 1, "slot": 1})
-        e.loop([isa.store(0, XV, X_PARITY), isa.store(8, XV, X_COPARITY)],
-               inner=self.ns, inner_steps={"ra": 1, "slot": 1})
+
+        # own and partner entries of A and Q, and the rigid h next to the flexible one
+        parity, coparity, own, partner, qown, qnext, rigid = 0, 1, 8, 9, 10, 11, 12
+        with e.repeat(self.ns, {"slot": 1}):
+            e.emit(isa.load(parity, ROW, WORK, 0, relative=1))
+            e.emit(isa.fma(ONE, coparity, ROW, CONST, 0, rb=parity, mode=MODE_RB_X, neg=1))
+            e.loop([isa.load(rigid, ROW, HS, 0)], inner=6, inner_steps={"rd": 1, "element": 1})
+            e.emit(isa.fma(coparity, own, ROW, AB, 0, mode=MODE_X_ZERO),
+                   isa.fma(coparity, partner, ROW, AB, 1, mode=MODE_X_ZERO),
+                   isa.fma(coparity, qown, ROW, XV, X_Q0, mode=MODE_X_ZERO),
+                   isa.fma(coparity, qnext, ROW, XV, X_Q1, mode=MODE_X_ZERO))
+            e.loop([isa.store(rigid, WORK, W_H, low=1)], inner=6,
+                   inner_steps={"ra": 1, "element": 1})
+            e.emit(isa.fma(parity, own, ROW, AB, 1),
+                   isa.fma(parity, partner, ROW, AB, 0),
+                   isa.fma(parity, qown, ROW, XV, X_Q1))
+            e.loop([isa.store(own, XV, X_AOWN), isa.store(qown, XV, X_QOWN)], inner=2,
+                   inner_steps={"ra": 1, "element": 1})
         e.jump("update")
 
     # FRONT PATH
 
     def front(self):
         e = self.e
-        ns, nh = self.ns, self.nh
-        u, x, y, z, innovation = 0, 6, 12, 0, 18
+        ns = self.ns
+        u, prior, predicted, innovation = 0, 6, 12, 18
+        even, odd = 0, 12
         e.label("sample")
         e.step("wait")
         e.emit(isa.wait_strobe())
         e.step("front")
 
         # COMMANDS
+        # Word 2 must have arrived before U_BAD is tested, so one command is read first. A
+        # clean command vector is saved and a faulty one replaced by the last clean one.
         e.emit(isa.load(u, SAMPLE, CONST, 5, slot=7))
-        e.emit(isa.skip(6, isa.U_BAD))
-        if self.lanes <= 8:
-            for k in range(6):
-                e.emit(isa.bwrite(SAMPLE, UV, 0, k, source_element=k))
-            e.loop([isa.load(u, BROADCAST, UV, 0, delta=0, slot=7)],
-                   inner=6, inner_steps={"rd": 1, "element": 1})
-        else:
-            # UV has 8 rows, so lanes 8 and up cannot read it; the spare element 15 of
-            # HS rows 0 to 5 holds the last clean command instead.
-            for k in range(6):
-                e.emit(isa.bwrite(SAMPLE, HS, k, COMMAND_ELEMENT, source_element=k))
-            e.loop([isa.load(u, BROADCAST, HS, COMMAND_ELEMENT, delta=0, slot=7)],
-                   inner=6, inner_steps={"rd": 1, "delta": 1})
+        e.emit(isa.skip(2, isa.U_BAD))
+        e.loop([isa.bwrite(SAMPLE, UV, 0, 0, source_element=0)], inner=6,
+               inner_steps={"element": 1})
+        e.loop([isa.load(u, BROADCAST, UV, 0, delta=0, slot=7)], inner=6,
+               inner_steps={"rd": 1, "element": 1})
 
         # PREDICTION
-        e.loop([isa.load(x, ROW, XV, X_AX)], inner=ns, inner_steps={"rd": 1, "slot": 1})
-        e.loop([isa.load(y, ROW, HS, H_HAX)], inner=nh, inner_steps={"rd": 1, "slot": 1})
-        body = [isa.fma(u, x, ROW, AB, 2), isa.fma(u, y, ROW, HS, H_G)]
-        e.loop(body, inner=ns, inner_steps={"rd": 1, "slot": 1},
+        # state slots s and s + nh next to sensor slot s
+        half = self.nh
+        assert self.ns <= 2 * half
+        e.loop([isa.load(prior, ROW, XV, X_AX), isa.load(prior + half, ROW, XV, X_AX, slot=half),
+                isa.load(predicted, ROW, HS, H_HAX)],
+               inner=half, inner_steps={"rd": 1, "slot": 1})
+        e.loop([isa.fma(u, prior, ROW, AB, 2), isa.fma(u, prior + half, ROW, AB, 2, slot=half),
+                isa.fma(u, predicted, ROW, HS, H_G)],
+               inner=half, inner_steps={"rd": 1, "slot": 1},
                outer=6, outer_steps={"ra": 1, "element": 1})
-        e.loop([isa.store(y, HS, H_YHAT), isa.store(x, XV, X_PRIOR)],
-               inner=ns, inner_steps={"ra": 1, "slot": 1})
+        e.loop([isa.load(innovation, SAMPLE, CONST, 6, slot=7)], inner=12,
+               inner_steps={"rd": 1, "element": 1})
+        e.loop([isa.store(predicted, HS, H_YHAT)], inner=ns, inner_steps={"ra": 1, "slot": 1})
+
+        # x⁻ becomes the state if it is finite, and is replaced below by a finite x⁺
+        e.emit(isa.skip(2, isa.LANE_BAD))
+        e.loop([isa.store(prior, XV, X_STATE)], inner=ns, inner_steps={"ra": 1, "slot": 1})
 
         # INNOVATIONS
-        e.loop([isa.load(innovation, SAMPLE, CONST, 6, slot=7)],
-               inner=12, inner_steps={"rd": 1, "element": 1})
-        e.loop([isa.fma(ONE, innovation, BROADCAST, HS, H_YHAT, delta=0, mode=MODE_X_RD, neg=1,
-                        slot=7)],
+        e.loop([isa.fma(ONE, innovation, BROADCAST, HS, H_YHAT, delta=0, neg=1, slot=7)],
                inner=12, inner_steps={"rd": 1, "delta": 1})
 
-        # CORRECTION
-        e.loop([isa.fma(ZERO, z, NONE, CONST, rb=ZERO, mode=MODE_RB_ZERO, slot=7)],
-               inner=ns, inner_steps={"rd": 1})
-        e.loop([isa.fma(innovation, x, ROW, K_LIVE, 0),
-                isa.fma(innovation + 1, z, ROW, K_LIVE, 1)],
+        # CORRECTION, even and odd sensors in separate sums
+        e.loop([isa.fma(innovation, even, ROW, K_LIVE, 0, rb=prior, mode=MODE_X_RB),
+                isa.fma(innovation + 1, odd, ROW, K_LIVE, 1, mode=MODE_X_ZERO)],
+               inner=ns, inner_steps={"rb": 1, "rd": 1, "slot": 1})
+        e.loop([isa.fma(innovation + 2, even, ROW, K_LIVE, 2),
+                isa.fma(innovation + 3, odd, ROW, K_LIVE, 3)],
                inner=ns, inner_steps={"rd": 1, "slot": 1},
-               outer=6, outer_steps={"ra": 2, "element": 2})
-        e.loop([isa.fma(z, x, NONE, XV, rb=ONE, mode=MODE_RB_RD)],
-               inner=ns, inner_steps={"ra": 1, "rd": 1, "slot": 1})
-        e.loop([isa.store(x, XV, X_POST)], inner=ns, inner_steps={"ra": 1, "slot": 1})
+               outer=5, outer_steps={"ra": 2, "element": 2})
+        e.loop([isa.fma(ONE, even, NONE, XV, rb=odd, mode=MODE_RB_RD)],
+               inner=ns, inner_steps={"rb": 1, "rd": 1, "slot": 1})
+        e.emit(isa.skip(2, isa.LANE_BAD))
+        e.loop([isa.store(even, XV, X_STATE)], inner=ns, inner_steps={"ra": 1, "slot": 1})
 
         # ESTIMATE
         e.step("estimate")
-        e.label("out")
         for q in range(STATES):
-            e.emit(isa.out_value(q, XV, X_POST, q))
-        e.emit(isa.skip(1, isa.LANE_BAD, negate=True))
-        e.jump("fix")
+            e.emit(isa.out_value(q, XV, X_STATE, q))
         e.emit(isa.out_send(isa.U_BAD | isa.Y_BAD | isa.LANE_BAD | isa.DS_BAD))
-
-        # COMMIT
-        e.step("commit")
-        e.loop([isa.load(0, ROW, XV, X_POST)], inner=ns, inner_steps={"rd": 1, "slot": 1})
-        e.loop([isa.store(0, XV, X_STATE)], inner=ns, inner_steps={"ra": 1, "slot": 1})
-        e.emit(isa.mark(4))
-
-    def fix(self):
-        """Fallback estimate: x⁻ when it is finite, else the previous state."""
-        e = self.e
-        ns = self.ns
-        e.label("fix")
-        e.emit(isa.clear_flags())
-        e.loop([isa.load(0, ROW, XV, X_PRIOR)], inner=ns, inner_steps={"rd": 1, "slot": 1})
-        e.loop([isa.fma(0, 8, NONE, XV, rb=ONE, mode=MODE_RB_ZERO)],
-               inner=ns, inner_steps={"ra": 1, "rd": 1, "slot": 1})
-        e.emit(isa.skip(1, isa.LANE_BAD, negate=True))
-        e.jump("use_state")
-        e.loop([isa.store(0, XV, X_POST)], inner=ns, inner_steps={"ra": 1, "slot": 1})
-        e.jump("fix_done")
-        e.label("use_state")
-        e.loop([isa.load(0, ROW, XV, X_STATE)], inner=ns, inner_steps={"rd": 1, "slot": 1})
-        e.wait(6)
-        e.loop([isa.store(0, XV, X_POST)], inner=ns, inner_steps={"ra": 1, "slot": 1})
-        e.label("fix_done")
-        e.wait(16)
-        e.emit(isa.clear_flags())
-        # A reciprocal of the zero parity of row 0 sets DS_BAD, which flags the estimate.
-        e.emit(isa.ds(isa.DS_RECIP, XV, X_PARITY, 0))
-        e.jump("out")
 
     # BACKGROUND UPDATE
 
@@ -226,298 +233,243 @@ class Generator:
         e.emit(isa.position(0, XV, X_STATE, 0))
         e.emit(isa.position(1, XV, X_STATE, 2))
         e.emit(isa.interpolate())
-        self.coefficients()
         self.prior_covariance()
-        self.output_matrix()
+        self.prior_mirror()
+        self.flexible()
         self.gain_products()
+        self.predictions()
         self.factor()
         self.substitutions()
         self.covariance()
         e.step("commit")
         e.emit(isa.skip(1, isa.LANE_BAD | isa.DS_BAD))
         e.emit(isa.flip(p=True, k=True))
-        self.predictions()
-        e.step("end")
-        e.emit(isa.mark(2))
+        e.emit(isa.mark(6))
         e.emit(isa.clear_flags())
         e.jump("sample")
 
-    def coefficients(self):
-        """Own and partner entries of A and Q per row, and A x of the committed state."""
-        e = self.e
-        ns = self.ns
-        parity, coparity, own, partner, q_partner = 0, 6, 12, 18, 24
-        e.step("coefficients")
-        e.loop([isa.load(parity, ROW, XV, X_PARITY), isa.load(coparity, ROW, XV, X_COPARITY)],
-               inner=ns, inner_steps={"rd": 1, "slot": 1})
-        e.loop([isa.fma(parity, own, ROW, AB, 1, mode=MODE_X_ZERO),
-                isa.fma(parity, partner, ROW, AB, 0, mode=MODE_X_ZERO),
-                isa.fma(coparity, q_partner, ROW, XV, X_Q1, mode=MODE_X_ZERO),
-                isa.fma(parity, parity, ROW, XV, X_Q1, mode=MODE_X_ZERO)],
-               inner=ns, inner_steps={"ra": 1, "rd": 1, "slot": 1})
-        e.loop([isa.fma(coparity, own, ROW, AB, 0),
-                isa.fma(coparity, partner, ROW, AB, 1),
-                isa.fma(coparity, parity, ROW, XV, X_Q0)],
-               inner=ns, inner_steps={"ra": 1, "rd": 1, "slot": 1})
-        e.loop([isa.store(own, K_SPARE, 0), isa.store(partner, K_SPARE, 1),
-                isa.store(parity, K_SPARE, 2), isa.store(q_partner, K_SPARE, 3)],
-               inner=ns, inner_steps={"ra": 1, "slot": 1})
-
-        # A x
-        ax = 6
-        e.loop([isa.fma(own, ax, ROW, XV, X_STATE, mode=MODE_X_ZERO)],
-               inner=ns, inner_steps={"ra": 1, "rd": 1, "slot": 1})
-        e.loop([isa.fma(partner, ax, PARTNER, XV, X_STATE)],
-               inner=ns, inner_steps={"ra": 1, "rd": 1, "slot": 1})
-        e.loop([isa.store(ax, XV, X_AX)], inner=ns, inner_steps={"ra": 1, "slot": 1})
-
     def prior_covariance(self):
-        """P⁻ = A P A' + Q, kept exactly symmetric by mirroring the computed half."""
+        """T = A P into registers, then P⁻ = T A' by column pairs, written over the T pairs.
+
+        Pair b of P⁻ lands in the registers of T pair b-2, which the same loop iteration reads
+        first. The first two pairs start ahead of the loop and the last two finish after it.
+        """
         e = self.e
-        ns = self.ns
-        own, partner = 12, 18
-        u, t = 0, 6
+        own, partner = 28, 29
+        t = 4
         e.step("prior")
+        with e.repeat(self.ns, {"slot": 1}):
+            e.emit(isa.load(own, ROW, XV, X_AOWN), isa.load(partner, ROW, XV, X_APART))
+            e.loop([isa.fma(own, t, ROW, P_LIVE, 0, mode=MODE_X_ZERO)], inner=24,
+                   inner_steps={"rd": 1, "element": 1})
+            e.loop([isa.fma(partner, t, PARTNER, P_LIVE, 0)], inner=24,
+                   inner_steps={"rd": 1, "element": 1})
+            for b in (0, 1):
+                e.emit(isa.fma(t + 2 * b, 2 * b, BROADCAST, AB, 0, delta=2 * b, mode=MODE_X_ZERO),
+                       isa.fma(t + 2 * b, 2 * b + 1, BROADCAST, AB, 0, delta=2 * b + 1,
+                               mode=MODE_X_ZERO))
+            e.loop([isa.fma(t + 1, 0, BROADCAST, AB, 1, delta=0),
+                    isa.fma(t + 1, 1, BROADCAST, AB, 1, delta=1),
+                    isa.fma(t + 4, 4, BROADCAST, AB, 0, delta=4, mode=MODE_X_ZERO),
+                    isa.fma(t + 4, 5, BROADCAST, AB, 0, delta=5, mode=MODE_X_ZERO)],
+                   inner=10, inner_steps={"ra": 2, "rd": 2, "delta": 2})
+            for b in (10, 11):
+                e.emit(isa.fma(t + 2 * b + 1, 2 * b, BROADCAST, AB, 1, delta=2 * b),
+                       isa.fma(t + 2 * b + 1, 2 * b + 1, BROADCAST, AB, 1, delta=2 * b + 1))
+            e.loop([isa.store(0, P_SPARE, 0)], inner=24, inner_steps={"ra": 1, "element": 1})
 
-        # T = A P at relative columns 8 to 25, software pipelined over the slots
-        lane_ops = 3
-        period = ns * lane_ops * e.phases
-        body = [isa.store(t, WORK, 6, relative=1),
-                isa.fma(own, t, ROW, P_LIVE, 7, relative=1, rb=u, mode=MODE_X_RB),
-                isa.fma(partner, u, PARTNER, P_LIVE, 8, relative=1, mode=MODE_X_ZERO)]
-        if period < 10 + e.phases:
-            body.append(isa.nop())
-        e.loop(body, inner=ns, inner_steps={"ra": 1, "rb": 1, "rd": 1, "slot": 1},
-               outer=20, outer_steps={"element": 1})
+            # Q on the own 2x2 block at relative elements 0 and 1, and A x
+            e.emit(isa.load(0, ROW, P_SPARE, 0, relative=1),
+                   isa.load(1, ROW, P_SPARE, 1, relative=1),
+                   isa.fma(own, 2, ROW, XV, X_STATE, mode=MODE_X_ZERO),
+                   isa.fma(ONE, 0, ROW, XV, X_QOWN),
+                   isa.fma(ONE, 1, ROW, XV, X_QNEXT))
+            e.emit(isa.fma(partner, 2, PARTNER, XV, X_STATE))
+            e.emit(isa.store(0, P_SPARE, 0, relative=1),
+                   isa.store(1, P_SPARE, 1, relative=1),
+                   isa.store(2, XV, X_AX))
 
-        # V = T' for the columns each row and its partner need
-        e.step("transpose")
-        for slot in range(ns):
-            e.loop([isa.load(0, ROW, WORK, 0, delta=23, relative=1, slot=slot),
-                    isa.load(9, ROW, WORK, 0, delta=8, relative=1, slot=slot)],
-                   inner=9, inner_steps={"rd": 1, "delta": 1})
-            e.loop([isa.store(0, P_SPARE, 23, relative=1, slot=slot),
-                    isa.store(9, P_SPARE, 8, relative=1, slot=slot)],
-                   inner=9, inner_steps={"ra": 1, "element": 1})
-
-        # P⁻ half: columns 0 to 12 relative
-        e.step("prior half")
-        for slot in range(ns):
-            e.loop([isa.load(0, ROW, K_SPARE, 0, slot=slot)],
-                   inner=4, inner_steps={"rd": 1, "element": 1})
-            acc = 4
-            e.emit(isa.fma(1, acc, PARTNER, P_SPARE, 0, relative=1, rb=2, mode=MODE_X_RB,
-                           slot=slot))
-            e.emit(isa.fma(1, acc + 1, PARTNER, P_SPARE, 1, relative=1, rb=3, mode=MODE_X_RB,
-                           slot=slot))
-            e.loop([isa.fma(1, acc + 2, PARTNER, P_SPARE, 2, relative=1, mode=MODE_X_ZERO,
-                            slot=slot)],
-                   inner=11, inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.fma(0, acc, ROW, P_SPARE, 0, relative=1, slot=slot)],
-                   inner=13, inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.store(acc, WORK, 0, relative=1, slot=slot)],
-                   inner=13, inner_steps={"ra": 1, "element": 1})
-
-        # column 12 is taken from the row below 12, so both copies are the same
-        e.loop([isa.load(0, ROW, WORK, 0, delta=12, relative=1),
-                isa.load(0, ROW, WORK, 12, relative=1, low=1)],
-               inner=ns, inner_steps={"rd": 1, "slot": 1})
-        e.loop([isa.store(0, WORK, 12, relative=1)], inner=ns, inner_steps={"ra": 1, "slot": 1})
-
-        # mirror columns 13 to 23
-        e.step("prior mirror")
-        for slot in range(ns):
-            e.loop([isa.load(0, ROW, WORK, 0, delta=13, relative=1, slot=slot)],
-                   inner=11, inner_steps={"rd": 1, "delta": 1})
-            e.loop([isa.store(0, WORK, 13, relative=1, slot=slot)],
-                   inner=11, inner_steps={"ra": 1, "element": 1})
-
-    def output_matrix(self):
-        """Flexible entries of H into HS, and H into P_SPARE rows 0 to 11 for broadcast."""
+    def prior_mirror(self):
+        """Lower half of P⁻ copied from the rows above."""
         e = self.e
-        lanes = self.lanes
-        select = 18
+        e.step("prior mirror")
+        with e.repeat(self.ns, {"slot": 1}):
+            e.loop([isa.load(0, ROW, P_SPARE, 0, delta=13, relative=1)], inner=11,
+                   inner_steps={"rd": 1, "delta": 1})
+            e.loop([isa.store(0, P_SPARE, 13, relative=1)], inner=11,
+                   inner_steps={"ra": 1, "element": 1})
+
+    def flexible(self):
+        """Flexible entries of h from the interpolator into WORK rows 0 to 11."""
+        e = self.e
         e.step("output matrix")
-
-        # one-hot selector: lane l reads 1.0 at relative element 24 - l
-        e.emit(isa.store(ONE, P_SPARE, 0, slot=7))
-        e.loop([isa.store(ZERO, P_SPARE, 1, slot=7)], inner=23, inner_steps={"element": 1})
-        e.loop([isa.load(select, ROW, P_SPARE, 24, relative=1, slot=7)],
-               inner=lanes, inner_steps={"rd": 1, "element": -1})
-
-        for slot in range(self.nh):
-            first = slot * lanes
-            count = min(lanes, SENSORS - first)
-            flex, rigid = 6, 0
-            e.loop([isa.fma(ZERO, flex, NONE, HS, rb=ZERO, mode=MODE_RB_ZERO, slot=slot)],
-                   inner=6, inner_steps={"rd": 1})
-            e.loop([isa.fma(select, flex, INTERP, HS, 0, delta=first, slot=slot)],
-                   inner=6, inner_steps={"rd": 1, "element": 1},
-                   outer=count, outer_steps={"ra": 1, "delta": 1})
-            e.loop([isa.load(rigid, ROW, HS, 0, slot=slot)],
-                   inner=6, inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.store(flex, HS, 6, slot=slot)], inner=6, inner_steps={"ra": 1, "element": 1})
-            e.loop([isa.store(rigid, P_SPARE, 0, slot=slot, low=1)],
-                   inner=12, inner_steps={"ra": 1, "element": 1})
+        e.loop([isa.bwrite(INTERP, WORK, 0, W_FLEX)], inner=6, inner_steps={"element": 1},
+               outer=SENSORS, outer_steps={"delta": 1})
 
     def gain_products(self):
         """M = P⁻ H' and S = H M + R."""
         e = self.e
         e.step("M")
-        for slot in range(self.ns):
-            e.loop([isa.load(0, ROW, WORK, 0, slot=slot)], inner=12,
-                   inner_steps={"rd": 1, "element": 2})
-            e.loop([isa.fma(ZERO, 12, NONE, MW, rb=ZERO, mode=MODE_RB_ZERO, slot=slot)],
-                   inner=12, inner_steps={"rd": 1})
-            e.loop([isa.fma(0, 12, BROADCAST, P_SPARE, 0, delta=0, slot=slot)],
-                   inner=12, inner_steps={"rd": 1, "delta": 1},
-                   outer=12, outer_steps={"ra": 1, "element": 1})
-            e.loop([isa.store(12, MW, 0, slot=slot)], inner=12,
-                   inner_steps={"ra": 1, "element": 1})
+        with e.repeat(self.ns, {"slot": 1}):
+            e.loop([isa.load(0, ROW, P_SPARE, 0)], inner=12, inner_steps={"rd": 1, "element": 2})
+            e.loop([isa.fma(0, 12, BROADCAST, WORK, W_H, delta=0, mode=MODE_X_ZERO)], inner=12,
+                   inner_steps={"rd": 1, "delta": 1})
+            e.loop([isa.fma(1, 12, BROADCAST, WORK, W_H + 1, delta=0)], inner=12,
+                   inner_steps={"rd": 1, "delta": 1}, outer=11,
+                   outer_steps={"ra": 1, "element": 1})
+            e.loop([isa.store(12, MW, 0)], inner=12, inner_steps={"ra": 1, "element": 1})
 
         e.step("S")
-        for slot in range(self.nh):
-            e.loop([isa.load(0, ROW, HS, 0, slot=slot)], inner=12,
+        with e.repeat(self.nh, {"slot": 1}):
+            e.loop([isa.load(0, ROW, WORK, W_H, low=1)], inner=12,
                    inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.load(12, ROW, RN, 0, slot=slot)], inner=12,
-                   inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.fma(0, 12, BROADCAST, MW, 0, delta=0, slot=slot, low=1)],
-                   inner=12, inner_steps={"rd": 1, "element": 1},
-                   outer=12, outer_steps={"ra": 1, "delta": 2})
-            e.loop([isa.store(12, SC, 0, slot=slot)], inner=12,
-                   inner_steps={"ra": 1, "element": 1})
+            e.loop([isa.load(12, ROW, RN, 0)], inner=12, inner_steps={"rd": 1, "element": 1})
+            e.loop([isa.fma(0, 12, BROADCAST, MW, 0, delta=0, low=1)], inner=12,
+                   inner_steps={"rd": 1, "element": 1}, outer=12,
+                   outer_steps={"ra": 1, "delta": 2})
+            e.loop([isa.store(12, WORK, 0, low=1)], inner=12, inner_steps={"ra": 1, "element": 1})
 
     def factor(self):
-        """Cholesky factor of S in SC, the trailing rows held in registers."""
+        """Cholesky factor of S in WORK rows 0 to 11, by columns.
+
+        Pass j scales column j by r_j = 1/C[j][j] and updates the later columns of every sensor
+        row. Rows above j only touch their upper triangle, which nothing reads. Every lane
+        forms the pivot of column j+1 for the divide unit and stores it at element j+1 of
+        K_SPARE rows 0 to LANES-1, where r_j+1 replaces it once known.
+        """
         e = self.e
-        lanes = self.lanes
         nh = self.nh
-        base = []
-        offset = 0
-        for slot in range(nh):
-            base.append(offset)
-            offset += self.sensor_width(slot)
-        diagonal = offset
+        column, pivot, scaled, recip, own, temp = 1, 12, 13, 14, 15, 18
         e.step("factor")
 
-        def reg(slot, column):
-            return base[slot] + column
+        # first pivot
+        e.emit(isa.ds(isa.DS_SQRT, WORK, 0, 0))
+        e.emit(isa.bwrite(DIVIDE, K_SPARE, 0, 0))
+        e.emit(isa.ds(isa.DS_RECIP, K_SPARE, 0, 0))
 
-        def slots_below(j):
-            return [slot for slot in range(nh) if self.sensor_width(slot) - 1 > j]
+        with e.repeat(SENSORS - 1, {"element": 1, "rb": 1}, adjust=-1):
+            # column j and the diagonal from rows 11 down to j+1 (the last diagonal stays),
+            # loaded while the reciprocal finishes, then column j scaled
+            e.loop([isa.load(column + 10, BROADCAST, WORK, 0, delta=11, slot=7)], inner=11,
+                   inner_steps={"rd": -1, "delta": -1})
+            e.loop([isa.load(pivot, BROADCAST, WORK, 1, delta=11, slot=7)], inner=11,
+                   inner_steps={"delta": -1})
+            e.emit(isa.load(recip, DIVIDE, slot=7))
+            e.loop([isa.fma(column + 10, scaled, DIVIDE, slot=7, mode=MODE_X_ZERO)], inner=11,
+                   inner_steps={"ra": -1})
+            e.loop([isa.fma(column + 10, column + 10, DIVIDE, slot=7, mode=MODE_X_ZERO)],
+                   inner=11, inner_steps={"ra": -1, "rd": -1})
 
-        for slot in range(nh):
-            e.loop([isa.load(base[slot], ROW, SC, 0, slot=slot)],
-                   inner=self.sensor_width(slot), inner_steps={"rd": 1, "element": 1})
+            # column j of C for the sensor rows, and the next pivot to the divide unit
+            for slot in range(nh):
+                e.emit(isa.fma(recip, own + slot, ROW, WORK, 0, mode=MODE_X_ZERO, slot=slot,
+                               low=1))
+            stores = self.recip_stores(recip, 0)
+            e.emit(*stores[:2])
+            e.emit(isa.fma(scaled, pivot, NONE, WORK, rb=column, mode=MODE_RB_RD, neg=1, slot=7))
+            e.emit(*stores[2:])
+            e.emit(isa.store(pivot, K_SPARE, 1, slot=7))
+            e.emit(isa.ds(isa.DS_SQRT, K_SPARE, 1, 0))
 
-        def copy_diagonal(j):
-            slot = (j + 1) // lanes
-            e.emit(isa.fma(reg(slot, j + 1), diagonal, NONE, SC, rb=ONE, mode=MODE_RB_ZERO,
-                           slot=slot))
+            # later columns of every sensor row, a slot a pass
+            with e.repeat(nh, {"slot": 1, "ra": 1, "rd": 1}):
+                e.loop([isa.fma(own, temp, ROW, WORK, 1, rb=column, mode=MODE_RB_X, neg=1, low=1)],
+                       inner=11, inner_steps={"rb": 1, "rd": 1, "element": 1})
+                e.emit(isa.store(own, WORK, 0, low=1))
+                e.loop([isa.store(temp, WORK, 1, low=1)], inner=11,
+                       inner_steps={"ra": 1, "element": 1})
 
-        def trailing(j):
-            for slot in slots_below(j):
-                width = self.sensor_width(slot)
-                e.loop([isa.fma(reg(slot, j), reg(slot, j + 1), BROADCAST, P_SPARE, j,
-                                delta=j + 1, neg=1, slot=slot, low=1)],
-                       inner=width - 1 - j, inner_steps={"rd": 1, "delta": 1})
+            e.emit(isa.bwrite(DIVIDE, K_SPARE, 0, 1))
+            e.emit(isa.ds(isa.DS_RECIP, K_SPARE, 1, 0))
 
-        e.emit(isa.ds(isa.DS_SQRT, SC, 0, 0))
-        copy_diagonal(0)
-        for j in range(SENSORS):
-            e.emit(isa.bwrite(DIVIDE, SC, j, j))
-            e.emit(isa.ds(isa.DS_RECIP, SC, j, j))
-            e.emit(isa.bwrite(DIVIDE, P_SPARE, j, RECIP_ELEMENT))
-            below = [slot for slot in range(nh) if (slot + 1) * lanes - 1 >= j]
-            for slot in below:
-                e.emit(isa.fma(reg(slot, j), reg(slot, j), DIVIDE, SC, mode=MODE_X_ZERO,
-                               slot=slot))
-            if j < SENSORS - 1:
-                slot = (j + 1) // lanes
-                e.emit(isa.fma(reg(slot, j), diagonal, NONE, SC, rb=reg(slot, j), mode=MODE_RB_RD,
-                               neg=1, slot=slot))
-                e.emit(isa.store(diagonal, SC, j + 1, slot=slot))
-                e.emit(isa.ds(isa.DS_SQRT, SC, j + 1, j + 1))
-            for slot in below:
-                e.emit(isa.store(reg(slot, j), P_SPARE, j, slot=slot, low=1))
-            if j < SENSORS - 1:
-                trailing(j)
-                if j + 2 < SENSORS:
-                    copy_diagonal(j + 1)
+        # last reciprocal
+        e.emit(isa.load(recip, DIVIDE, slot=7))
+        e.emit(*self.recip_stores(recip, SENSORS - 1))
+
+    def recip_stores(self, register, element):
+        """r_j to element j of WORK rows 12 to 23, every slot that holds them.
+
+        Rows below 12 that share a slot take the value too, and the own-column store of the
+        same pass then puts C back there.
+        """
+        first, last = 12 // self.lanes, (STATES - 1) // self.lanes
+        return [isa.store(register, WORK, element, slot=slot) for slot in range(first, last + 1)]
 
     def substitutions(self):
-        """W = M C⁻ᵀ into MW and K = W C⁻¹ into K_SPARE, one row slot at a time."""
+        """W = M C⁻ᵀ and K = W C⁻¹, two rows in registers, r_j from WORK row 12+j."""
         e = self.e
+        a, b = 0, 12
         e.step("substitutions")
-        for slot in range(self.ns):
-            e.loop([isa.load(0, ROW, MW, 0, slot=slot)], inner=12,
+        with e.repeat(math.ceil(self.ns / 2), {"slot": 2}):
+            e.loop([isa.load(a, ROW, MW, 0), isa.load(b, ROW, MW, 0, slot=1)], inner=12,
                    inner_steps={"rd": 1, "element": 1})
-            for j in range(SENSORS):
-                e.emit(isa.fma(j, j, BROADCAST, P_SPARE, RECIP_ELEMENT, delta=j,
-                               mode=MODE_X_ZERO, slot=slot))
-                if j < SENSORS - 1:
-                    e.loop([isa.fma(j, j + 1, BROADCAST, P_SPARE, j, delta=j + 1, neg=1,
-                                    slot=slot)],
-                           inner=SENSORS - 1 - j, inner_steps={"rd": 1, "delta": 1})
-            e.loop([isa.store(0, MW, 0, slot=slot)], inner=12,
+            with e.repeat(SENSORS, {"ra": 1, "rd": 1, "element": 1, "delta": 1}, adjust=-1):
+                e.emit(isa.fma(a, a, BROADCAST, WORK, 0, delta=12, mode=MODE_X_ZERO),
+                       isa.fma(b, b, BROADCAST, WORK, 0, delta=12, mode=MODE_X_ZERO, slot=1))
+                e.loop([isa.fma(a, a + 1, BROADCAST, WORK, 0, delta=1, neg=1),
+                        isa.fma(b, b + 1, BROADCAST, WORK, 0, delta=1, neg=1, slot=1)],
+                       inner=11, inner_steps={"rd": 1, "delta": 1})
+            e.loop([isa.store(a, MW, 0), isa.store(b, MW, 0, slot=1)], inner=12,
                    inner_steps={"ra": 1, "element": 1})
-            for j in reversed(range(SENSORS)):
-                e.emit(isa.fma(j, j, BROADCAST, P_SPARE, RECIP_ELEMENT, delta=j,
-                               mode=MODE_X_ZERO, slot=slot))
-                if j > 0:
-                    e.loop([isa.fma(j, j - 1, BROADCAST, P_SPARE, j - 1, delta=j, neg=1,
-                                    slot=slot)],
-                           inner=j, inner_steps={"rd": -1, "element": -1})
-            e.loop([isa.store(0, K_SPARE, 0, slot=slot)], inner=12,
-                   inner_steps={"ra": 1, "element": 1})
+            with e.repeat(SENSORS, {"ra": -1, "rd": -1, "element": -1, "delta": -1}, adjust=-1):
+                e.emit(isa.fma(a + 11, a + 11, BROADCAST, WORK, 11, delta=23, mode=MODE_X_ZERO),
+                       isa.fma(b + 11, b + 11, BROADCAST, WORK, 11, delta=23, mode=MODE_X_ZERO,
+                               slot=1))
+                e.loop([isa.fma(a + 11, a + 10, BROADCAST, WORK, 10, delta=11, neg=1),
+                        isa.fma(b + 11, b + 10, BROADCAST, WORK, 10, delta=11, neg=1, slot=1)],
+                       inner=11, inner_steps={"rd": -1, "element": -1})
+            e.loop([isa.store(a + 11, K_SPARE, 11), isa.store(b + 11, K_SPARE, 11, slot=1)],
+                   inner=12, inner_steps={"ra": -1, "element": -1})
 
     def covariance(self):
-        """P = P⁻ − W W' into P_SPARE, the diagonal raised to DIAG_FLOOR."""
+        """P = P⁻ − W W' on the upper half, raised to DIAG_FLOOR on the diagonal, then mirrored."""
         e = self.e
+        w, acc, mirror = 0, 12, 0
         e.step("covariance")
-        for slot in range(self.ns):
-            e.loop([isa.load(0, ROW, MW, 0, slot=slot)], inner=12,
+        with e.repeat(self.ns, {"slot": 1}):
+            e.loop([isa.load(w, ROW, MW, 0)], inner=12, inner_steps={"rd": 1, "element": 1})
+            e.loop([isa.load(acc, ROW, P_SPARE, 0, relative=1)], inner=13,
                    inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.load(12, ROW, WORK, 0, relative=1, slot=slot)], inner=13,
-                   inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.fma(0, 12, ROW, MW, 0, delta=0, neg=1, slot=slot)],
-                   inner=13, inner_steps={"rd": 1, "delta": 1},
-                   outer=12, outer_steps={"ra": 1, "element": 1})
-            e.emit(isa.fmax(12, 12, ROW, CONST, 1, slot=slot))
-            e.loop([isa.store(12, P_SPARE, 0, relative=1, slot=slot)], inner=13,
+            e.loop([isa.fma(w, acc, ROW, MW, 0, delta=0, neg=1)], inner=13,
+                   inner_steps={"rd": 1, "delta": 1}, outer=12,
+                   outer_steps={"ra": 1, "element": 1})
+            e.emit(isa.fmax(acc, acc, ROW, CONST, 1))
+            e.loop([isa.store(acc + 1, P_SPARE, 1, relative=1)], inner=12,
                    inner_steps={"ra": 1, "element": 1})
+            e.emit(isa.store(acc, P_SPARE, 0, relative=1))
         e.step("covariance mirror")
-        for slot in range(self.ns):
-            e.loop([isa.load(0, ROW, P_SPARE, 0, delta=13, relative=1, slot=slot)],
-                   inner=11, inner_steps={"rd": 1, "delta": 1})
-            e.loop([isa.store(0, P_SPARE, 13, relative=1, slot=slot)],
-                   inner=11, inner_steps={"ra": 1, "element": 1})
+        with e.repeat(self.ns, {"slot": 1}):
+            e.loop([isa.load(mirror, ROW, P_SPARE, 0, delta=13, relative=1)], inner=11,
+                   inner_steps={"rd": 1, "delta": 1})
+            e.loop([isa.store(mirror, P_SPARE, 13, relative=1)], inner=11,
+                   inner_steps={"ra": 1, "element": 1})
 
     def predictions(self):
-        """HAx and G = H B with the new H."""
+        """G = H B and HAx = H A x per sensor row.
+
+        Each loop pass forms G columns k, k+2 and k+4 and a copy of HAx. Only the copy that
+        reads element X_AX is kept; the other reads the finite entry after it in XV.
+        """
         e = self.e
+        h, g, hax = 0, 12, 18
         e.step("predictions")
-        for slot in range(self.nh):
-            e.loop([isa.load(0, ROW, HS, 0, slot=slot)], inner=12,
+        with e.repeat(self.nh, {"slot": 1}):
+            e.loop([isa.load(h, ROW, WORK, W_H, low=1)], inner=12,
                    inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.fma(ZERO, 12, NONE, HS, rb=ZERO, mode=MODE_RB_ZERO, slot=slot)],
-                   inner=6, inner_steps={"rd": 1})
-            e.loop([isa.fma(0, 12, BROADCAST, AB, 2, delta=0, slot=slot, low=1)],
-                   inner=6, inner_steps={"rd": 1, "element": 1},
-                   outer=12, outer_steps={"ra": 1, "delta": 2})
-            e.emit(isa.fma(0, 18, BROADCAST, XV, X_AX, delta=0, mode=MODE_X_ZERO, slot=slot,
-                           low=1))
-            for m in range(1, 12):
-                e.emit(isa.fma(m, 18, BROADCAST, XV, X_AX, delta=2 * m, slot=slot, low=1))
-            e.loop([isa.store(12, HS, H_G, slot=slot)], inner=6,
-                   inner_steps={"ra": 1, "element": 1})
-            e.emit(isa.store(18, HS, H_HAX, slot=slot))
+            for first, step in ((True, None), (False, {"ra": 1, "delta": 2})):
+                m = 0 if first else 1
+                mode = {"mode": MODE_X_ZERO} if first else {}
+                body = [isa.fma(h + m, g + k, BROADCAST, AB, 2 + k, delta=2 * m, low=1, **mode)
+                        for k in (0, 2, 4)]
+                body.append(isa.fma(h + m, hax, BROADCAST, XV, X_AX, delta=2 * m, low=1, **mode))
+                e.loop(body, inner=2, inner_steps={"rd": 1, "element": 1},
+                       outer=1 if first else 11, outer_steps=step)
+            e.loop([isa.store(g, HS, H_G)], inner=7, inner_steps={"ra": 1, "element": 1})
 
     def build(self):
         self.init()
         self.front()
         self.update()
-        self.fix()
         return self.e
 
 

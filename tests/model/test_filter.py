@@ -61,7 +61,6 @@ def test_stiff_case_follows_float64(generated):
 
 
 def test_errors_case_clamps_a_pivot(generated):
-    """Listed miss: the errors case has no sample whose S is near-singular enough to clamp."""
     directory, summary = generated
     assert summary[cases.DEFAULT_LANES]["errors"].clamped
 
@@ -70,25 +69,44 @@ def test_identical_estimates_at_every_lane_count(generated):
     directory, summary = generated
     reference = summary[cases.DEFAULT_LANES]
     for lanes in cases.ALL_LANES:
-        for case in ("workload", "errors", "stiff"):
+        for case in cases.CASES:
             assert summary[lanes][case].outputs == reference[case].outputs
+
+
+def test_identical_gain_and_covariance_at_every_lane_count(generated):
+    directory, summary = generated
+    for case in cases.CASES:
+        reference = cases.readback(summary[cases.DEFAULT_LANES][case])
+        for lanes in cases.ALL_LANES:
+            assert cases.readback(summary[lanes][case]) == reference
 
 
 @pytest.mark.parametrize("lanes", cases.ALL_LANES)
 def test_schedule_fits_table(generated, lanes):
-    """Listed miss: the schedule does not fit the 256-word table at any lane count."""
     directory, summary = generated
     assert summary[lanes]["words"] <= isa.TABLE_WORDS
 
 
+def test_update_cycles_at_four_lanes(generated):
+    """Listed miss: the counted update takes about 7,640 cycles."""
+    directory, summary = generated
+    assert max(summary[4]["workload"].update_cycles) <= 7200
+
+
+def test_sample_cycles_at_four_lanes(generated):
+    """Listed miss: strobe to end of update takes about 7,900 cycles, over the period."""
+    directory, summary = generated
+    assert max(summary[4]["workload"].sample_cycles) <= 7750
+
+
 def test_update_cycles_at_eight_lanes(generated):
-    """Listed miss: the counted update exceeds the 3,600-cycle limit at eight lanes."""
+    """Listed miss: the counted update exceeds the 3,600-cycle goal at eight lanes."""
     directory, summary = generated
     assert max(summary[8]["workload"].update_cycles) <= 3600
 
 
 @pytest.mark.parametrize("lanes,limit", [(4, 300), (7, 300), (8, 160), (12, 160)])
 def test_latency(generated, lanes, limit):
-    """Listed miss at every lane count: the counted latency exceeds its limit."""
+    """Listed miss at 8 and 12 lanes: the counted latency exceeds 160."""
     directory, summary = generated
     assert max(summary[lanes]["workload"].latencies) <= limit

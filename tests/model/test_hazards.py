@@ -7,13 +7,13 @@ from isa import CONST, ROW, XV
 ONE = 31
 
 
-def run(body):
+def run(body, pad=False):
     """Run a straight program after loading 1.0 into r31 of every lane."""
     words = [isa.encode(isa.load(ONE, ROW, CONST, 0, slot=7))]
     for item in body:
         words.append(item if isinstance(item, int) else isa.encode(item))
     words.append(isa.encode(isa.halt()))
-    model = machine.Machine(8, words)
+    model = machine.Machine(8, words, pad=pad)
     for q in range(24):
         for element, value in ((0, 0x3F800000), (1, 0)):
             bank, word, half = model.locate(CONST, q, element)
@@ -73,3 +73,81 @@ def test_store_with_delta_rejected():
     with pytest.raises(machine.ScheduleError):
         run([isa.wait(6), bad])
 
+
+
+def value(model, region, row, element):
+    bank, word, half = model.locate(region, row, element)
+    return model.bank[bank][word][half] if model.bank_written[bank][word][half] else None
+
+
+def repeat(count, steps, words, adjust=0):
+    return [isa.repeat_word(len(words), count, steps, adjust)] + words
+
+
+def test_repeat_steps_a_store():
+    model = run([isa.wait(5)] + repeat(3, {"element": 2}, [isa.store(ONE, XV, 1, slot=7)]))
+    assert [value(model, XV, 0, e) for e in (1, 3, 5, 7)] == [0x3F800000] * 3 + [None]
+
+
+def test_nested_offsets_add_to_loop_offsets():
+    inner = [isa.loop_word(1, 2, inner_steps={"slot": 1}), isa.store(ONE, XV, 1)]
+    words = repeat(2, {"element": 1}, repeat(2, {"element": 2}, inner))
+    model = run([isa.wait(5)] + words)
+    for row in (0, 7, 8, 15):
+        assert [value(model, XV, row, e) is not None for e in range(1, 6)] == [
+            True, True, True, True, False]
+
+
+def test_loop_count_adjust_skips_an_empty_loop():
+    body = [isa.loop_word(1, 3, inner_steps={"slot": 1}),
+            isa.fma(ONE, 2, ROW, CONST, 0, mode=isa.MODE_X_ZERO, slot=0)]
+    model = run([isa.wait(5)] + repeat(4, {}, body + [isa.wait(6)], adjust=-1))
+    # load, wait, REPEAT, four passes of LOOP and WAIT, 3 + 2 + 1 FMAs, HALT
+    assert model.executed == 1 + 1 + 1 + 4 * 2 + (3 + 2 + 1) + 1
+
+
+def test_back_edge_costs_two_cycles():
+    model = run(repeat(3, {}, [isa.nop()]))
+    assert model.now == 1 + 1 + 3 + 2 * 2 + 1
+
+
+def test_bwrite_destination_moves_with_the_source_offsets():
+    words = [isa.ds(isa.DS_RECIP, CONST, 0, 0), isa.wait(20),
+             isa.loop_word(1, 3, inner_steps={"element": 1}),
+             isa.bwrite(isa.DIVIDE, XV, 5, 2)]
+    words += repeat(2, {"delta": 1}, [isa.bwrite(isa.DIVIDE, XV, 9, 6)])
+    model = run(words)
+    assert [value(model, XV, 5, e) for e in (2, 3, 4)] == [0x3F800000] * 3
+    assert value(model, XV, 9, 6) == value(model, XV, 10, 6) == 0x3F800000
+
+
+def test_distance_across_a_back_edge_is_checked():
+    body = [isa.fma(ONE, 1, ROW, CONST, 0, rb=1, mode=isa.MODE_X_RB, slot=7)]
+    with pytest.raises(machine.ScheduleError):
+        run([product(1), isa.wait(6)] + repeat(2, {}, body))
+
+
+def test_padding_inside_a_block_is_reported_for_every_pass():
+    body = [isa.fma(ONE, 1, ROW, CONST, 0, rb=1, mode=isa.MODE_X_RB, slot=7)]
+    model = run([product(1), isa.wait(6)] + repeat(3, {}, body), pad=True)
+    assert list(model.padding.values()) == [3]
+
+
+def test_store_with_a_delta_step_rejected():
+    with pytest.raises(machine.ScheduleError):
+        run([isa.wait(5)] + repeat(2, {"delta": 1}, [isa.store(ONE, XV, 1, slot=7)]))
+
+
+def test_three_nested_blocks_rejected():
+    with pytest.raises(machine.ScheduleError):
+        run(repeat(2, {}, repeat(2, {}, repeat(2, {}, [isa.nop()]))))
+
+
+def test_jump_inside_a_block_rejected():
+    with pytest.raises(machine.ScheduleError):
+        run(repeat(2, {}, [isa.jump(0)]))
+
+
+def test_skip_out_of_a_block_rejected():
+    with pytest.raises(machine.ScheduleError):
+        run(repeat(2, {}, [isa.skip(2, isa.LANE_BAD, negate=True)]) + [isa.nop(), isa.nop()])

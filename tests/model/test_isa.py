@@ -8,7 +8,7 @@ def random_instruction(rng):
     if kind == isa.CONTROL:
         op = rng.choice([isa.NOP, isa.HALT, isa.WAIT_STROBE, isa.JUMP, isa.SKIP, isa.CLEAR_FLAGS,
                          isa.FLIP, isa.WAIT, isa.DS, isa.BWRITE, isa.POSITION, isa.INTERPOLATE,
-                         isa.OUT_VALUE, isa.OUT_SEND, isa.MARK])
+                         isa.OUT_VALUE, isa.OUT_SEND, isa.MARK, isa.REPEAT])
         return isa.control(op, rng.getrandbits(25), region=rng.randrange(16),
                            element=rng.randrange(32), delta=rng.randrange(32))
     return isa.Instruction(kind=kind, slot=rng.randrange(8), source=rng.randrange(8),
@@ -69,10 +69,32 @@ def test_loop_word():
         assert isa.loop_fields(word) == (body, inner, outer, inner_steps, outer_steps)
 
 
+def test_repeat_word():
+    rng = random.Random(3)
+    for _ in range(500):
+        steps = {name: rng.choice([0, 1, 2, -1]) for name in isa.STEP_FIELDS}
+        length, count, adjust = rng.randint(1, 256), rng.randint(1, 256), rng.choice([0, 1, -1])
+        word = isa.repeat_word(length, count, steps, adjust)
+        assert word >> 40 & 0x3F == isa.REPEAT and word >> 46 == isa.CONTROL
+        assert isa.repeat_fields(word) == (length, count, steps, adjust)
+    word = isa.repeat_word(3, 5, {"ra": -1, "slot": 2}, -1)
+    assert (word >> 24) & 0xFF == 2 and (word >> 32) & 0xFF == 4
+    assert (word >> 22) & 3 == 3 and (word >> 12) & 3 == 2 and (word >> 10) & 3 == 3
+
+
+def test_repeat_reserved_adjust_rejected():
+    word = isa.repeat_word(1, 2) | 2 << 10
+    try:
+        isa.repeat_fields(word)
+    except ValueError:
+        return
+    raise AssertionError("adjustment code 2 was accepted")
+
 
 def test_field_overflow_rejected():
     for build in (lambda: isa.jump(256), lambda: isa.wait(257),
-                  lambda: isa.encode(isa.fma(ra=32, rd=0))):
+                  lambda: isa.encode(isa.fma(ra=32, rd=0)), lambda: isa.repeat_word(257, 1),
+                  lambda: isa.repeat_word(1, 257)):
         try:
             build()
         except ValueError:

@@ -1,5 +1,7 @@
 import os
 
+import cases
+
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 NAMES = ("workload", "errors", "stiff")
 
@@ -36,3 +38,13 @@ def test_vector_line_formats():
         assert all(len(line) == 12 for line in lines["load.hex"] + lines["readback.hex"])
         assert all(len(line) == 16 for line in lines["samples.hex"])
         assert all(len(line) == 17 for line in lines["expected.hex"])
+        assert lanes == cases.DEFAULT_LANES
+
+
+def test_schedule_files():
+    for lanes in cases.ALL_LANES:
+        with open(os.path.join(CASES, "schedule_l%d.hex" % lanes)) as handle:
+            lines = handle.read().splitlines()
+        assert lines[0] == "// " + cases.HEADER
+        assert len(lines) == 257
+        assert all(len(line) == 12 and int(line, 16) < 1 << 48 for line in lines[1:])
