@@ -466,7 +466,8 @@ FMA modes, with ``a = reg[ra]`` and ``x`` the selected half of ``X``:
 
 The FMA result ``±(a × b) + c`` goes to ``reg[rd]``. A LOAD writes ``x`` to ``reg[rd]``.
 A STORE writes ``reg[ra]`` to element ``element`` (or the relative element) of the lane's
-own row ``r`` of the region, and its ``source`` and ``delta`` must be 0. Each bank's write
+own row ``r`` of the region. Its ``source`` must be 0 and its ``delta`` is ignored, so a
+STORE can stand in a block whose passes step ``delta``. Each bank's write
 port therefore selects only among the lanes that own its rows, the broadcast data of
 ``BWRITE`` and the AHB port. A lane's result that is NaN or infinite sets the
 sticky ``LANE_BAD`` flag.
@@ -525,7 +526,8 @@ of row ``delta``:
      - start the interpolator
    * - 13
      - ``OUT_VALUE``
-     - the read half becomes estimate value bits 4:0 (0 to 23)
+     - the read half becomes estimate value bits 4:0 (0 to 23), offset in ``LOOP`` and
+       ``REPEAT`` by the ``delta`` offset
    * - 14
      - ``OUT_SEND``
      - send the 12 estimate words; ``est_error`` is set when the condition in bits 11:4
