@@ -1,0 +1,2190 @@
+`timescale 1ns / 1ps
+
+module kf_observer_tb;
+
+  // LIMITS
+  localparam int MAX_LOAD = 16384;
+  localparam int MAX_SAMPLES = 256;
+  localparam int MAX_READBACK = 8192;
+  localparam int LIST_SIZE = 16384;
+  localparam int SAMPLE_PERIOD = 7750;
+  localparam int DEFAULT_LANES = 4;
+  localparam int SAMPLE_WORDS = 9;
+  localparam int ESTIMATE_WORDS = 12;
+  localparam int TRANSFER_WAIT_LIMIT = 400;   // fabric cycles
+  localparam real CORE_RESET_NS = 30.0;
+  localparam real DRIVE_NS = 1.0;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_CTRL = 16'h000;
+  localparam logic [15:0] REG_STATUS = 16'h004;
+  localparam logic [15:0] REG_PC = 16'h008;
+  localparam logic [15:0] REG_LANES = 16'h00C;
+  localparam logic [15:0] REG_COPY_SELECT = 16'h010;
+  localparam logic [15:0] REG_LAST_UPDATE_CYCLES = 16'h014;
+  localparam logic [15:0] REG_LAST_SAMPLE_CYCLES = 16'h018;
+  localparam logic [15:0] REG_SAMPLE_COUNT = 16'h01C;
+  localparam logic [15:0] REG_OVERRUN_COUNT = 16'h020;
+  localparam logic [15:0] REG_EXTRA_WORD_COUNT = 16'h024;
+  localparam logic [15:0] REG_PIVOT_FLOOR = 16'h028;
+  localparam logic [15:0] REG_GRID_SCALE_X = 16'h030;
+  localparam logic [15:0] REG_SENSOR_X = 16'h040;
+  localparam logic [15:0] REG_SENSOR_Y = 16'h080;
+  localparam logic [15:0] BANK_WINDOW = 16'h1000;
+  localparam logic [15:0] MAP_WINDOW = 16'h5000;
+  localparam logic [15:0] SCHEDULE_WINDOW = 16'h6800;
+  localparam int REGISTER_SLOTS = 44;
+
+  // STATUS BITS
+  localparam int STATUS_HALTED = 0;
+  localparam int STATUS_WAITING = 1;
+  localparam int STATUS_UPDATING = 2;
+  localparam int STATUS_SENDING = 3;
+  localparam int STATUS_CLAMPED = 8;
+  localparam int STATUS_OVERRUN = 9;
+  localparam int STATUS_EST_ERROR = 10;
+
+  // REGISTER KINDS
+  localparam int KIND_UNMAPPED = 0;
+  localparam int KIND_RW = 1;
+  localparam int KIND_RO = 2;
+  localparam int KIND_STATUS = 3;
+  localparam int KIND_CTRL = 4;
+  localparam int KIND_WINDOW = 5;
+
+  // AHB CODES
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
+  localparam logic [2:0] SIZE_WORD = 3'd2;
+
+  // SEQUENCER OPERATION CODES
+  localparam int OP_HALT = 1;
+  localparam int OP_WAIT_STROBE = 2;
+  localparam int OP_JUMP = 4;
+  localparam int OP_WAIT = 8;
+  localparam int OP_DS = 9;
+  localparam int OP_OUT_VALUE = 13;
+  localparam int OP_OUT_SEND = 14;
+  localparam int REGION_CONST = 12;
+  localparam int CONST_BASE = 230;
+
+  // DESIGN PORTS
+  logic        core_clk;
+  logic        fabric_clk;
+  logic        core_rst_n;
+  logic        smp_strobe;
+  logic        smp_valid;
+  logic [63:0] smp_data;
+  logic        smp_ready;
+  logic        est_valid;
+  logic        est_last;
+  logic        est_error;
+  logic [63:0] est_data;
+  logic        ahb_hresetn;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic        ahb_hmastlock;
+  logic        ahb_hready;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  // BUS READY
+  // The bench is the only other party on the bus, so HREADY follows this slave while it
+  // owns a data phase and otherwise a stand-in for another slave.
+  logic slave_data_phase;
+  logic other_ready;
+
+  assign ahb_hready = slave_data_phase ? ahb_hreadyout : other_ready;
+
+  kf_observer dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .smp_strobe    (smp_strobe),
+    .smp_valid     (smp_valid),
+    .smp_data      (smp_data),
+    .smp_ready     (smp_ready),
+    .est_valid     (est_valid),
+    .est_last      (est_last),
+    .est_error     (est_error),
+    .est_data      (est_data),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hready    (ahb_hready),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int    seed;
+  int    sample_limit;
+  bit    keep_going;
+  bit    trace_transfers;
+  real   core_period_ns;
+  real   core_high_ns;
+  real   core_low_ns;
+  real   fabric_phase_ns;
+
+  // CASE DATA
+  logic [31:0] count_mem    [4];
+  logic [47:0] load_mem     [MAX_LOAD];
+  logic [63:0] sample_mem   [MAX_SAMPLES * SAMPLE_WORDS];
+  logic [67:0] expected_mem [MAX_SAMPLES * ESTIMATE_WORDS];
+  logic [47:0] readback_mem [MAX_READBACK];
+  int load_count;
+  int sample_count;
+  int readback_count;
+  int case_lanes;
+
+  // EXPECTED ESTIMATES
+  logic [64:0] expected_words [MAX_SAMPLES * ESTIMATE_WORDS];
+  int est_expected_total;
+  int est_done;
+  int est_word;
+  bit est_hold;
+  logic est_stream_error;
+  int last_word_cycle [MAX_SAMPLES];
+  int latency_max;
+
+  // CYCLE COUNTERS
+  int core_cycle;
+  int fabric_edge;
+
+  // CHECK STATE
+  bit    monitors_on;
+  int    ready_expect;            // 0 low, 1 high, 2 either
+  int    failures;
+  bit    stopping;
+  string first_failure;
+  real   last_progress_ns;
+  real   run_limit_ns;
+  logic  previous_error_first;
+
+  // SAMPLE DRIVERS
+  bit drivers_abort;
+  int drivers_running;
+  int strobes_main;
+  int strobes_overrun;
+  int words_discarded;
+  int sample_words_accepted [MAX_SAMPLES];
+  int word_gap [MAX_SAMPLES][SAMPLE_WORDS];
+  bit word0_with_strobe [MAX_SAMPLES];
+  int tenth_word_gap [MAX_SAMPLES];        // -1 for none
+  int late_strobe_offset [MAX_SAMPLES];    // overrun strobe after the accepted one, -1 for none
+  int update_strobe_offset [MAX_SAMPLES];  // overrun strobe after est_last, -1 for none
+
+  // RESET RECORD
+  int core_fall_edge;
+  int core_rise_edge;
+
+  // REGISTER SHADOW
+  bit          shadow_known [REGISTER_SLOTS];
+  logic [31:0] shadow_value [REGISTER_SLOTS];
+  bit          pre_known [REGISTER_SLOTS];      // before the latest core reset
+  logic [31:0] pre_value [REGISTER_SLOTS];
+  bit          overrun_sticky;                  // STATUS.OVERRUN as the bench expects it
+
+  // SHORT PROGRAMS
+  logic [47:0] program_mem [64];
+
+  // AHB TRANSFER LIST
+  logic [15:0] list_address     [LIST_SIZE];
+  logic        list_write       [LIST_SIZE];
+  logic [31:0] list_wdata       [LIST_SIZE];
+  logic [2:0]  list_size        [LIST_SIZE];
+  logic [1:0]  list_trans       [LIST_SIZE];
+  logic        list_select      [LIST_SIZE];
+  logic [2:0]  list_burst       [LIST_SIZE];
+  logic [31:0] list_rdata       [LIST_SIZE];
+  logic        list_error       [LIST_SIZE];
+  logic        list_done        [LIST_SIZE];
+  int          list_accept_edge [LIST_SIZE];
+  int          list_done_edge   [LIST_SIZE];
+  int          list_count;
+
+  // FIGURES
+  int update_cycles_max;
+  int update_hint;
+  int sample_cycles_max;
+  int lanes_read;
+
+  // RANDOM NUMBERS
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // FAILURE REPORTING
+  // $finish ends the run at the end of the time step, so later messages of the same
+  // step are held back.
+  function automatic void fail(string message);
+    failures++;
+    if (failures == 1) begin
+      first_failure = message;
+    end
+    if (failures <= 20 && !stopping) begin
+      $display("[%0t ps] check failed: %s", $time, message);
+    end
+    if (!keep_going && !stopping) begin
+      stopping = 1'b1;
+      $display("BENCH FAIL %s", message);
+      $finish;
+    end
+  endfunction
+
+  task automatic abort(string message);
+    if (!stopping) begin
+      stopping = 1'b1;
+      $display("BENCH FAIL %s", message);
+      $finish;
+    end
+    forever #1000.0;
+  endtask
+
+  task automatic finish_run();
+    if (stopping) begin
+      forever #1000.0;
+    end
+    if (failures != 0) begin
+      $display("BENCH FAIL %0d failed checks, first: %s", failures, first_failure);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edge <= fabric_edge + 1;
+  end
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_fabric_clock();
+    #(fabric_phase_ns);
+    forever begin
+      fabric_clk = 1'b1;
+      #5.0 fabric_clk = 1'b0;
+      #5.0;
+    end
+  endtask
+
+  // Bench inputs change DRIVE_NS after a rising edge, as from a register upstream.
+  task automatic core_tick();
+    @(posedge core_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic fabric_tick();
+    @(posedge fabric_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) core_tick();
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) fabric_tick();
+  endtask
+
+  // WATCHDOG
+  task automatic watchdog();
+    forever begin
+      #20000.0;
+      if ($realtime - last_progress_ns > 400000.0) begin
+        abort($sformatf("watchdog: no transfer, word or estimate for 400 us (test %s)", test_name));
+      end
+      if ($realtime > run_limit_ns) begin
+        abort($sformatf("watchdog: run longer than %0.0f us", run_limit_ns / 1000.0));
+      end
+    end
+  endtask
+
+  // CORE SIDE MONITOR
+  // Outputs are sampled at the falling edge, half a cycle after the rising edge that
+  // changed them, so the checks do not depend on the order of processes at an edge.
+  always @(negedge core_clk) begin
+    if (monitors_on) begin
+      if (scan_out !== 8'h00) begin
+        fail($sformatf("scan_out is %h in functional use", scan_out));
+      end
+      if (ready_expect == 0 && smp_ready !== 1'b0) begin
+        fail($sformatf("smp_ready is %b in core cycle %0d, expected low", smp_ready, core_cycle));
+      end
+      if (ready_expect == 1 && smp_ready !== 1'b1) begin
+        fail($sformatf("smp_ready is %b in core cycle %0d, expected high", smp_ready, core_cycle));
+      end
+      if (smp_valid && smp_ready === 1'b1) begin
+        last_progress_ns = $realtime;
+      end
+      if (!est_hold) begin
+        check_estimate_cycle();
+      end
+    end
+  end
+
+  function automatic void check_estimate_cycle();
+    int index;
+    logic [64:0] seen;
+    if (est_valid === 1'b1) begin
+      last_progress_ns = $realtime;
+      if (est_done >= est_expected_total) begin
+        fail($sformatf("estimate word in core cycle %0d, but no stream is due (%0d streams seen)", core_cycle, est_done));
+        return;
+      end
+      index = est_done * ESTIMATE_WORDS + est_word;
+      seen = {est_error, est_data};
+      if (seen !== expected_words[index]) begin
+        fail($sformatf("sample %0d estimate word %0d in core cycle %0d: expected error %b data %h, seen error %b data %h",
+                       est_done, est_word, core_cycle, expected_words[index][64], expected_words[index][63:0], est_error, est_data));
+      end
+      if (est_last !== (est_word == ESTIMATE_WORDS - 1)) begin
+        fail($sformatf("sample %0d estimate word %0d: est_last is %b", est_done, est_word, est_last));
+      end
+      if (est_word == 0) begin
+        est_stream_error = est_error;
+      end else if (est_error !== est_stream_error) begin
+        fail($sformatf("sample %0d: est_error changes within the stream at word %0d", est_done, est_word));
+      end
+      est_word++;
+      if (est_word == ESTIMATE_WORDS) begin
+        if (est_done < MAX_SAMPLES && last_word_cycle[est_done] >= 0) begin
+          if (core_cycle - last_word_cycle[est_done] > latency_max) begin
+            latency_max = core_cycle - last_word_cycle[est_done];
+          end
+        end
+        est_word = 0;
+        est_done++;
+      end
+    end else if (est_valid === 1'b0) begin
+      if (est_word != 0) begin
+        fail($sformatf("sample %0d: est_valid dropped after %0d words in core cycle %0d", est_done, est_word, core_cycle));
+        est_word = 0;
+      end
+      if (est_last !== 1'b0 || est_error !== 1'b0 || est_data !== 64'd0) begin
+        fail($sformatf("est_last %b est_error %b est_data %h while est_valid is low in core cycle %0d", est_last, est_error, est_data, core_cycle));
+      end
+    end else begin
+      fail($sformatf("est_valid is %b in core cycle %0d", est_valid, core_cycle));
+    end
+  endfunction
+
+  // FABRIC SIDE MONITOR
+  // Outside its own data phases the slave must show a zero-wait OKAY, which also covers
+  // IDLE and BUSY transfers and the state after a bus reset.
+  always @(negedge fabric_clk) begin
+    if (monitors_on) begin
+      if (ahb_hresetn !== 1'b1) begin
+        previous_error_first = 1'b0;
+      end else begin
+        if (ahb_hreadyout !== 1'b1 && ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1 && ahb_hresp !== 1'b0) begin
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b in fabric cycle %0d", ahb_hreadyout, ahb_hresp, fabric_edge));
+        end
+        if (!slave_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+          fail($sformatf("slave shows ahb_hreadyout %b ahb_hresp %b in fabric cycle %0d without a transfer in its data phase",
+                         ahb_hreadyout, ahb_hresp, fabric_edge));
+        end
+        if (previous_error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)) begin
+          fail($sformatf("ERROR response not completed in its second cycle (fabric cycle %0d)", fabric_edge));
+        end
+        if (!previous_error_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1) begin
+          fail($sformatf("ERROR response without its first cycle (fabric cycle %0d)", fabric_edge));
+        end
+        previous_error_first = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+      end
+    end
+  end
+
+  // REGISTER DECODE
+  function automatic int register_kind(logic [15:0] address);
+    if (address[1:0] != 2'b00) begin
+      return KIND_UNMAPPED;
+    end
+    if (address >= 16'h1000 && address < 16'h7000) begin
+      return KIND_WINDOW;
+    end
+    case (address) inside
+      REG_CTRL: return KIND_CTRL;
+      REG_STATUS: return KIND_STATUS;
+      [REG_PC : REG_EXTRA_WORD_COUNT]: return KIND_RO;
+      REG_PIVOT_FLOOR: return KIND_RW;
+      [REG_GRID_SCALE_X : 16'h03C]: return KIND_RW;
+      [REG_SENSOR_X : 16'h06C]: return KIND_RW;
+      [REG_SENSOR_Y : 16'h0AC]: return KIND_RW;
+      default: return KIND_UNMAPPED;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] bank_address(int bank, int word, int half);
+    return BANK_WINDOW + 16'(bank * 'h800 + word * 8 + half * 4);
+  endfunction
+
+  function automatic logic [15:0] map_address(int map, int word, int half);
+    return MAP_WINDOW + 16'(map * 'h800 + word * 8 + half * 4);
+  endfunction
+
+  function automatic logic [15:0] schedule_address(int word, int half);
+    return SCHEDULE_WINDOW + 16'(word * 8 + half * 4);
+  endfunction
+
+  // REGISTER SHADOW
+  function automatic void shadow_reset();
+    for (int slot = 0; slot < REGISTER_SLOTS; slot++) begin
+      shadow_known[slot] = 1'b1;
+      shadow_value[slot] = 32'd0;
+    end
+    shadow_value[REG_STATUS / 4] = 32'h1;
+    shadow_value[REG_LANES / 4] = DEFAULT_LANES;
+  endfunction
+
+  // Status, program counter, copy selectors and counters move on their own while the
+  // sequencer runs.
+  function automatic void shadow_running();
+    for (int slot = REG_STATUS / 4; slot <= REG_EXTRA_WORD_COUNT / 4; slot++) begin
+      if (slot != REG_LANES / 4) begin
+        shadow_known[slot] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void shadow_write(logic [15:0] address, logic [31:0] data);
+    int kind;
+    kind = register_kind(address);
+    if (kind == KIND_RW) begin
+      shadow_value[address / 4] = data;
+    end else if (kind == KIND_CTRL) begin
+      shadow_value[0] = data;
+    end
+  endfunction
+
+  function automatic bit shadow_matches(logic [15:0] address, logic [31:0] data);
+    int kind;
+    kind = register_kind(address);
+    if (kind == KIND_UNMAPPED || kind == KIND_WINDOW) begin
+      return 1'b1;
+    end
+    if (!shadow_known[address / 4]) begin
+      return 1'b1;
+    end
+    if (kind == KIND_CTRL) begin
+      return data[0] === shadow_value[0][0];
+    end
+    return data === shadow_value[address / 4];
+  endfunction
+
+  // AHB MASTER
+  task automatic drive_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = SIZE_WORD;
+    ahb_hburst = 3'd0;
+  endtask
+
+  task automatic drive_entry(int index);
+    ahb_hsel = list_select[index];
+    ahb_haddr = list_address[index];
+    ahb_htrans = list_trans[index];
+    ahb_hwrite = list_write[index];
+    ahb_hsize = list_size[index];
+    ahb_hburst = list_burst[index];
+    ahb_hprot = 4'($urandom);
+    ahb_hmastlock = 1'b0;
+  endtask
+
+  function automatic void list_clear();
+    list_count = 0;
+  endfunction
+
+  function automatic void list_add_full(logic [15:0] address, logic write, logic [31:0] wdata, logic [2:0] size,
+                                        logic [1:0] trans, logic select, logic [2:0] burst);
+    if (list_count >= LIST_SIZE) begin
+      $display("BENCH FAIL transfer list full");
+      $finish;
+    end
+    list_address[list_count] = address;
+    list_write[list_count] = write;
+    list_wdata[list_count] = wdata;
+    list_size[list_count] = size;
+    list_trans[list_count] = trans;
+    list_select[list_count] = select;
+    list_burst[list_count] = burst;
+    list_done[list_count] = 1'b0;
+    list_error[list_count] = 1'b0;
+    list_rdata[list_count] = 32'd0;
+    list_accept_edge[list_count] = -1;
+    list_done_edge[list_count] = -1;
+    list_count++;
+  endfunction
+
+  function automatic void list_add(logic [15:0] address, logic write, logic [31:0] wdata);
+    list_add_full(address, write, wdata, SIZE_WORD, TRANS_NONSEQ, 1'b1, 3'd0);
+  endfunction
+
+  function automatic void list_add_gap();
+    list_add_full(16'h0, 1'b0, 32'd0, SIZE_WORD, TRANS_IDLE, 1'b0, 3'd0);
+  endfunction
+
+  // Runs the list as pipelined AHB-Lite transfers. A transfer's address phase overlaps
+  // the data phase of the one before. A bus reset seen by the master ends the list, and
+  // the transfers it cut stay marked as not done.
+  task automatic ahb_run_list();
+    int next;
+    int data_entry;
+    int waits;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    logic bus_reset;
+    int edge_number;
+    next = 0;
+    data_entry = -1;
+    waits = 0;
+    fabric_tick();
+    if (list_count > 0) begin
+      drive_entry(0);
+    end
+    while (next < list_count || data_entry >= 0) begin
+      @(negedge fabric_clk);
+      ready = ahb_hready;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      bus_reset = ahb_hresetn !== 1'b1;
+      edge_number = fabric_edge + 1;
+      fabric_tick();
+      if (bus_reset) begin
+        drive_idle();
+        slave_data_phase = 1'b0;
+        break;
+      end
+      if (ready === 1'b1) begin
+        if (data_entry >= 0) begin
+          list_done[data_entry] = 1'b1;
+          list_error[data_entry] = response;
+          list_rdata[data_entry] = read_data;
+          list_done_edge[data_entry] = edge_number;
+          if (trace_transfers) begin
+            $display("[%0t ps] %s %h size %0d trans %0d sel %b: %s %h (edges %0d to %0d)", $time, list_write[data_entry] ? "write" : "read ",
+                     list_address[data_entry], list_size[data_entry], list_trans[data_entry], list_select[data_entry],
+                     response ? "ERROR" : "OKAY ", list_write[data_entry] ? list_wdata[data_entry] : read_data,
+                     list_accept_edge[data_entry], edge_number);
+          end
+          last_progress_ns = $realtime;
+        end
+        data_entry = -1;
+        waits = 0;
+        if (next < list_count) begin
+          list_accept_edge[next] = edge_number;
+          data_entry = next;
+          ahb_hwdata = list_wdata[next];
+          slave_data_phase = list_select[next] && list_trans[next][1];
+          next++;
+          if (next < list_count) begin
+            drive_entry(next);
+          end else begin
+            drive_idle();
+          end
+        end else begin
+          slave_data_phase = 1'b0;
+        end
+      end else begin
+        waits++;
+        if (waits > TRANSFER_WAIT_LIMIT) begin
+          abort($sformatf("AHB transfer to %h held for %0d fabric cycles", list_address[data_entry >= 0 ? data_entry : 0], waits));
+        end
+      end
+    end
+  endtask
+
+  task automatic ahb_access(input logic [15:0] address, input logic write, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    list_clear();
+    list_add(address, write, wdata);
+    ahb_run_list();
+    if (!list_done[0]) begin
+      abort($sformatf("AHB transfer to %h was cut", address));
+    end
+    rdata = list_rdata[0];
+    error = list_error[0];
+  endtask
+
+  task automatic ahb_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    ahb_access(address, 1'b1, data, unused, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of %h to %h: expected OKAY, seen ERROR", data, address));
+    end
+    shadow_write(address, data);
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    ahb_access(address, 1'b0, 32'd0, data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %h: expected OKAY, seen ERROR", address));
+    end
+  endtask
+
+  task automatic ahb_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %h: expected %h (mask %h), seen %h", address, expected, mask, data));
+    end
+  endtask
+
+  task automatic ahb_expect_error(logic [15:0] address, logic write, logic [31:0] data, logic [2:0] size, string what);
+    list_clear();
+    list_add_full(address, write, data, size, TRANS_NONSEQ, 1'b1, 3'd0);
+    ahb_run_list();
+    if (list_error[0] !== 1'b1) begin
+      fail($sformatf("%s %s of %h with size %0d: expected ERROR, seen OKAY", what, write ? "write" : "read", address, size));
+    end
+  endtask
+
+  task automatic poll_status(int bit_index, logic value, int limit, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > limit) begin
+        abort($sformatf("STATUS bit %0d did not become %b within %0d reads (last %h)", bit_index, value, limit, status));
+      end
+    end while (status[bit_index] !== value);
+  endtask
+
+  // RESETS
+  task automatic initial_reset();
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    wait_fabric(3);
+    monitors_on = 1'b1;
+    ready_expect = 0;
+    wait_fabric(3);
+    #1.7;
+    core_rst_n = 1'b1;
+    fabric_tick();
+    ahb_hresetn = 1'b1;
+    wait_fabric(6);
+    shadow_reset();
+  endtask
+
+  // Pulls core_rst_n low at the present moment, which the callers keep away from both
+  // clocks' edges. Outputs are judged again from the first core edge inside the reset.
+  task automatic pulse_core_reset(real length_ns);
+    real start_ns;
+    start_ns = $realtime;
+    core_rst_n = 1'b0;
+    core_fall_edge = fabric_edge;
+    ready_expect = 2;
+    est_hold = 1'b1;
+    drivers_abort = 1'b1;
+    est_word = 0;
+    est_expected_total = est_done;
+    @(posedge core_clk);
+    ready_expect = 0;
+    #0.1;
+    est_hold = 1'b0;
+    #(start_ns + length_ns - $realtime);
+    core_rst_n = 1'b1;
+    core_rise_edge = fabric_edge;
+  endtask
+
+  // Places the present time delta_ns after the next fabric rising edge.
+  task automatic align_fabric(real delta_ns);
+    @(posedge fabric_clk);
+    #(delta_ns);
+  endtask
+
+  // CASE FILES
+  // Counts the data lines of a vector file and keeps its first comment after the
+  // generator's header, which may tell why a case cannot run.
+  function automatic int data_lines(string path, output string remark);
+    int handle;
+    int count;
+    string line;
+    byte first;
+    remark = "";
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return -1;
+    end
+    count = 0;
+    while (!$feof(handle)) begin
+      line = "";
+      if ($fgets(line, handle) == 0) begin
+        break;
+      end
+      first = 8'd0;
+      for (int index = 0; index < line.len(); index++) begin
+        if (line[index] != " " && line[index] != "\t" && line[index] != "\n" && line[index] != "\r") begin
+          first = line[index];
+          break;
+        end
+      end
+      if (first == "/") begin
+        if (remark == "" && count == 0 && line.len() > 2 && line.substr(0, 1) == "//" && !has_word(line, "generated by")) begin
+          remark = line;
+          while (remark.len() > 0 && (remark[remark.len() - 1] == "\n" || remark[remark.len() - 1] == "\r")) begin
+            remark = remark.substr(0, remark.len() - 2);
+          end
+        end
+      end else if (first != 8'd0) begin
+        count++;
+      end
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  function automatic bit has_word(string text, string word);
+    for (int index = 0; index + word.len() <= text.len(); index++) begin
+      if (text.substr(index, index + word.len() - 1) == word) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_lines(string folder, string file, int expected);
+    int count;
+    string remark;
+    count = data_lines({folder, file}, remark);
+    if (count < 0) begin
+      abort($sformatf("%s%s is missing", folder, file));
+    end
+    if (remark != "") begin
+      $display("%s%s says: %s", folder, file, remark);
+    end
+    if (count != expected) begin
+      abort($sformatf("%s%s has %0d data lines, count.hex gives %0d", folder, file, count, expected));
+    end
+  endtask
+
+  // The unsuffixed count and load serve the lane count that count.hex names. Other
+  // lane counts have their own count_lN.hex, and load_lN.hex where it differs.
+  task automatic read_case(string name);
+    string folder;
+    string count_file;
+    string load_file;
+    string remark;
+    folder = {"tests/cases/", name, "/"};
+    count_file = "count.hex";
+    load_file = "load.hex";
+    check_lines(folder, count_file, 4);
+    $readmemh({folder, count_file}, count_mem);
+    if (count_mem[3] != DEFAULT_LANES) begin
+      count_file = $sformatf("count_l%0d.hex", DEFAULT_LANES);
+      if (data_lines({folder, $sformatf("load_l%0d.hex", DEFAULT_LANES)}, remark) >= 0) begin
+        load_file = $sformatf("load_l%0d.hex", DEFAULT_LANES);
+      end
+    end
+    check_lines(folder, count_file, 4);
+    $readmemh({folder, count_file}, count_mem);
+    load_count = count_mem[0];
+    sample_count = count_mem[1];
+    readback_count = count_mem[2];
+    case_lanes = count_mem[3];
+    if (load_count < 1 || load_count > MAX_LOAD || sample_count < 1 || sample_count > MAX_SAMPLES || readback_count > MAX_READBACK) begin
+      abort($sformatf("case %s: counts %0d %0d %0d are outside the bench's limits", name, load_count, sample_count, readback_count));
+    end
+    if (case_lanes != DEFAULT_LANES) begin
+      abort($sformatf("case %s %s was made for %0d lanes, the design has %0d", name, count_file, case_lanes, DEFAULT_LANES));
+    end
+    check_lines(folder, load_file, load_count);
+    check_lines(folder, "samples.hex", sample_count * SAMPLE_WORDS);
+    check_lines(folder, "expected.hex", sample_count * ESTIMATE_WORDS);
+    check_lines(folder, "readback.hex", readback_count);
+    $readmemh({folder, load_file}, load_mem, 0, load_count - 1);
+    $readmemh({folder, "samples.hex"}, sample_mem, 0, sample_count * SAMPLE_WORDS - 1);
+    $readmemh({folder, "expected.hex"}, expected_mem, 0, sample_count * ESTIMATE_WORDS - 1);
+    if (readback_count > 0) begin
+      $readmemh({folder, "readback.hex"}, readback_mem, 0, readback_count - 1);
+    end
+    for (int index = 0; index < sample_count * ESTIMATE_WORDS; index++) begin
+      if (expected_mem[index][67:65] != 3'd0) begin
+        abort($sformatf("case %s: expected.hex line %0d has an error digit above 1", name, index + 1));
+      end
+      expected_words[index] = expected_mem[index][64:0];
+    end
+    if (stopping) begin
+      forever #1000.0;
+    end
+    $display("case %s: %0d load writes from %s, %0d samples, %0d readbacks, %0d lanes", name, load_count, load_file, sample_count,
+             readback_count, case_lanes);
+  endtask
+
+  // LOAD AND START
+  task automatic load_case();
+    list_clear();
+    for (int index = 0; index < load_count; index++) begin
+      list_add(load_mem[index][47:32], 1'b1, load_mem[index][31:0]);
+    end
+    ahb_run_list();
+    for (int index = 0; index < load_count; index++) begin
+      if (list_error[index] !== 1'b0 || !list_done[index]) begin
+        fail($sformatf("load write %0d to %h: expected OKAY, seen %s", index, list_address[index], list_done[index] ? "ERROR" : "no response"));
+      end
+      shadow_write(list_address[index], list_wdata[index]);
+    end
+  endtask
+
+  function automatic void reset_stream_state(int streams);
+    est_done = 0;
+    est_word = 0;
+    est_expected_total = streams;
+    for (int index = 0; index < MAX_SAMPLES; index++) begin
+      last_word_cycle[index] = -1;
+      sample_words_accepted[index] = 0;
+    end
+    strobes_main = 0;
+    strobes_overrun = 0;
+    words_discarded = 0;
+    drivers_abort = 1'b0;
+    overrun_sticky = 1'b0;
+  endfunction
+
+  task automatic start_filter();
+    logic [31:0] status;
+    ready_expect = 2;
+    ahb_write(REG_CTRL, 32'h1);
+    shadow_running();
+    core_tick();
+    ready_expect = 1;
+    poll_status(STATUS_WAITING, 1'b1, 4000, status);
+    if (status[STATUS_HALTED] !== 1'b0) begin
+      fail($sformatf("STATUS %h while waiting for the first strobe", status));
+    end
+    ahb_read(REG_LAST_UPDATE_CYCLES, status);
+    update_hint = status < 4 * SAMPLE_PERIOD ? status : 0;
+  endtask
+
+  task automatic halt_filter();
+    logic [31:0] status;
+    ready_expect = 2;
+    ahb_write(REG_CTRL, 32'h0);
+    poll_status(STATUS_HALTED, 1'b1, 4000, status);
+    ready_expect = 0;
+    if (status[3:1] !== 3'b000) begin
+      fail($sformatf("STATUS %h after halting, expected WAITING, UPDATING and SENDING clear", status));
+    end
+  endtask
+
+  // SAMPLE PLANS
+  function automatic void plan_plain(int first, int count);
+    for (int sample = first; sample < first + count; sample++) begin
+      word0_with_strobe[sample] = 1'b0;
+      for (int word = 0; word < SAMPLE_WORDS; word++) begin
+        word_gap[sample][word] = 0;
+      end
+      tenth_word_gap[sample] = -1;
+      late_strobe_offset[sample] = -1;
+      update_strobe_offset[sample] = -1;
+    end
+  endfunction
+
+  // SAMPLE DRIVERS
+  // Sends one word and returns at the rising edge after it was taken, or after limit
+  // cycles when limit is not 0.
+  task automatic send_word(logic [63:0] data, int limit, output bit taken, output int cycle);
+    logic ready;
+    int cycles;
+    taken = 1'b0;
+    cycle = -1;
+    cycles = 0;
+    smp_valid = 1'b1;
+    smp_data = data;
+    while (!drivers_abort && (limit == 0 || cycles < limit)) begin
+      @(negedge core_clk);
+      ready = smp_ready;
+      cycle = core_cycle;
+      core_tick();
+      cycles++;
+      if (ready === 1'b1) begin
+        taken = 1'b1;
+        break;
+      end
+    end
+    smp_valid = 1'b0;
+    smp_data = 64'd0;
+  endtask
+
+  // Drives the strobe for one cycle and returns at the next rising edge.
+  task automatic send_strobe(output bit seen);
+    smp_strobe = 1'b1;
+    @(negedge core_clk);
+    seen = smp_ready === 1'b1;
+    core_tick();
+    smp_strobe = 1'b0;
+  endtask
+
+  task automatic drive_words(int sample);
+    bit taken;
+    int cycle;
+    drivers_running++;
+    if (!word0_with_strobe[sample]) begin
+      driver_wait(1);
+    end
+    for (int word = 0; word < SAMPLE_WORDS && !drivers_abort; word++) begin
+      driver_wait(word_gap[sample][word]);
+      send_word(sample_mem[sample * SAMPLE_WORDS + word], 0, taken, cycle);
+      if (taken) begin
+        sample_words_accepted[sample]++;
+        if (word == SAMPLE_WORDS - 1) begin
+          last_word_cycle[sample] = cycle;
+        end
+      end
+    end
+    if (tenth_word_gap[sample] >= 0 && !drivers_abort) begin
+      driver_wait(tenth_word_gap[sample]);
+      send_word(64'hDEAD_0010_0000_0000 | 64'(sample), 0, taken, cycle);
+      if (taken) begin
+        words_discarded++;
+      end
+    end
+    drivers_running--;
+  endtask
+
+  task automatic fire_overrun_strobe(int sample);
+    bit seen;
+    send_strobe(seen);
+    if (!seen) begin
+      fail($sformatf("smp_ready low at an overrun strobe of sample %0d", sample));
+    end
+    strobes_overrun++;
+    overrun_sticky = 1'b1;
+  endtask
+
+  // Idle cycles that a plan puts between the words of a sample. The next strobe comes
+  // that much later, so the sequencer keeps the margin of the plain workload.
+  function automatic int sample_delay(int sample);
+    int delay;
+    delay = 0;
+    for (int word = 0; word < SAMPLE_WORDS; word++) begin
+      delay += word_gap[sample][word];
+    end
+    return delay;
+  endfunction
+
+  // Fires the strobes of samples first to first + count - 1, one every SAMPLE_PERIOD
+  // core cycles from the present rising edge, with their words and any overrun strobes.
+  task automatic drive_samples(int first, int count);
+    bit seen;
+    int elapsed;
+    drivers_running++;
+    for (int sample = first; sample < first + count && !drivers_abort; sample++) begin
+      fork
+        drive_words(sample);
+      join_none
+      send_strobe(seen);
+      if (!seen) begin
+        fail($sformatf("smp_ready low at the strobe of sample %0d", sample));
+      end
+      strobes_main++;
+      elapsed = 1;
+      if (late_strobe_offset[sample] > 0) begin
+        driver_wait(late_strobe_offset[sample] - 1);
+        if (!drivers_abort) begin
+          fire_overrun_strobe(sample);
+        end
+        elapsed += late_strobe_offset[sample];
+      end
+      if (update_strobe_offset[sample] >= 0) begin
+        while (est_done <= sample && !drivers_abort) begin
+          core_tick();
+          elapsed++;
+        end
+        driver_wait(update_strobe_offset[sample]);
+        elapsed += update_strobe_offset[sample];
+        if (!drivers_abort) begin
+          fire_overrun_strobe(sample);
+          elapsed++;
+        end
+      end
+      if (sample < first + count - 1) begin
+        if (elapsed > SAMPLE_PERIOD + sample_delay(sample)) begin
+          abort($sformatf("sample %0d plan overran the sample period", sample));
+        end
+        while (elapsed < SAMPLE_PERIOD + sample_delay(sample) && !drivers_abort) begin
+          core_tick();
+          elapsed++;
+        end
+      end
+    end
+    drivers_running--;
+  endtask
+
+  task automatic driver_wait(int cycles);
+    for (int cycle = 0; cycle < cycles && !drivers_abort; cycle++) begin
+      core_tick();
+    end
+  endtask
+
+  task automatic wait_drivers();
+    while (drivers_running != 0) core_tick();
+  endtask
+
+  // PER SAMPLE CHECKS
+  // After each estimate the sequencer finishes the update and waits for the next strobe.
+  // The counters are read then, well before that strobe.
+  task automatic check_after_sample(int sample);
+    logic [31:0] status;
+    logic [31:0] data;
+    real deadline_ns;
+    deadline_ns = $realtime + 3.0 * SAMPLE_PERIOD * core_period_ns;
+    while (est_done <= sample) begin
+      @(negedge core_clk);
+      if ($realtime > deadline_ns) begin
+        abort($sformatf("no estimate for sample %0d within three sample periods", sample));
+      end
+    end
+    // most of the update passes before the first poll, to keep the bus quiet
+    wait_core(update_hint * 7 / 8);
+    poll_status(STATUS_WAITING, 1'b1, 4000, status);
+    ahb_read(REG_LAST_UPDATE_CYCLES, data);
+    if (data > update_cycles_max) update_cycles_max = data;
+    if (data == 0 || data > SAMPLE_PERIOD) begin
+      fail($sformatf("LAST_UPDATE_CYCLES is %0d after sample %0d, outside 1 to %0d", data, sample, SAMPLE_PERIOD));
+    end
+    ahb_read(REG_LAST_SAMPLE_CYCLES, data);
+    if (data > sample_cycles_max) sample_cycles_max = data;
+    if (data == 0 || data > SAMPLE_PERIOD + sample_delay(sample)) begin
+      fail($sformatf("LAST_SAMPLE_CYCLES is %0d after sample %0d, outside 1 to %0d", data, sample, SAMPLE_PERIOD + sample_delay(sample)));
+    end
+    if (status[STATUS_HALTED] !== 1'b0 || status[STATUS_UPDATING] !== 1'b0 || status[STATUS_SENDING] !== 1'b0) begin
+      fail($sformatf("STATUS %h while waiting after sample %0d", status, sample));
+    end
+    if (status[STATUS_EST_ERROR] !== expected_words[sample * ESTIMATE_WORDS][64]) begin
+      fail($sformatf("STATUS.EST_ERROR is %b after sample %0d, expected %b", status[STATUS_EST_ERROR], sample,
+                     expected_words[sample * ESTIMATE_WORDS][64]));
+    end
+    if (status[STATUS_OVERRUN] !== overrun_sticky) begin
+      fail($sformatf("STATUS.OVERRUN is %b after sample %0d, expected %b", status[STATUS_OVERRUN], sample, overrun_sticky));
+    end
+    ahb_expect(REG_SAMPLE_COUNT, strobes_main, '1);
+    ahb_expect(REG_OVERRUN_COUNT, strobes_overrun, '1);
+    ahb_expect(REG_EXTRA_WORD_COUNT, words_discarded, '1);
+    if (sample_words_accepted[sample] != SAMPLE_WORDS) begin
+      fail($sformatf("sample %0d: %0d words were taken", sample, sample_words_accepted[sample]));
+    end
+  endtask
+
+  task automatic clear_overrun();
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+    ahb_expect(REG_STATUS, 32'(overrun_sticky) << STATUS_OVERRUN, 32'h1 << STATUS_OVERRUN);
+    ahb_write(REG_STATUS, 32'h1 << STATUS_OVERRUN);
+    overrun_sticky = 1'b0;
+    ahb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_OVERRUN);
+    ahb_expect(REG_OVERRUN_COUNT, strobes_overrun, '1);
+  endtask
+
+  // READBACKS
+  // The generated readbacks describe the plain workload. Counters and the sample time
+  // that a test changes on purpose are checked against the bench's own counts instead.
+  task automatic check_readbacks(bit plain);
+    logic [15:0] address;
+    logic [31:0] expected;
+    logic [31:0] data;
+    for (int index = 0; index < readback_count; index++) begin
+      address = readback_mem[index][47:32];
+      expected = readback_mem[index][31:0];
+      if (!plain) begin
+        case (address)
+          REG_OVERRUN_COUNT: expected = strobes_overrun;
+          REG_EXTRA_WORD_COUNT: expected = words_discarded;
+          REG_STATUS: expected[STATUS_OVERRUN] = overrun_sticky;
+          default: ;
+        endcase
+      end
+      ahb_read(address, data);
+      if (!plain && address == REG_LAST_SAMPLE_CYCLES) begin
+        continue;
+      end
+      if (data !== expected) begin
+        fail($sformatf("readback %0d of %h: expected %h, seen %h", index, address, expected, data));
+      end
+    end
+  endtask
+
+  // CASE FLOW
+  task automatic run_case(int samples, bit print_figures);
+    logic [31:0] data;
+    reset_stream_state(samples);
+    plan_plain(0, samples);
+    load_case();
+    ahb_read(REG_LANES, data);
+    lanes_read = data;
+    if (data !== DEFAULT_LANES) begin
+      fail($sformatf("LANES reads %0d, expected %0d", data, DEFAULT_LANES));
+    end
+    start_filter();
+    core_tick();
+    fork
+      drive_samples(0, samples);
+    join_none
+    for (int sample = 0; sample < samples; sample++) begin
+      check_after_sample(sample);
+    end
+    wait_drivers();
+    halt_filter();
+    if (est_done != samples) begin
+      fail($sformatf("%0d estimate streams for %0d samples", est_done, samples));
+    end
+    if (samples == sample_count) begin
+      check_readbacks(1'b1);
+    end
+    ahb_expect(REG_SAMPLE_COUNT, samples, '1);
+    ahb_expect(REG_OVERRUN_COUNT, strobes_overrun, '1);
+    ahb_expect(REG_EXTRA_WORD_COUNT, words_discarded, '1);
+    ahb_read(REG_STATUS, data);
+    $display("STATUS after the last sample: %h (CLAMPED %b)", data, data[STATUS_CLAMPED]);
+    if (print_figures) begin
+      $display("FIGURE lanes %0d", lanes_read);
+      $display("FIGURE update_cycles %0d", update_cycles_max);
+      $display("FIGURE sample_cycles %0d", sample_cycles_max);
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+  endtask
+
+  // GAPS
+  // Random idle cycles between words, word 0 now and then in the strobe's cycle, one
+  // sample whose second half comes 600 cycles late, tenth words, and words before the
+  // first strobe and while halted.
+  task automatic test_gaps(int samples);
+    logic [31:0] data;
+    bit taken;
+    int cycle;
+    reset_stream_state(samples);
+    plan_plain(0, samples);
+    for (int sample = 0; sample < samples; sample++) begin
+      word0_with_strobe[sample] = $urandom % 3 == 0;
+      for (int word = 0; word < SAMPLE_WORDS; word++) begin
+        word_gap[sample][word] = $urandom % 4 == 0 ? random_range(1, 6) : 0;
+      end
+      if ($urandom % 2 == 0) begin
+        tenth_word_gap[sample] = random_range(0, 20);
+      end
+    end
+    word0_with_strobe[0] = 1'b1;
+    tenth_word_gap[0] = 0;
+    if (samples > 1) begin
+      word_gap[1][0] = 40;
+      word_gap[1][5] = 600;
+      tenth_word_gap[1] = -1;
+    end
+    load_case();
+
+    // words while halted are not taken
+    smp_valid = 1'b1;
+    smp_data = 64'hBAD0_0000_0000_0001;
+    wait_core(20);
+    smp_valid = 1'b0;
+    smp_data = 64'd0;
+    ahb_expect(REG_EXTRA_WORD_COUNT, 32'd0, '1);
+
+    // words before the first strobe are discarded
+    ready_expect = 2;
+    ahb_write(REG_CTRL, 32'h1);
+    shadow_running();
+    core_tick();
+    ready_expect = 1;
+    for (int word = 0; word < 3; word++) begin
+      send_word(64'hBAD0_0000_0000_0100 | 64'(word), 0, taken, cycle);
+      if (taken) words_discarded++;
+    end
+    poll_status(STATUS_WAITING, 1'b1, 4000, data);
+    core_tick();
+    fork
+      drive_samples(0, samples);
+    join_none
+    for (int sample = 0; sample < samples; sample++) begin
+      check_after_sample(sample);
+    end
+    wait_drivers();
+    halt_filter();
+    if (words_discarded < 4) begin
+      fail($sformatf("only %0d discarded words were sent", words_discarded));
+    end
+    if (samples == sample_count) begin
+      check_readbacks(1'b0);
+    end
+    ahb_expect(REG_EXTRA_WORD_COUNT, words_discarded, '1);
+    ahb_expect(REG_SAMPLE_COUNT, samples, '1);
+  endtask
+
+  // OVERRUN
+  // An overrun strobe in the cycle after the accepted one, one in the middle of a stall
+  // for late words, and one at a random point of the update behind the estimate.
+  task automatic test_overrun(int samples);
+    logic [31:0] data;
+    int update_cycles;
+    reset_stream_state(samples);
+    plan_plain(0, samples);
+    load_case();
+    start_filter();
+    update_cycles = update_hint;
+    if (update_cycles < 200) begin
+      fail($sformatf("LAST_UPDATE_CYCLES %0d after the first update is too short to place overrun strobes", update_cycles));
+      update_cycles = 200;
+    end
+    late_strobe_offset[0] = 1;
+    update_strobe_offset[0] = 2;
+    for (int sample = 1; sample < samples; sample++) begin
+      case (sample % 3)
+        0: late_strobe_offset[sample] = random_range(2, 8);
+        1: begin
+          word_gap[sample][4] = 300;
+          late_strobe_offset[sample] = 150;
+        end
+        default: ;
+      endcase
+      update_strobe_offset[sample] = random_range(1, update_cycles / 2);
+    end
+    core_tick();
+    fork
+      drive_samples(0, samples);
+    join_none
+    for (int sample = 0; sample < samples; sample++) begin
+      check_after_sample(sample);
+      if (sample == 0) begin
+        clear_overrun();
+      end
+    end
+    wait_drivers();
+    halt_filter();
+    ahb_expect(REG_STATUS, 32'(overrun_sticky) << STATUS_OVERRUN, 32'h1 << STATUS_OVERRUN);
+    if (samples == sample_count) begin
+      check_readbacks(1'b0);
+    end
+    ahb_expect(REG_OVERRUN_COUNT, strobes_overrun, '1);
+    ahb_expect(REG_SAMPLE_COUNT, samples, '1);
+  endtask
+
+  // REGISTER PORT
+  function automatic logic [31:0] pattern(int memory, int word, int half, int round);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * 32'(memory * 1031 + word * 2 + half + 1 + round * 7919);
+    return value ^ {8'(memory), 8'(word), 8'(half), 8'(round)};
+  endfunction
+
+  function automatic logic [47:0] control(int code, logic [39:0] low_bits);
+    return {2'b00, 6'(code), low_bits};
+  endfunction
+
+  function automatic logic [47:0] control_read(int code, int region, int element, int delta, logic [24:0] low_bits);
+    return {2'b00, 6'(code), 4'(region), 5'(element), 1'b0, 5'(delta), low_bits};
+  endfunction
+
+  task automatic write_program(int count);
+    for (int word = 0; word < count; word++) begin
+      ahb_write(schedule_address(word, 0), program_mem[word][31:0]);
+      ahb_write(schedule_address(word, 1), {16'd0, program_mem[word][47:32]});
+    end
+  endtask
+
+  task automatic run_self_halting_program();
+    logic [31:0] status;
+    ready_expect = 2;
+    ahb_write(REG_CTRL, 32'h1);
+    poll_status(STATUS_HALTED, 1'b1, 200, status);
+    ready_expect = 0;
+  endtask
+
+  task automatic test_register_port();
+    logic [31:0] data;
+    logic [15:0] address;
+    int memories;
+    int words [10] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255};
+    logic [31:0] values [24];
+    logic [31:0] status;
+    bit seen;
+    bit taken;
+    int cycle;
+
+    // reset values
+    for (int slot = 0; slot < REGISTER_SLOTS; slot++) begin
+      address = 16'(slot * 4);
+      if (register_kind(address) != KIND_UNMAPPED) begin
+        ahb_expect(address, shadow_value[slot], '1);
+      end
+    end
+
+    // unmapped addresses and wrong sizes
+    begin
+      logic [15:0] unmapped [12] = '{16'h02C, 16'h070, 16'h07C, 16'h0B0, 16'h0FC, 16'h400, 16'h0FFC,
+                                     16'h7000, 16'h7FFC, 16'h8000, 16'hC004, 16'hFFFC};
+      foreach (unmapped[index]) begin
+        ahb_expect_error(unmapped[index], 1'b0, 32'd0, SIZE_WORD, "unmapped");
+        ahb_expect_error(unmapped[index], 1'b1, 32'hFFFF_FFFF, SIZE_WORD, "unmapped");
+      end
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size != SIZE_WORD) begin
+        ahb_expect_error(REG_PIVOT_FLOOR, 1'b1, 32'h1234_5678, 3'(size), "wrong size");
+        ahb_expect_error(REG_SENSOR_Y + 16'h4, 1'b0, 32'd0, 3'(size), "wrong size");
+        ahb_expect_error(bank_address(size, 3, 0), 1'b1, 32'h1234_5678, 3'(size), "wrong size");
+        ahb_expect_error(schedule_address(3, 1), 1'b0, 32'd0, 3'(size), "wrong size");
+      end
+    end
+    ahb_expect(REG_PIVOT_FLOOR, 32'd0, '1);
+
+    // read-write registers, two rounds of distinct values
+    for (int round = 0; round < 2; round++) begin
+      for (int slot = 0; slot < REGISTER_SLOTS; slot++) begin
+        address = 16'(slot * 4);
+        if (register_kind(address) == KIND_RW) begin
+          ahb_write(address, pattern(100, slot, 0, round));
+        end
+      end
+      for (int slot = 0; slot < REGISTER_SLOTS; slot++) begin
+        address = 16'(slot * 4);
+        if (register_kind(address) != KIND_UNMAPPED) begin
+          ahb_expect(address, shadow_value[slot], '1);
+        end
+      end
+    end
+
+    // read-only registers and STATUS take writes without effect
+    for (int slot = 1; slot <= REG_EXTRA_WORD_COUNT / 4; slot++) begin
+      address = 16'(slot * 4);
+      ahb_write(address, 32'hFFFF_FFFF);
+      ahb_expect(address, shadow_value[slot], '1);
+    end
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h0, 32'h1);
+
+    // IDLE and BUSY transfers, a deselected transfer and a stalled address phase
+    list_clear();
+    list_add_full(REG_PIVOT_FLOOR, 1'b1, 32'hAAAA_0001, SIZE_WORD, TRANS_IDLE, 1'b1, 3'd0);
+    list_add_full(REG_PIVOT_FLOOR, 1'b1, 32'hAAAA_0002, SIZE_WORD, TRANS_BUSY, 1'b1, 3'd1);
+    list_add_full(REG_PIVOT_FLOOR, 1'b1, 32'hAAAA_0003, SIZE_WORD, TRANS_NONSEQ, 1'b0, 3'd0);
+    list_add_full(REG_PIVOT_FLOOR, 1'b1, 32'hAAAA_0004, 3'd0, TRANS_IDLE, 1'b1, 3'd0);
+    ahb_run_list();
+    ahb_expect(REG_PIVOT_FLOOR, shadow_value[REG_PIVOT_FLOOR / 4], '1);
+    fork
+      begin
+        other_ready = 1'b0;
+        wait_fabric(4);
+        other_ready = 1'b1;
+      end
+      begin
+        fabric_tick();
+        ahb_write(REG_PIVOT_FLOOR, 32'h3A83_126F);
+      end
+    join
+    ahb_expect(REG_PIVOT_FLOOR, 32'h3A83_126F, '1);
+
+    // back-to-back transfers and an incrementing burst with a BUSY cycle
+    list_clear();
+    list_add(REG_GRID_SCALE_X, 1'b1, 32'h1111_0001);
+    list_add(REG_GRID_SCALE_X, 1'b0, 32'd0);
+    list_add(REG_GRID_SCALE_X + 16'h4, 1'b1, 32'h1111_0002);
+    list_add(REG_LANES, 1'b0, 32'd0);
+    list_add(REG_GRID_SCALE_X + 16'h4, 1'b0, 32'd0);
+    list_add(16'h02C, 1'b0, 32'd0);
+    list_add(REG_GRID_SCALE_X, 1'b0, 32'd0);
+    list_add_full(REG_SENSOR_X, 1'b1, 32'h2222_0000, SIZE_WORD, TRANS_NONSEQ, 1'b1, 3'd3);
+    list_add_full(REG_SENSOR_X + 16'h4, 1'b1, 32'h2222_0001, SIZE_WORD, TRANS_BUSY, 1'b1, 3'd3);
+    list_add_full(REG_SENSOR_X + 16'h4, 1'b1, 32'h2222_0001, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd3);
+    list_add_full(REG_SENSOR_X + 16'h8, 1'b1, 32'h2222_0002, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd3);
+    list_add_full(REG_SENSOR_X + 16'hC, 1'b1, 32'h2222_0003, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd3);
+    list_add_full(REG_SENSOR_X, 1'b0, 32'd0, SIZE_WORD, TRANS_NONSEQ, 1'b1, 3'd1);
+    list_add_full(REG_SENSOR_X + 16'h4, 1'b0, 32'd0, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd1);
+    list_add_full(REG_SENSOR_X + 16'h8, 1'b0, 32'd0, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd1);
+    list_add_full(REG_SENSOR_X + 16'hC, 1'b0, 32'd0, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd1);
+    ahb_run_list();
+    begin
+      logic [31:0] expected_data [16] = '{0, 32'h1111_0001, 0, DEFAULT_LANES, 32'h1111_0002, 0, 32'h1111_0001,
+                                           0, 0, 0, 0, 0, 32'h2222_0000, 32'h2222_0001, 32'h2222_0002, 32'h2222_0003};
+      for (int index = 0; index < 16; index++) begin
+        if (list_error[index] !== (index == 5)) begin
+          fail($sformatf("back-to-back transfer %0d to %h: response %b", index, list_address[index], list_error[index]));
+        end
+        if (!list_write[index] && index != 5 && list_trans[index][1] && list_rdata[index] !== expected_data[index]) begin
+          fail($sformatf("back-to-back read %0d of %h: expected %h, seen %h", index, list_address[index], expected_data[index], list_rdata[index]));
+        end
+      end
+      shadow_write(REG_GRID_SCALE_X, 32'h1111_0001);
+      shadow_write(REG_GRID_SCALE_X + 16'h4, 32'h1111_0002);
+      for (int index = 0; index < 4; index++) begin
+        shadow_write(REG_SENSOR_X + 16'(4 * index), 32'h2222_0000 + 32'(index));
+      end
+    end
+
+    // memory windows while halted: every bank, map and schedule word at each address bit
+    memories = 12;
+    list_clear();
+    for (int memory = 0; memory < memories; memory++) begin
+      foreach (words[index]) begin
+        for (int half = 0; half < 2; half++) begin
+          list_add(window_address(memory, words[index], half), 1'b1, pattern(memory, words[index], half, 0));
+        end
+      end
+    end
+    for (int memory = 0; memory < memories; memory++) begin
+      foreach (words[index]) begin
+        for (int half = 0; half < 2; half++) begin
+          list_add(window_address(memory, words[index], half), 1'b0, 32'd0);
+        end
+      end
+    end
+    ahb_run_list();
+    for (int index = 0; index < list_count; index++) begin
+      if (list_error[index] !== 1'b0) begin
+        fail($sformatf("window %s of %h while halted: ERROR", list_write[index] ? "write" : "read", list_address[index]));
+      end
+    end
+    for (int memory = 0; memory < memories; memory++) begin
+      foreach (words[index]) begin
+        for (int half = 0; half < 2; half++) begin
+          int entry;
+          entry = list_count / 2 + (memory * 10 + index) * 2 + half;
+          if (list_rdata[entry] !== window_value(memory, half, pattern(memory, words[index], half, 0))) begin
+            fail($sformatf("window read of %h: expected %h, seen %h", list_address[entry],
+                           window_value(memory, half, pattern(memory, words[index], half, 0)), list_rdata[entry]));
+          end
+        end
+      end
+    end
+
+    // one half written alone
+    for (int memory = 0; memory < memories; memory++) begin
+      ahb_write(window_address(memory, 1, 0), ~pattern(memory, 1, 0, 0));
+      ahb_expect(window_address(memory, 1, 1), window_value(memory, 1, pattern(memory, 1, 1, 0)), '1);
+      ahb_expect(window_address(memory, 1, 0), ~pattern(memory, 1, 0, 0), '1);
+      ahb_write(window_address(memory, 2, 1), ~pattern(memory, 2, 1, 0));
+      ahb_expect(window_address(memory, 2, 0), pattern(memory, 2, 0, 0), '1);
+      ahb_expect(window_address(memory, 2, 1), window_value(memory, 1, ~pattern(memory, 2, 1, 0)), '1);
+    end
+
+    // windows give ERROR while the sequencer waits for a strobe
+    program_mem[0] = control(OP_WAIT_STROBE, 40'd0);
+    program_mem[1] = control(OP_JUMP, 40'd0);
+    write_program(2);
+    ready_expect = 2;
+    ahb_write(REG_CTRL, 32'h1);
+    shadow_running();
+    core_tick();
+    ready_expect = 1;
+    poll_status(STATUS_WAITING, 1'b1, 50, status);
+    ahb_expect(REG_STATUS, 32'h2, '1);
+    ahb_expect(REG_CTRL, 32'h1, 32'h1);
+    for (int memory = 0; memory < memories; memory++) begin
+      ahb_expect_error(window_address(memory, 255, 0), 1'b1, 32'h0BAD_0BAD, SIZE_WORD, "running window");
+      ahb_expect_error(window_address(memory, 255, 1), 1'b0, 32'd0, SIZE_WORD, "running window");
+    end
+    ahb_expect_error(schedule_address(1, 0), 1'b1, 32'd0, SIZE_WORD, "running window");
+    ahb_expect(REG_PIVOT_FLOOR, 32'h3A83_126F, '1);
+    halt_filter();
+    for (int memory = 0; memory < memories; memory++) begin
+      ahb_expect(window_address(memory, 255, 0), window_value(memory, 0, pattern(memory, 255, 0, 0)), '1);
+    end
+    ahb_expect(schedule_address(1, 0), program_mem[1][31:0], '1);
+
+    // strobes, words and overruns with a short program
+    program_mem[0] = control(OP_WAIT_STROBE, 40'd0);
+    program_mem[1] = control(OP_WAIT, 40'd199);
+    program_mem[2] = control(OP_JUMP, 40'd0);
+    write_program(3);
+    core_tick();
+    send_strobe(seen);
+    if (seen) fail("smp_ready high while halted");
+    send_word(64'h1, 5, taken, cycle);
+    if (taken) fail("word taken while halted");
+    ready_expect = 2;
+    ahb_write(REG_CTRL, 32'h1);
+    core_tick();
+    ready_expect = 1;
+    send_word(64'h2, 0, taken, cycle);
+    send_word(64'h3, 0, taken, cycle);
+    poll_status(STATUS_WAITING, 1'b1, 50, status);
+    core_tick();
+    send_strobe(seen);
+    for (int word = 0; word < 10; word++) begin
+      send_word(64'h100 + 64'(word), 0, taken, cycle);
+    end
+    wait_core(20);
+    send_strobe(seen);
+    ahb_expect(REG_SAMPLE_COUNT, 32'd1, '1);
+    ahb_expect(REG_OVERRUN_COUNT, 32'd1, '1);
+    ahb_expect(REG_EXTRA_WORD_COUNT, 32'd3, '1);
+    ahb_expect(REG_STATUS, 32'h1 << STATUS_OVERRUN, 32'h1 << STATUS_OVERRUN);
+    poll_status(STATUS_WAITING, 1'b1, 50, status);
+    core_tick();
+    send_strobe(seen);
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+    ahb_expect(REG_STATUS, 32'h1 << STATUS_OVERRUN, 32'h1 << STATUS_OVERRUN);
+    ahb_write(REG_STATUS, 32'h1 << STATUS_OVERRUN);
+    ahb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_OVERRUN);
+    ahb_expect(REG_SAMPLE_COUNT, 32'd2, '1);
+    ahb_expect(REG_OVERRUN_COUNT, 32'd1, '1);
+    halt_filter();
+    core_tick();
+    send_strobe(seen);
+    send_word(64'h4, 5, taken, cycle);
+    if (taken) fail("word taken while halted");
+    ahb_expect(REG_OVERRUN_COUNT, 32'd1, '1);
+    ahb_expect(REG_EXTRA_WORD_COUNT, 32'd3, '1);
+
+    // pivot clamp on a square root, and its sticky bit
+    ahb_write(bank_address(0, CONST_BASE, 0), 32'h3F80_0000);
+    program_mem[0] = control_read(OP_DS, REGION_CONST, 0, 0, 25'd1);
+    program_mem[1] = control(OP_WAIT, 40'd39);
+    program_mem[2] = control(OP_HALT, 40'd0);
+    write_program(3);
+    ahb_write(REG_PIVOT_FLOOR, 32'h3F00_0000);
+    run_self_halting_program();
+    ahb_expect(REG_STATUS, 32'h1, 32'h1 << STATUS_CLAMPED | 32'h1);
+    ahb_write(REG_PIVOT_FLOOR, 32'h4000_0000);
+    run_self_halting_program();
+    ahb_expect(REG_STATUS, 32'h1 << STATUS_CLAMPED | 32'h1, 32'h1 << STATUS_CLAMPED | 32'h1);
+    ahb_write(REG_STATUS, 32'h1 << STATUS_OVERRUN);
+    ahb_expect(REG_STATUS, 32'h1 << STATUS_CLAMPED, 32'h1 << STATUS_CLAMPED);
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+    ahb_expect(REG_STATUS, 32'h1, '1);
+
+    // estimate stream from OUT_VALUE and OUT_SEND, with and without the error flag
+    for (int value = 0; value < 24; value++) begin
+      values[value] = 32'h4000_0000 | 32'(value) << 16 | 32'(value * 'h0123);
+      ahb_write(bank_address(value % 8, CONST_BASE + value / 16, value / 8 % 2), values[value]);
+    end
+    for (int value = 0; value < 24; value++) begin
+      program_mem[value] = control_read(OP_OUT_VALUE, REGION_CONST, value / 8, value % 8, 25'(value));
+    end
+    program_mem[24] = control(OP_WAIT, 40'd19);
+    program_mem[25] = control(OP_OUT_SEND, 40'd0);
+    program_mem[26] = control(OP_OUT_SEND, 40'h800);
+    program_mem[27] = control(OP_WAIT, 40'd39);
+    program_mem[28] = control(OP_HALT, 40'd0);
+    write_program(29);
+    for (int stream = 0; stream < 3; stream++) begin
+      for (int word = 0; word < ESTIMATE_WORDS; word++) begin
+        expected_words[stream * ESTIMATE_WORDS + word] = {stream == 1, values[2 * word + 1], values[2 * word]};
+      end
+    end
+    reset_stream_state(2);
+    run_self_halting_program();
+    if (est_done != 2) fail($sformatf("%0d estimate streams from the output program, expected 2", est_done));
+    ahb_expect(REG_STATUS, 32'h1 << STATUS_EST_ERROR | 32'h1, '1);
+    ahb_write(schedule_address(26, 0), 32'd0);
+    ahb_write(schedule_address(26, 1), 32'd0);
+    est_expected_total = 3;
+    run_self_halting_program();
+    if (est_done != 3) fail($sformatf("%0d estimate streams after the second output program, expected 3", est_done));
+    ahb_expect(REG_STATUS, 32'h1, '1);
+  endtask
+
+  function automatic logic [15:0] window_address(int memory, int word, int half);
+    if (memory < 8) return bank_address(memory, word, half);
+    if (memory < 11) return map_address(memory - 8, word, half);
+    return schedule_address(word, half);
+  endfunction
+
+  // Bits 31:16 of the schedule's upper half do not exist.
+  function automatic logic [31:0] window_value(int memory, int half, logic [31:0] value);
+    if (memory == 11 && half == 1) return {16'd0, value[15:0]};
+    return value;
+  endfunction
+
+  // RESET JUDGING
+  // Judges a list that ran across one core reset: transfers done before the reset are
+  // normal, those in flight may end either way, those whose address phase came until
+  // two fabric edges after the release get ERROR, the third edge is free, and later
+  // ones are served from the reset state.
+  function automatic void judge_core_reset_list(string what);
+    int edge_after_rise;
+    logic [31:0] expected;
+    for (int index = 0; index < list_count; index++) begin
+      if (!list_done[index] || !list_select[index] || !list_trans[index][1]) begin
+        continue;
+      end
+      edge_after_rise = list_accept_edge[index] - core_rise_edge;
+      if (list_done_edge[index] <= core_fall_edge) begin
+        if (list_error[index] !== 1'b0) begin
+          fail($sformatf("%s: transfer %0d to %h before the reset got ERROR", what, index, list_address[index]));
+        end
+        if (!list_write[index] && !pre_reset_matches(list_address[index], list_rdata[index])) begin
+          fail($sformatf("%s: read %0d of %h before the reset gave %h", what, index, list_address[index], list_rdata[index]));
+        end
+      end else if (list_accept_edge[index] <= core_fall_edge) begin
+        if (list_error[index] === 1'b0 && !list_write[index] && !pre_reset_matches(list_address[index], list_rdata[index])) begin
+          fail($sformatf("%s: read %0d of %h cut by the reset gave OKAY with %h", what, index, list_address[index], list_rdata[index]));
+        end
+      end else if (edge_after_rise <= 2) begin
+        if (list_error[index] !== 1'b1) begin
+          fail($sformatf("%s: transfer %0d to %h with its address phase at fabric edge %0d (reset %0d to %0d) got OKAY, expected ERROR",
+                         what, index, list_address[index], list_accept_edge[index], core_fall_edge, core_rise_edge));
+        end
+      end else begin
+        if (edge_after_rise >= 4 && list_error[index] !== 1'b0) begin
+          fail($sformatf("%s: transfer %0d to %h with its address phase %0d fabric edges after the reset got ERROR, expected OKAY",
+                         what, index, list_address[index], edge_after_rise));
+        end
+        if (list_error[index] === 1'b0 && !list_write[index] && !shadow_matches(list_address[index], list_rdata[index])) begin
+          fail($sformatf("%s: read %0d of %h after the reset: expected %h, seen %h", what, index, list_address[index],
+                         shadow_value[list_address[index] / 4], list_rdata[index]));
+        end
+      end
+    end
+  endfunction
+
+  // Outcome of each transfer of the list by its address phase's edge after the release.
+  function automatic string reset_outcomes();
+    string text;
+    text = "";
+    for (int index = 0; index < list_count; index++) begin
+      if (list_done[index]) begin
+        text = {text, $sformatf(" %0d:%s", list_accept_edge[index] - core_rise_edge, list_error[index] ? "ERROR" : "OKAY")};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void keep_pre_reset_shadow();
+    pre_known = shadow_known;
+    pre_value = shadow_value;
+  endfunction
+
+  function automatic bit pre_reset_matches(logic [15:0] address, logic [31:0] data);
+    int kind;
+    kind = register_kind(address);
+    if (kind == KIND_UNMAPPED || kind == KIND_WINDOW || !pre_known[address / 4]) return 1'b1;
+    if (kind == KIND_CTRL) return data[0] === pre_value[0][0];
+    return data === pre_value[address / 4];
+  endfunction
+
+  // A stream of reads with a few same-value writes, for traffic across a reset.
+  function automatic void list_reset_traffic(int count, bit gaps);
+    logic [15:0] reads [5] = '{REG_LANES, REG_PIVOT_FLOOR, REG_STATUS, REG_CTRL, REG_SAMPLE_COUNT};
+    for (int index = 0; index < count; index++) begin
+      if (gaps && $urandom % 3 == 0) begin
+        repeat (random_range(1, 4)) list_add_gap();
+      end
+      if (index % 7 == 6) begin
+        list_add(REG_SENSOR_Y + 16'h2C, 1'b1, shadow_value[(REG_SENSOR_Y + 16'h2C) / 4]);
+      end else begin
+        list_add(reads[(index + (gaps ? $urandom : 0)) % 5], 1'b0, 32'd0);
+      end
+    end
+  endfunction
+
+  // Core reset of minimum length at a given point of a running list.
+  task automatic core_reset_during_list(int fabric_cycles, real delta_ns, string what);
+    keep_pre_reset_shadow();
+    fork
+      ahb_run_list();
+      begin
+        wait_fabric(fabric_cycles);
+        #(delta_ns);
+        pulse_core_reset(CORE_RESET_NS);
+        shadow_reset();
+      end
+    join
+    judge_core_reset_list(what);
+  endtask
+
+  // RESET OF THE CORE ALONE
+  task automatic test_reset_core(int samples_before);
+    logic [31:0] data;
+    real delta_ns;
+
+    // the filter runs, then the core is reset between two words of a sample with reads in flight
+    reset_stream_state(samples_before + 2);
+    plan_plain(0, samples_before + 2);
+    word_gap[samples_before][5] = 200;
+    load_case();
+    start_filter();
+    core_tick();
+    fork
+      drive_samples(0, samples_before + 2);
+    join_none
+    for (int sample = 0; sample < samples_before; sample++) begin
+      check_after_sample(sample);
+    end
+    while (sample_words_accepted[samples_before] < 5) core_tick();
+    list_clear();
+    list_reset_traffic(24, 1'b0);
+    fork
+      core_reset_during_list(4, 3.3, "reset during a sample");
+      begin
+        // strobes and words in every cycle from the reset on are ignored
+        wait (core_rst_n === 1'b0);
+        wait_drivers();
+        smp_strobe = 1'b1;
+        smp_valid = 1'b1;
+        smp_data = 64'h5555_0000_0000_0001;
+        wait (core_rst_n === 1'b1);
+        wait_core(24);
+        smp_strobe = 1'b0;
+        smp_valid = 1'b0;
+        smp_data = 64'd0;
+      end
+    join
+    wait_fabric(4);
+    ahb_expect(REG_SAMPLE_COUNT, 32'd0, '1);
+    ahb_expect(REG_OVERRUN_COUNT, 32'd0, '1);
+    ahb_expect(REG_EXTRA_WORD_COUNT, 32'd0, '1);
+    ahb_expect(REG_STATUS, 32'h1, '1);
+    ahb_expect(REG_COPY_SELECT, 32'd0, '1);
+    ahb_expect(REG_PC, 32'd0, '1);
+
+    // the reset swept over a crossing transfer, and the first access placed at each edge after it
+    ahb_write(REG_PIVOT_FLOOR, 32'h3DCC_CCCD);
+    for (int offset = 0; offset < 16; offset++) begin
+      list_clear();
+      list_add(REG_PIVOT_FLOOR, 1'b0, 32'd0);
+      list_add(REG_LANES, 1'b0, 32'd0);
+      list_add(REG_PIVOT_FLOOR, 1'b0, 32'd0);
+      list_add(REG_STATUS, 1'b0, 32'd0);
+      list_add(REG_PIVOT_FLOOR, 1'b0, 32'd0);
+      list_add(REG_CTRL, 1'b0, 32'd0);
+      delta_ns = 0.5 + 9.0 * real'($urandom % 1000) / 1000.0;
+      core_reset_during_list(offset, delta_ns, $sformatf("reset %0d fabric cycles into a transfer", offset));
+      wait_fabric(4);
+      ahb_write(REG_PIVOT_FLOOR, 32'h3DCC_CCCD);
+    end
+    for (int edge_index = 1; edge_index <= 7; edge_index++) begin
+      list_clear();
+      for (int index = 0; index < 4; index++) begin
+        list_add(index % 2 == 0 ? REG_PIVOT_FLOOR : REG_LANES, 1'b0, 32'd0);
+      end
+      keep_pre_reset_shadow();
+      fork
+        begin
+          align_fabric(2.5);
+          pulse_core_reset(CORE_RESET_NS);
+          shadow_reset();
+        end
+        begin
+          // the list drives its first address at the edge after it starts
+          fabric_tick();
+          wait_fabric(edge_index + 1);
+          #1.0;
+          ahb_run_list();
+        end
+      join
+      judge_core_reset_list($sformatf("access at edge %0d after the reset", edge_index));
+      $display("first access at fabric edge %0d after the core reset: %s", edge_index, reset_outcomes());
+      if (list_accept_edge[0] - core_rise_edge != edge_index) begin
+        fail($sformatf("bench placed the first access at edge %0d, meant %0d", list_accept_edge[0] - core_rise_edge, edge_index));
+      end
+      wait_fabric(4);
+      ahb_write(REG_PIVOT_FLOOR, 32'h3DCC_CCCD);
+    end
+
+    // reload and run from the start
+    shadow_reset();
+    reset_stream_state(2);
+    plan_plain(0, 2);
+    load_case();
+    start_filter();
+    core_tick();
+    fork
+      drive_samples(0, 2);
+    join_none
+    check_after_sample(0);
+    check_after_sample(1);
+    wait_drivers();
+    halt_filter();
+  endtask
+
+  // RESET OF THE BUS ALONE
+  // Starts a transfer, pulls ahb_hresetn low for one fabric cycle at the given offset
+  // from the edge that takes the address phase (-1 puts it on the address phase), and
+  // presents the next transfer in the first cycle after the release.
+  task automatic bus_reset_cut(input logic [15:0] cut_address, input logic cut_write, input logic [31:0] cut_wdata, input int offset,
+                               input logic [15:0] next_address, input logic next_write, input logic [31:0] next_wdata,
+                               output logic cut_done, output logic cut_error, output logic [31:0] cut_rdata,
+                               output logic [31:0] next_rdata, output logic next_error, output int next_waits);
+    int cycle;
+    bit in_data;
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    cut_done = 1'b0;
+    cut_error = 1'b0;
+    cut_rdata = 32'd0;
+    in_data = 1'b0;
+    fabric_tick();
+    list_clear();
+    list_add(cut_address, cut_write, cut_wdata);
+    list_add(next_address, next_write, next_wdata);
+    drive_entry(0);
+    cycle = -1;
+    forever begin
+      if (cycle == offset) begin
+        ahb_hresetn = 1'b0;
+      end
+      @(negedge fabric_clk);
+      ready = ahb_hready;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      fabric_tick();
+      cycle++;
+      if (cycle == offset + 1) begin
+        ahb_hresetn = 1'b1;
+        slave_data_phase = 1'b0;
+        drive_entry(1);
+        break;
+      end
+      if (cycle == 0) begin
+        if (ready !== 1'b1) begin
+          abort("bus not ready for the address phase of a cut transfer");
+        end
+        drive_idle();
+        ahb_hwdata = cut_wdata;
+        slave_data_phase = 1'b1;
+        in_data = 1'b1;
+      end else if (in_data && ready === 1'b1) begin
+        cut_done = 1'b1;
+        cut_error = response;
+        cut_rdata = read_data;
+        slave_data_phase = 1'b0;
+        in_data = 1'b0;
+      end
+    end
+
+    // the next transfer
+    next_waits = 0;
+    @(negedge fabric_clk);
+    if (ahb_hready !== 1'b1) begin
+      fail("bus not ready in the first cycle after the bus reset");
+    end
+    fabric_tick();
+    drive_idle();
+    ahb_hwdata = next_wdata;
+    slave_data_phase = 1'b1;
+    forever begin
+      @(negedge fabric_clk);
+      ready = ahb_hready;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      fabric_tick();
+      if (ready === 1'b1) begin
+        break;
+      end
+      next_waits++;
+      if (next_waits > TRANSFER_WAIT_LIMIT) begin
+        abort($sformatf("transfer after a bus reset at offset %0d never completed", offset));
+      end
+    end
+    slave_data_phase = 1'b0;
+    next_rdata = read_data;
+    next_error = response;
+    last_progress_ns = $realtime;
+  endtask
+
+  task automatic test_reset_bus(int samples);
+    logic cut_done;
+    logic cut_error;
+    logic [31:0] cut_rdata;
+    logic [31:0] next_rdata;
+    logic next_error;
+    int next_waits;
+    int waits_max;
+    logic [15:0] cut_address;
+    logic cut_write;
+    logic [31:0] cut_wdata;
+    logic [15:0] next_address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int kind;
+    waits_max = 0;
+    reset_stream_state(samples);
+    plan_plain(0, samples);
+    load_case();
+    start_filter();
+    core_tick();
+    fork
+      drive_samples(0, samples);
+    join_none
+    check_after_sample(0);
+
+    // while running: cut reads, cut writes of unchanged values and cut window accesses
+    for (int round = 0; round < 5; round++) begin
+      for (int offset = -1; offset <= 16; offset++) begin
+        case (round)
+          0: begin cut_address = REG_LANES; cut_write = 1'b0; end
+          1: begin cut_address = REG_PIVOT_FLOOR; cut_write = 1'b0; end
+          2: begin cut_address = REG_SENSOR_Y + 16'h14; cut_write = 1'b1; end
+          3: begin cut_address = REG_CTRL; cut_write = 1'b1; end
+          default: begin cut_address = bank_address(3, 250, 1); cut_write = offset % 2 == 0; end
+        endcase
+        cut_wdata = register_kind(cut_address) == KIND_WINDOW ? 32'h0BAD_F00D : shadow_value[cut_address / 4];
+        next_address = round % 2 == 0 ? REG_PIVOT_FLOOR : REG_LANES;
+        bus_reset_cut(cut_address, cut_write, cut_wdata, offset, next_address, 1'b0, 32'd0,
+                      cut_done, cut_error, cut_rdata, next_rdata, next_error, next_waits);
+        if (next_waits > waits_max) waits_max = next_waits;
+        if (next_error !== 1'b0) begin
+          fail($sformatf("first read of %h after a bus reset at offset %0d got ERROR", next_address, offset));
+        end else if (!shadow_matches(next_address, next_rdata)) begin
+          fail($sformatf("first read of %h after a bus reset at offset %0d: expected %h, seen %h", next_address, offset,
+                         shadow_value[next_address / 4], next_rdata));
+        end
+        if (cut_done) begin
+          kind = register_kind(cut_address);
+          if (cut_error !== (kind == KIND_WINDOW)) begin
+            fail($sformatf("transfer to %h completed before a bus reset with response %b", cut_address, cut_error));
+          end
+          if (!cut_write && !cut_error && !shadow_matches(cut_address, cut_rdata)) begin
+            fail($sformatf("read of %h completed before a bus reset gave %h", cut_address, cut_rdata));
+          end
+        end
+        wait_fabric(random_range(0, 3));
+      end
+    end
+    for (int sample = 1; sample < samples; sample++) begin
+      while (est_done <= sample) core_tick();
+    end
+    wait_drivers();
+    halt_filter();
+    if (samples == sample_count) begin
+      check_readbacks(1'b1);
+    end
+    $display("longest wait of the first transfer after a bus reset: %0d fabric cycles", waits_max);
+
+    // while halted: writes of new values cut at each offset are done whole or not at all
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = -1; offset <= 16; offset++) begin
+        cut_address = round == 0 ? REG_PIVOT_FLOOR : bank_address(offset & 7, 236 + offset + 1, offset & 1);
+        old_value = pattern(200 + round, offset + 1, 0, 0);
+        ahb_write(cut_address, old_value);
+        new_value = ~old_value ^ 32'(offset * 'h0101_0101);
+        bus_reset_cut(cut_address, 1'b1, new_value, offset, cut_address, 1'b0, 32'd0,
+                      cut_done, cut_error, cut_rdata, next_rdata, next_error, next_waits);
+        if (next_error !== 1'b0) begin
+          fail($sformatf("read of %h after a cut write at offset %0d got ERROR", cut_address, offset));
+        end else if (next_rdata !== old_value && next_rdata !== new_value) begin
+          fail($sformatf("write of %h to %h cut at offset %0d left %h (before %h)", new_value, cut_address, offset, next_rdata, old_value));
+        end else if (cut_done && cut_error === 1'b0 && next_rdata !== new_value) begin
+          fail($sformatf("write of %h to %h completed before the bus reset but reads %h", new_value, cut_address, next_rdata));
+        end
+        ahb_read(cut_address, data);
+        if (data !== next_rdata) begin
+          fail($sformatf("%h changed from %h to %h after a cut write", cut_address, next_rdata, data));
+        end
+        if (round == 0) shadow_write(cut_address, data);
+      end
+    end
+  endtask
+
+  // BOTH RESETS
+  task automatic test_reset_both(int samples);
+    int start_cycles;
+    real delta_ns;
+    logic [31:0] data;
+    reset_stream_state(samples);
+    plan_plain(0, samples);
+    for (int sample = 0; sample < samples; sample++) begin
+      for (int word = 0; word < SAMPLE_WORDS; word++) begin
+        word_gap[sample][word] = $urandom % 3 == 0 ? random_range(1, 30) : 0;
+      end
+    end
+    load_case();
+    start_filter();
+    core_tick();
+    fork
+      drive_samples(0, samples);
+    join_none
+
+    // random traffic, and both resets at a random point of the first samples
+    start_cycles = random_range(0, (samples > 2 ? 2 : samples) * SAMPLE_PERIOD * 645 / 1000);
+    delta_ns = 0.5 + 9.0 * real'($urandom % 1000) / 1000.0;
+    $display("both resets %0d fabric cycles after the first strobe, %0.3f ns after the edge", start_cycles, delta_ns);
+    list_clear();
+    list_reset_traffic(start_cycles / 8 + 40, 1'b1);
+    keep_pre_reset_shadow();
+    fork
+      ahb_run_list();
+      begin
+        wait_fabric(start_cycles);
+        #(delta_ns);
+        fork
+          pulse_core_reset(CORE_RESET_NS);
+          begin
+            fabric_tick();
+            ahb_hresetn = 1'b0;
+            wait_fabric(3);
+            ahb_hresetn = 1'b1;
+          end
+        join
+        shadow_reset();
+      end
+    join
+    judge_core_reset_list("traffic cut by both resets");
+    wait_drivers();
+
+    // accesses from the first cycle after the bus reset
+    list_clear();
+    for (int index = 0; index < 8; index++) begin
+      list_add(index % 2 == 0 ? REG_STATUS : REG_PIVOT_FLOOR, 1'b0, 32'd0);
+    end
+    ahb_run_list();
+    judge_core_reset_list("accesses after both resets");
+    ahb_expect(REG_SAMPLE_COUNT, 32'd0, '1);
+    ahb_expect(REG_STATUS, 32'h1, '1);
+
+    // reload and run
+    reset_stream_state(2);
+    plan_plain(0, 2);
+    load_case();
+    start_filter();
+    core_tick();
+    fork
+      drive_samples(0, 2);
+    join_none
+    check_after_sample(0);
+    check_after_sample(1);
+    wait_drivers();
+    halt_filter();
+  endtask
+
+  // MAIN
+  initial begin
+    // settings
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("samples=%d", sample_limit)) sample_limit = 0;
+    keep_going = $test$plusargs("keep_going");
+    trace_transfers = $test$plusargs("trace_transfers");
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 6.451;
+    void'($urandom(seed));
+    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+    fabric_phase_ns = 1.3 + 0.9 * real'(seed % 9);
+
+    // bench state
+    core_clk = 1'b0;
+    fabric_clk = 1'b0;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    smp_strobe = 1'b0;
+    smp_valid = 1'b0;
+    smp_data = 64'd0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 16'd0;
+    ahb_htrans = TRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = SIZE_WORD;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'd3;
+    ahb_hmastlock = 1'b0;
+    ahb_hwdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    slave_data_phase = 1'b0;
+    other_ready = 1'b1;
+    core_cycle = 0;
+    fabric_edge = 0;
+    monitors_on = 1'b0;
+    ready_expect = 2;
+    failures = 0;
+    stopping = 1'b0;
+    first_failure = "";
+    last_progress_ns = 0.0;
+    run_limit_ns = 20.0e6;
+    previous_error_first = 1'b0;
+    est_hold = 1'b0;
+    est_stream_error = 1'b0;
+    latency_max = 0;
+    update_cycles_max = 0;
+    update_hint = 0;
+    sample_cycles_max = 0;
+    lanes_read = 0;
+    core_fall_edge = 0;
+    core_rise_edge = 0;
+    drivers_running = 0;
+    overrun_sticky = 1'b0;
+    list_count = 0;
+    load_count = 0;
+    sample_count = 0;
+    readback_count = 0;
+    case_lanes = 0;
+    reset_stream_state(0);
+    shadow_reset();
+    pre_known = shadow_known;
+    pre_value = shadow_value;
+
+    fork
+      run_core_clock();
+      run_fabric_clock();
+      watchdog();
+    join_none
+
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    initial_reset();
+
+    case (test_name)
+      "workload", "errors", "stiff": begin
+        read_case(test_name);
+        run_case(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count, test_name == "workload");
+      end
+      "gaps": begin
+        read_case("workload");
+        test_gaps(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count);
+      end
+      "overrun": begin
+        read_case("workload");
+        test_overrun(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count);
+      end
+      "ahb": begin
+        test_register_port();
+      end
+      "reset_core": begin
+        read_case("workload");
+        test_reset_core(sample_count > 2 ? 2 : 1);
+      end
+      "reset_ahb": begin
+        read_case("workload");
+        test_reset_bus(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count);
+      end
+      "reset_both": begin
+        read_case("workload");
+        test_reset_both(sample_count > 3 ? 3 : sample_count);
+      end
+      default: abort($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
