@@ -65,9 +65,19 @@ module kf_interp (
   localparam logic [2:0] DEST_H = 3'd5;
 
   // FP32 TO GRID CONVERSION
-  // A sensor coordinate is clamped and split when it leaves the FMA. Its fraction u - index,
-  // which is exact, is normalized in two register stages: by 16 and 8 places there, and
-  // by 4, 2 and 1 places on the way into fx or fy.
+  // A sensor coordinate is registered as it leaves the FMA, then classified and aligned in
+  // one cycle and clamped and split in the next. Its fraction u - index, which is exact,
+  // is normalized in two steps: by 16 and 8 places in the split, where the leading zeros
+  // are counted a cycle ahead, and by 4, 2 and 1 places on the way into fx or fy.
+  typedef struct packed {
+    logic        zero;        // negative, -0 or NaN
+    logic        below_one;
+    logic        top;         // u at or above 15
+    logic [3:0]  whole;       // floor(u) for u in [1, 16)
+    logic [1:0]  zeros;       // leading zeros of the fraction field, in units of 8
+    logic [30:0] word;        // u itself below 1, else the aligned fraction field in 22:0
+  } grid_align_t;
+
   typedef struct packed {
     logic        below_one;   // word holds u itself
     logic        top;         // u clamped to 15, fraction 1.0
@@ -80,57 +90,56 @@ module kf_interp (
     fraction_part_t part;
   } grid_point_t;
 
-  // Negative values, -0 and NaN give +0. The clamp is applied last, beside the split of
-  // the unclamped value, to keep the path from the FMA short.
-  function automatic grid_point_t grid_point(input logic [31:0] value);
-    logic        zero;
-    logic        below_one;
-    logic [3:0]  whole;
+  // Negative values, -0 and NaN give +0. The clamp is applied in the split, beside the
+  // normalization of the unclamped field.
+  function automatic grid_align_t grid_align(input logic [31:0] value);
     logic [22:0] field;
     case (value[30:23])
       8'd127: begin
-        whole = 4'd1;
+        grid_align.whole = 4'd1;
         field = value[22:0];
       end
       8'd128: begin
-        whole = {3'b001, value[22]};
+        grid_align.whole = {3'b001, value[22]};
         field = {value[21:0], 1'b0};
       end
       8'd129: begin
-        whole = {2'b01, value[22:21]};
+        grid_align.whole = {2'b01, value[22:21]};
         field = {value[20:0], 2'b0};
       end
       8'd130: begin
-        whole = {1'b1, value[22:20]};
+        grid_align.whole = {1'b1, value[22:20]};
         field = {value[19:0], 3'b0};
       end
       default: begin
-        whole = 4'd0;
+        grid_align.whole = 4'd0;
         field = '0;
       end
     endcase
-    grid_point.part.zeros = 2'd0;
-    if (field[22:7] == '0) begin
-      field = field << 16;
-      grid_point.part.zeros[1] = 1'b1;
-    end
-    if (field[22:15] == '0) begin
-      field = field << 8;
-      grid_point.part.zeros[0] = 1'b1;
-    end
-    zero = value[31] || value[30:0] > 31'h7F80_0000;
-    below_one = value[30:23] < 8'd127;
-    grid_point.part.top = !zero && value[30:0] >= GRID_TOP;
-    grid_point.part.below_one = below_one;
-    if (zero) begin
+    grid_align.zeros[1] = field[22:7] == '0;
+    grid_align.zeros[0] = grid_align.zeros[1] ? field[6:0] == '0 : field[22:15] == '0;
+    grid_align.zero = value[31] || value[30:0] > 31'h7F80_0000;
+    grid_align.below_one = value[30:23] < 8'd127;
+    grid_align.top = !grid_align.zero && value[30:0] >= GRID_TOP;
+    grid_align.word = grid_align.below_one ? value[30:0] : {8'd0, field};
+  endfunction
+
+  function automatic grid_point_t grid_point(input grid_align_t align);
+    logic [22:0] field;
+    // Below one the count is 3, which clears the field as u is passed on whole.
+    field = align.word[22:0] << {align.zeros, 3'd0};
+    grid_point.part.zeros = align.zeros;
+    grid_point.part.top = align.top;
+    grid_point.part.below_one = align.below_one;
+    if (align.zero) begin
       grid_point.index = 4'd0;
       grid_point.part.word = '0;
-    end else if (grid_point.part.top) begin
+    end else if (align.top) begin
       grid_point.index = 4'd14;
       grid_point.part.word = {8'd0, field};
     end else begin
-      grid_point.index = whole;
-      grid_point.part.word = below_one ? value[30:0] : {8'd0, field};
+      grid_point.index = align.whole;
+      grid_point.part.word = align.below_one ? align.word : {8'd0, field};
     end
   endfunction
 
@@ -192,7 +201,6 @@ module kf_interp (
 
   // A start while busy is ignored.
   assign accept_start = interp_start && !busy;
-  assign last_step = phase == PHASE_U ? step == 3'd1 : step == 3'd5;
   assign next_step = last_step ? 3'd0 : step + 3'd1;
   assign first_window = window == 4'd0;
 
@@ -220,17 +228,21 @@ module kf_interp (
     end
   end
 
+  // The end of a phase is registered beside the counters, to keep the decode of the
+  // upcoming operation short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       window <= 4'd0;
       phase <= PHASE_D1;
       step <= 3'd0;
+      last_step <= 1'b0;
     end else begin
       running <= upcoming_running;
       window <= upcoming_window;
       phase <= upcoming_phase;
       step <= upcoming_step;
+      last_step <= upcoming_phase == PHASE_U ? upcoming_step == 3'd1 : upcoming_step == 3'd5;
     end
   end
 
@@ -238,7 +250,7 @@ module kf_interp (
   // The operation is decoded from the upcoming counter state and registered, so the
   // operand selects come straight from flip-flops. The first window has no map
   // operations. It forms gx and gy, then ux and uy of sensor 0 early enough for the
-  // index transfer at the end of phase A.
+  // index transfer in phase BA.
   logic [2:0] operation;
   logic       axis_y;
   logic [2:0] upcoming_operation;
@@ -288,7 +300,9 @@ module kf_interp (
   logic       fraction_y_transfer;
   logic [3:0] sensor_index;
 
-  assign index_transfer = running && window != LAST_WINDOW && phase == PHASE_A && last_step;
+  // The index transfer waits for the second step of phase BA, when uy of sensor 0 has just
+  // been split. The old indices are last read in phase A, and fx is last used at its end.
+  assign index_transfer = running && window != LAST_WINDOW && phase == PHASE_BA && step == 3'd1;
   assign fraction_y_transfer = running && window != LAST_WINDOW && phase == PHASE_H && last_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -592,10 +606,30 @@ module kf_interp (
 
   // RESULT ROUTING
   // The destination travels beside the FMA and is qualified by its valid.
-  logic [2:0] dest_delay [5];
-  logic       result_write;
+  logic [2:0]  dest_delay [5];
+  logic        result_write;
+  logic [31:0] coordinate;     // ux or uy as it leaves the FMA
+  logic        coordinate_x;
+  logic        coordinate_y;
+  grid_align_t aligned;
+  logic        aligned_x;
+  logic        aligned_y;
 
   assign result_write = fma_valid && dest_delay[4] == DEST_H;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coordinate_x <= 1'b0;
+      coordinate_y <= 1'b0;
+      aligned_x <= 1'b0;
+      aligned_y <= 1'b0;
+    end else begin
+      coordinate_x <= fma_valid && dest_delay[4] == DEST_UX;
+      coordinate_y <= fma_valid && dest_delay[4] == DEST_UY;
+      aligned_x <= coordinate_x;
+      aligned_y <= coordinate_y;
+    end
+  end
 
   always_ff @(posedge datapath_clk) begin
     dest_delay[0] <= operand_dest;
@@ -612,11 +646,17 @@ module kf_interp (
     if (fma_valid && dest_delay[4] == DEST_GY) begin
       gy <= fma_result;
     end
-    if (fma_valid && dest_delay[4] == DEST_UX) begin
-      ux <= grid_point(fma_result);
+    if (fma_valid && dest_delay[4] inside {DEST_UX, DEST_UY}) begin
+      coordinate <= fma_result;
     end
-    if (fma_valid && dest_delay[4] == DEST_UY) begin
-      uy <= grid_point(fma_result);
+    if (coordinate_x || coordinate_y) begin
+      aligned <= grid_align(coordinate);
+    end
+    if (aligned_x) begin
+      ux <= grid_point(aligned);
+    end
+    if (aligned_y) begin
+      uy <= grid_point(aligned);
     end
   end
 
