@@ -302,14 +302,16 @@ module kf_seq
   offset_t     repeat_offset;
   logic [9:0]  count_adjust;         // signed
   logic [7:0]  words_to_end;         // words between the issue address and the block end
+  logic [7:0]  end_next;             // block_next of the innermost level
+  logic [10:0] inner_floor;          // minus count_adjust, signed
 
   assign top = repeat_depth == 2'd2;
   assign repeat_offset = repeat_depth == 2'd0 ? '0 : block_offset[top];
   assign count_adjust = repeat_depth == 2'd0 ? '0 : block_count_adjust[top];
-  assign words_to_end = block_next[top] - issue_pc - 8'd1;
+  assign words_to_end = end_next - issue_pc - 8'd1;
 
   // HEAD INSTRUCTION
-  logic [47:0] head;
+  logic [47:0] head;                 // register, equal to the queue head or the replayed body word
   logic        head_valid;
   logic [1:0]  head_kind;
   logic        head_lane;
@@ -319,7 +321,6 @@ module kf_seq
   logic [4:0]  head_delta;
   logic [2:0]  head_value_source;
 
-  assign head = replay ? loop_body[loop_index] : queue[read_pointer];
   assign head_valid = !halted && (replay || queue_count != 3'd0);
   assign head_kind = head[47:46];
   assign head_lane = head_kind != KIND_CONTROL;
@@ -397,23 +398,28 @@ module kf_seq
                     || (is_wait_strobe && !strobe_taken));
 
   // ISSUE
+  // Every decision below that changes the flow is formed as if the head advanced, from
+  // registers only, and is gated by the issue decision last.
   logic issue;
   logic halt_now;
   logic two_phase;
   logic advance;
   logic redirect;
+  logic redirect_taken;
   logic [7:0] redirect_pc;
-  logic [10:0] adjusted_inner;
+  logic [9:0] adjusted_inner;
   logic loop_empty;                  // adjusted inner count of zero or less
   logic [4:0] skip_words;
   logic redirect_to_end;
   logic loop_start;
+  logic head_last;                   // head is the last word of a loop body
+  logic loop_ends;                   // head is the last word of the last pass
   logic pass_end;
-  logic loop_done;
-  logic loop_continues;
+  logic block_closes;
   logic block_end;
   logic inner_again;
   logic outer_again;
+  logic back_edge_taken;
   logic back_edge;
   logic [7:0] next_pc;
 
@@ -424,27 +430,33 @@ module kf_seq
   assign advance = issue && !(two_phase && !phase);
   assign pop = advance && !replay && !is_halt;
 
-  assign adjusted_inner = 11'(head[39:32]) + {count_adjust[9], count_adjust};
-  assign loop_empty = adjusted_inner[10];
+  assign adjusted_inner = 10'(head[39:32]) + count_adjust;
+  assign loop_empty = $signed(inner_floor) > $signed({3'd0, head[39:32]});
   assign skip_words = is_skip ? {1'b0, head[3:0]} : 5'(head[25:24]) + 5'd1;
-  assign redirect = issue && (is_jump || (is_skip && condition) || (is_loop && loop_empty));
+  assign redirect_taken = is_jump || (is_skip && condition) || (is_loop && loop_empty);
+  assign redirect = issue && redirect_taken;
   assign redirect_pc = is_jump ? head[7:0] : issue_pc + 8'd1 + 8'(skip_words);
-  assign redirect_to_end = is_jump ? head[7:0] == block_next[top] : 8'(skip_words) == words_to_end;
+  assign redirect_to_end = is_jump ? head[7:0] == end_next : 8'(skip_words) == words_to_end;
+
+  assign loop_start = issue && is_loop && !loop_empty;
+  assign head_last = loop_active && loop_index == loop_last;
+  assign loop_ends = head_last && inner_left == 10'd0 && outer_left == 6'd0;
+  assign pass_end = advance && head_last;
 
   // BLOCK END
   // The block ends when the issue address would move to the word after it, by a pop, by
   // the exit of a loop whose body closes the block, or by a redirect to that word.
-  assign loop_start = issue && is_loop && !loop_empty;
-  assign loop_done = pass_end && inner_left == 10'd0 && outer_left == 6'd0;
-  assign loop_continues = (loop_active && !loop_done) || loop_start;
-  assign block_end = repeat_depth != 2'd0 && advance && !halt_now && !loop_continues
-                  && (redirect ? redirect_to_end
-                      : pop ? words_to_end == 8'd0
-                      : words_to_end == 8'hFF);
+  assign block_closes = repeat_depth != 2'd0 && !is_halt
+                     && !(loop_active && !loop_ends) && !(is_loop && !loop_empty)
+                     && (redirect_taken ? redirect_to_end
+                         : !replay ? words_to_end == 8'd0
+                         : words_to_end == 8'hFF);
+  assign block_end = advance && block_closes;
   assign inner_again = passes_left[top] != 8'd0;
   assign outer_again = top && shared_end && passes_left[0] != 8'd0;
-  assign back_edge = block_end && (inner_again || outer_again);
-  assign next_pc = back_edge ? block_start[inner_again ? top : 1'b0] : redirect_pc;
+  assign back_edge_taken = block_closes && (inner_again || outer_again);
+  assign back_edge = advance && back_edge_taken;
+  assign next_pc = back_edge_taken ? block_start[inner_again ? top : 1'b0] : redirect_pc;
   assign flush = redirect || back_edge || halt_now || start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -517,8 +529,6 @@ module kf_seq
   end
 
   // LOOP ENGINE
-  assign pass_end = loop_active && advance && loop_index == loop_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_active <= 1'b0;
@@ -538,8 +548,8 @@ module kf_seq
       loop_first <= 1'b1;
       loop_index <= '0;
       loop_last <= head[25:24];
-      inner_total <= adjusted_inner[9:0];
-      inner_left <= adjusted_inner[9:0];
+      inner_total <= adjusted_inner;
+      inner_left <= adjusted_inner;
       outer_left <= head[31:26];
       inner_steps <= head[23:12];
       outer_steps <= head[11:0];
@@ -605,6 +615,8 @@ module kf_seq
   logic       repeat_start;
   logic       push_level;
   logic [7:0] pushed_next;
+  logic [9:0] stepped_adjust;
+  logic       outer_remains;         // a closing block leaves the outer level open
 
   function automatic logic [9:0] adjust_step(input logic [1:0] code);
     case (code)
@@ -618,11 +630,15 @@ module kf_seq
   assign repeat_start = issue && is_repeat && !top;
   assign push_level = repeat_depth[0];
   assign pushed_next = issue_pc + head[31:24] + 8'd2;
+  assign stepped_adjust = block_count_adjust[again_level] + adjust_step(block_adjust[again_level]);
+  assign outer_remains = top && (!shared_end || outer_again);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       repeat_depth <= '0;
       shared_end <= 1'b0;
+      end_next <= '0;
+      inner_floor <= '0;
       for (int k = 0; k < 2; k++) begin
         block_start[k] <= '0;
         block_next[k] <= '0;
@@ -634,11 +650,15 @@ module kf_seq
       end
     end else if (start) begin
       repeat_depth <= '0;
+      inner_floor <= '0;
     end else if (again) begin
       passes_left[again_level] <= passes_left[again_level] - 8'd1;
       block_offset[again_level] <= stepped_offset;
-      block_count_adjust[again_level] <= block_count_adjust[again_level] + adjust_step(block_adjust[again_level]);
+      block_count_adjust[again_level] <= stepped_adjust;
+      inner_floor <= -{stepped_adjust[9], stepped_adjust};
     end else if (block_end && !inner_again) begin
+      end_next <= block_next[0];
+      inner_floor <= outer_remains ? -{block_count_adjust[0][9], block_count_adjust[0]} : '0;
       if (outer_again) begin
         repeat_depth <= 2'd1;
       end else if (top && shared_end) begin
@@ -651,6 +671,7 @@ module kf_seq
       shared_end <= push_level && pushed_next == block_next[0];
       block_start[push_level] <= issue_pc + 8'd1;
       block_next[push_level] <= pushed_next;
+      end_next <= pushed_next;
       passes_left[push_level] <= head[39:32];
       block_steps[push_level] <= head[23:12];
       block_adjust[push_level] <= head[11:10];
@@ -663,7 +684,37 @@ module kf_seq
   // when that issues, and the write enable stays off the issue decision.
   always_ff @(posedge clk) begin
     if (loop_active && loop_first) begin
-      loop_body[loop_index] <= queue[read_pointer];
+      loop_body[loop_index] <= head;
+    end
+  end
+
+  // HEAD REGISTER
+  // The head is loaded with the word that the pointers and the loop index select after
+  // this edge, so the issue decision starts from a register. An arriving read that goes
+  // to the head entry bypasses the queue, and the first word of a one-word body bypasses
+  // the body entry written at the same edge.
+  logic        replay_next;
+  logic [47:0] queue_head;           // queue[read_pointer] whenever the queue is not empty
+  logic [47:0] queue_stay;
+  logic [47:0] queue_pop;
+  logic [47:0] body_first;
+
+  assign queue_stay = fetch_valid_2 && write_pointer == read_pointer ? fetch_data : queue_head;
+  assign queue_pop = fetch_valid_2 && write_pointer == read_pointer + 2'd1 ? fetch_data
+                   : queue[read_pointer + 2'd1];
+  assign body_first = loop_first && loop_index == 2'd0 ? head : loop_body[0];
+  assign replay_next = start || loop_start ? 1'b0
+                     : pass_end ? !loop_ends
+                     : replay;
+
+  always_ff @(posedge clk) begin
+    queue_head <= pop ? queue_pop : queue_stay;
+    if (!replay_next) begin
+      head <= pop ? queue_pop : queue_stay;
+    end else if (pass_end) begin
+      head <= body_first;
+    end else if (advance) begin
+      head <= loop_body[loop_index + 2'd1];
     end
   end
 
