@@ -46,11 +46,19 @@ module kf_bank
     end
   end
 
+  // The host word is held for the whole access, so a local copy taken a cycle early is
+  // the same value and keeps the long wire from the AHB slave out of the half cycle.
+  logic [31:0] host_data_local;
+
+  always_ff @(posedge clk) begin
+    host_data_local <= host_data;
+  end
+
   always_comb begin
     case (request.write_source)
       WRITE_LANE: write_value = lane_data;
       WRITE_BROADCAST: write_value = bwrite_data;
-      default: write_value = host_data;
+      default: write_value = host_data_local;
     endcase
   end
 

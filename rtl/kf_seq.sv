@@ -763,7 +763,8 @@ module kf_seq
 
   // OPERATION AT ISSUE
   // Only lane operations take the ra, rb, rd and slot offsets. In a control instruction
-  // those bits belong to its own fields. The destination of BWRITE moves with its source.
+  // those bits belong to its own fields. The destination of BWRITE and the index of
+  // OUT_VALUE move with the delta offset.
   logic       host_bank_access;
   operation_t issued;
   logic [3:0] region_field;
@@ -813,7 +814,7 @@ module kf_seq
     issued.out_value = issue && is_out_value;
     issued.out_send = issue && is_out_send;
     issued.out_error = condition;
-    issued.low_bits = head[4:0];
+    issued.low_bits = is_out_value ? head[4:0] + offset.delta : head[4:0];
     if (host_bank_access) begin
       issued.single = 1'b1;
       issued.single_write = host_write;
