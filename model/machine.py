@@ -76,7 +76,7 @@ class Machine:
             raise ScheduleError("program of %d words" % len(self.program))
         self.pad = pad
         self.table_words = table_words
-        self.redirect_bubbles = 2
+        self.redirect_bubbles = 3
         self.blocks = []
         self.padding = {}
         self.loop_depth = 0
@@ -399,8 +399,8 @@ class Machine:
             raise ScheduleError("lane %d reads undefined r%d at pc %d" % (lane, register, self.pc))
 
     def lane_operation(self, ins, cycle):
-        if ins.kind == isa.STORE and (ins.source or ins.delta):
-            raise ScheduleError("STORE with source or delta at pc %d" % self.pc)
+        if ins.kind == isa.STORE and ins.source:
+            raise ScheduleError("STORE with a source at pc %d" % self.pc)
         ports = [dict() for _ in range(self.phases)]
         broadcast = ins.source in (isa.BROADCAST,)
         results = []
@@ -772,6 +772,9 @@ def apply_offsets(ins, shift):
         row = ((bits >> 13) + shift["delta"]) & 0x1F
         element = ((bits >> 8) + shift["element"]) & 0x1F
         fields["low_bits"] = (bits & ~(0x3FF << 8)) | row << 13 | element << 8
+    elif ins.op == isa.OUT_VALUE:
+        index = ((ins.low_bits & 0x1F) + shift["delta"]) & 0x1F
+        fields["low_bits"] = (ins.low_bits & ~0x1F) | index
     return replace(ins, **fields)
 
 

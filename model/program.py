@@ -4,7 +4,7 @@ import math
 import isa
 from isa import (AB, BROADCAST, CONST, DIVIDE, HS, INTERP, K_LIVE, K_SPARE, MW, NONE, P_LIVE,
                  P_SPARE, PARTNER, ROW, RN, SAMPLE, UV, WORK, XV)
-from isa import MODE_RB_RD, MODE_RB_X, MODE_X_RB, MODE_X_ZERO
+from isa import MODE_RB_RD, MODE_RB_X, MODE_RB_ZERO, MODE_X_RB, MODE_X_ZERO
 
 ONE = 31
 ZERO = 30
@@ -218,8 +218,7 @@ class Generator:
 
         # ESTIMATE
         e.step("estimate")
-        for q in range(STATES):
-            e.emit(isa.out_value(q, XV, X_STATE, q))
+        e.loop([isa.out_value(0, XV, X_STATE, 0)], inner=STATES, inner_steps={"delta": 1})
         e.emit(isa.out_send(isa.U_BAD | isa.Y_BAD | isa.LANE_BAD | isa.DS_BAD))
 
     # BACKGROUND UPDATE
@@ -339,7 +338,7 @@ class Generator:
         """
         e = self.e
         nh = self.nh
-        column, pivot, scaled, recip, own, temp = 1, 12, 13, 14, 15, 18
+        recip = 14
         e.step("factor")
 
         # first pivot
@@ -347,79 +346,110 @@ class Generator:
         e.emit(isa.bwrite(DIVIDE, K_SPARE, 0, 0))
         e.emit(isa.ds(isa.DS_RECIP, K_SPARE, 0, 0))
 
-        with e.repeat(SENSORS - 1, {"element": 1, "rb": 1}, adjust=-1):
+        # Rows of the first slot are all factored from pass LANES-1 on, so the later passes
+        # leave that slot out.
+        phases = [(0, SENSORS - 1, 0)]
+        if nh > 1 and self.lanes < SENSORS - 1:
+            phases = [(0, self.lanes - 1, 0), (self.lanes - 1, SENSORS - self.lanes, 1)]
+        for first, count, live in phases:
+            self.factor_passes(first, count, live)
+
+        # last reciprocal, read only from row 23
+        e.emit(isa.load(recip, DIVIDE, slot=7))
+        e.emit(isa.store(recip, WORK, SENSORS - 1, slot=(STATES - 1) // self.lanes))
+
+    def factor_passes(self, first, count, live):
+        """Passes first to first+count-1 of the factor, updating slots live and up."""
+        e = self.e
+        nh = self.nh
+        column, pivot, scaled, recip, own, temp = 1, 12, 13, 14, 15, 18
+        j = first
+        n = SENSORS - 1 - j
+        with e.repeat(count, {"element": 1, "rb": 1}, adjust=-1):
             # column j and the diagonal from rows 11 down to j+1 (the last diagonal stays),
             # loaded while the reciprocal finishes, then column j scaled
-            e.loop([isa.load(column + 10, BROADCAST, WORK, 0, delta=11, slot=7)], inner=11,
+            e.loop([isa.load(column + 10, BROADCAST, WORK, j, delta=11, slot=7)], inner=n,
                    inner_steps={"rd": -1, "delta": -1})
-            e.loop([isa.load(pivot, BROADCAST, WORK, 1, delta=11, slot=7)], inner=11,
+            e.loop([isa.load(pivot, BROADCAST, WORK, j + 1, delta=11, slot=7)], inner=n,
                    inner_steps={"delta": -1})
             e.emit(isa.load(recip, DIVIDE, slot=7))
-            e.loop([isa.fma(column + 10, scaled, DIVIDE, slot=7, mode=MODE_X_ZERO)], inner=11,
-                   inner_steps={"ra": -1})
+            e.emit(isa.fma(recip, scaled, NONE, WORK, rb=column + j, mode=MODE_RB_ZERO, slot=7))
             e.loop([isa.fma(column + 10, column + 10, DIVIDE, slot=7, mode=MODE_X_ZERO)],
-                   inner=11, inner_steps={"ra": -1, "rd": -1})
+                   inner=n, inner_steps={"ra": -1, "rd": -1})
 
             # column j of C for the sensor rows, and the next pivot to the divide unit
-            for slot in range(nh):
-                e.emit(isa.fma(recip, own + slot, ROW, WORK, 0, mode=MODE_X_ZERO, slot=slot,
+            for slot in range(live, nh):
+                e.emit(isa.fma(recip, own + slot, ROW, WORK, j, mode=MODE_X_ZERO, slot=slot,
                                low=1))
-            stores = self.recip_stores(recip, 0)
+            stores = self.recip_stores(recip, j)
             e.emit(*stores[:2])
-            e.emit(isa.fma(scaled, pivot, NONE, WORK, rb=column, mode=MODE_RB_RD, neg=1, slot=7))
+            e.emit(isa.fma(scaled, pivot, NONE, WORK, rb=column + j, mode=MODE_RB_RD, neg=1,
+                           slot=7))
             e.emit(*stores[2:])
-            e.emit(isa.store(pivot, K_SPARE, 1, slot=7))
-            e.emit(isa.ds(isa.DS_SQRT, K_SPARE, 1, 0))
+            e.emit(isa.store(pivot, K_SPARE, j + 1, slot=7))
+            e.emit(isa.ds(isa.DS_SQRT, K_SPARE, j + 1, 0))
 
-            # later columns of every sensor row, a slot a pass
-            with e.repeat(nh, {"slot": 1, "ra": 1, "rd": 1}):
-                e.loop([isa.fma(own, temp, ROW, WORK, 1, rb=column, mode=MODE_RB_X, neg=1, low=1)],
-                       inner=11, inner_steps={"rb": 1, "rd": 1, "element": 1})
-                e.emit(isa.store(own, WORK, 0, low=1))
-                e.loop([isa.store(temp, WORK, 1, low=1)], inner=11,
+            # later columns of every live sensor row, a slot a pass, and column j kept as
+            # C[i][j] r_j for the substitutions
+            with e.repeat(nh - live, {"slot": 1, "ra": 1, "rd": 1}):
+                e.loop([isa.fma(own + live, temp + live, ROW, WORK, j + 1, rb=column + j,
+                                mode=MODE_RB_X, neg=1, slot=live, low=1)],
+                       inner=n, inner_steps={"rb": 1, "rd": 1, "element": 1})
+                e.emit(isa.fma(own + live, own + live, BROADCAST, WORK, j, delta=12,
+                               mode=MODE_X_ZERO, slot=live, low=1))
+                e.loop([isa.store(temp + live, WORK, j + 1, slot=live, low=1)], inner=n,
                        inner_steps={"ra": 1, "element": 1})
+                e.emit(isa.store(own + live, WORK, j, slot=live, low=1))
 
-            e.emit(isa.bwrite(DIVIDE, K_SPARE, 0, 1))
-            e.emit(isa.ds(isa.DS_RECIP, K_SPARE, 1, 0))
-
-        # last reciprocal
-        e.emit(isa.load(recip, DIVIDE, slot=7))
-        e.emit(*self.recip_stores(recip, SENSORS - 1))
+            e.emit(isa.bwrite(DIVIDE, K_SPARE, 0, j + 1))
+            e.emit(isa.ds(isa.DS_RECIP, K_SPARE, j + 1, 0))
 
     def recip_stores(self, register, element):
         """r_j to element j of WORK rows 12 to 23, every slot that holds them.
 
         Rows below 12 that share a slot take the value too, and the own-column store of the
-        same pass then puts C back there.
+        same pass then puts L back there.
         """
         first, last = 12 // self.lanes, (STATES - 1) // self.lanes
         return [isa.store(register, WORK, element, slot=slot) for slot in range(first, last + 1)]
 
     def substitutions(self):
-        """W = M C⁻ᵀ and K = W C⁻¹, two rows in registers, r_j from WORK row 12+j."""
+        """W = M C⁻ᵀ and K = W C⁻¹, two rows in registers.
+
+        The factor leaves L[i][j] = C[i][j] r_j below the diagonal, with r_j in WORK row 12+j,
+        so no elimination waits for a scaled value. The forward pass runs on unscaled values
+        and scales W at the end. The backward pass scales W by r_j once more first, which
+        makes each value final as soon as its eliminations are done.
+        """
         e = self.e
         a, b = 0, 12
         e.step("substitutions")
         with e.repeat(math.ceil(self.ns / 2), {"slot": 2}):
             e.loop([isa.load(a, ROW, MW, 0), isa.load(b, ROW, MW, 0, slot=1)], inner=12,
                    inner_steps={"rd": 1, "element": 1})
-            with e.repeat(SENSORS, {"ra": 1, "rd": 1, "element": 1, "delta": 1}, adjust=-1):
-                e.emit(isa.fma(a, a, BROADCAST, WORK, 0, delta=12, mode=MODE_X_ZERO),
-                       isa.fma(b, b, BROADCAST, WORK, 0, delta=12, mode=MODE_X_ZERO, slot=1))
+            with e.repeat(SENSORS - 1, {"ra": 1, "rd": 1, "element": 1, "delta": 1}, adjust=-1):
                 e.loop([isa.fma(a, a + 1, BROADCAST, WORK, 0, delta=1, neg=1),
                         isa.fma(b, b + 1, BROADCAST, WORK, 0, delta=1, neg=1, slot=1)],
                        inner=11, inner_steps={"rd": 1, "delta": 1})
+            self.scale_rows(a, b)
             e.loop([isa.store(a, MW, 0), isa.store(b, MW, 0, slot=1)], inner=12,
                    inner_steps={"ra": 1, "element": 1})
-            with e.repeat(SENSORS, {"ra": -1, "rd": -1, "element": -1, "delta": -1}, adjust=-1):
-                e.emit(isa.fma(a + 11, a + 11, BROADCAST, WORK, 11, delta=23, mode=MODE_X_ZERO),
-                       isa.fma(b + 11, b + 11, BROADCAST, WORK, 11, delta=23, mode=MODE_X_ZERO,
-                               slot=1))
+            e.loop([isa.fma(a + 11, a + 11, BROADCAST, WORK, 11, delta=23, mode=MODE_X_ZERO),
+                    isa.fma(b + 11, b + 11, BROADCAST, WORK, 11, delta=23, mode=MODE_X_ZERO,
+                            slot=1)],
+                   inner=12, inner_steps={"ra": -1, "rd": -1, "element": -1, "delta": -1})
+            with e.repeat(SENSORS - 1, {"ra": -1, "rd": -1, "element": -1, "delta": -1},
+                          adjust=-1):
                 e.loop([isa.fma(a + 11, a + 10, BROADCAST, WORK, 10, delta=11, neg=1),
                         isa.fma(b + 11, b + 10, BROADCAST, WORK, 10, delta=11, neg=1, slot=1)],
                        inner=11, inner_steps={"rd": -1, "element": -1})
-            e.loop([isa.store(a + 11, K_SPARE, 11), isa.store(b + 11, K_SPARE, 11, slot=1)],
-                   inner=12, inner_steps={"ra": -1, "element": -1})
+            e.loop([isa.store(a, K_SPARE, 0), isa.store(b, K_SPARE, 0, slot=1)], inner=12,
+                   inner_steps={"ra": 1, "element": 1})
+
+    def scale_rows(self, a, b):
+        self.e.loop([isa.fma(a, a, BROADCAST, WORK, 0, delta=12, mode=MODE_X_ZERO),
+                     isa.fma(b, b, BROADCAST, WORK, 0, delta=12, mode=MODE_X_ZERO, slot=1)],
+                    inner=12, inner_steps={"ra": 1, "rd": 1, "element": 1, "delta": 1})
 
     def covariance(self):
         """P = P⁻ − W W' on the upper half, raised to DIAG_FLOOR on the diagonal, then mirrored."""

@@ -88,15 +88,21 @@ def test_schedule_fits_table(generated, lanes):
 
 
 def test_update_cycles_at_four_lanes(generated):
-    """Listed miss: the counted update takes about 7,640 cycles."""
+    """Listed miss: the counted update takes 7,113 cycles against 7,000."""
     directory, summary = generated
-    assert max(summary[4]["workload"].update_cycles) <= 7200
+    assert max(summary[4]["workload"].update_cycles) <= 7000
 
 
 def test_sample_cycles_at_four_lanes(generated):
-    """Listed miss: strobe to end of update takes about 7,900 cycles, over the period."""
+    """Listed miss: strobe to end of update takes 7,367 cycles against 7,300."""
     directory, summary = generated
-    assert max(summary[4]["workload"].sample_cycles) <= 7750
+    assert max(summary[4]["workload"].sample_cycles) <= 7300
+
+
+def test_sample_fits_the_period_at_every_lane_count(generated):
+    directory, summary = generated
+    for lanes in cases.ALL_LANES:
+        assert max(summary[lanes]["workload"].sample_cycles) <= 7750
 
 
 def test_update_cycles_at_eight_lanes(generated):

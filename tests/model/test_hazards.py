@@ -68,8 +68,8 @@ def test_loop_iteration_too_short():
         run([product(2), isa.wait(6), product(1), isa.wait(6), loop] + body)
 
 
-def test_store_with_delta_rejected():
-    bad = isa.Instruction(kind=isa.STORE, region=XV, element=2, delta=1, ra=ONE, slot=7)
+def test_store_with_a_source_rejected():
+    bad = isa.Instruction(kind=isa.STORE, source=ROW, region=XV, element=2, ra=ONE, slot=7)
     with pytest.raises(machine.ScheduleError):
         run([isa.wait(6), bad])
 
@@ -106,9 +106,28 @@ def test_loop_count_adjust_skips_an_empty_loop():
     assert model.executed == 1 + 1 + 1 + 4 * 2 + (3 + 2 + 1) + 1
 
 
-def test_back_edge_costs_two_cycles():
+def test_back_edge_costs_three_cycles():
     model = run(repeat(3, {}, [isa.nop()]))
-    assert model.now == 1 + 1 + 3 + 2 * 2 + 1
+    assert model.now == 1 + 1 + 3 + 2 * 3 + 1
+
+
+def test_taken_skip_costs_three_cycles():
+    model = run([isa.skip(1, isa.LANE_BAD, negate=True), isa.nop()])
+    assert model.now == 1 + 1 + 3 + 1
+
+
+def test_out_value_index_moves_with_the_delta_offset():
+    model = run([isa.wait(5), isa.loop_word(1, 3, inner_steps={"delta": 1}),
+                 isa.out_value(4, XV, 0, 0)])
+    assert model.estimate[4:7] == [0x3F800000] * 3
+    assert model.estimate[3] is None and model.estimate[7] is None
+
+
+def test_store_in_a_delta_stepping_block_ignores_delta():
+    body = [isa.store(ONE, XV, 1, slot=7)]
+    model = run([isa.wait(5)] + repeat(2, {"delta": 1, "element": 2}, body))
+    assert value(model, XV, 0, 1) == value(model, XV, 0, 3) == 0x3F800000
+    assert value(model, XV, 1, 1) == 0x3F800000
 
 
 def test_bwrite_destination_moves_with_the_source_offsets():
@@ -130,12 +149,7 @@ def test_distance_across_a_back_edge_is_checked():
 def test_padding_inside_a_block_is_reported_for_every_pass():
     body = [isa.fma(ONE, 1, ROW, CONST, 0, rb=1, mode=isa.MODE_X_RB, slot=7)]
     model = run([product(1), isa.wait(6)] + repeat(3, {}, body), pad=True)
-    assert list(model.padding.values()) == [3]
-
-
-def test_store_with_a_delta_step_rejected():
-    with pytest.raises(machine.ScheduleError):
-        run([isa.wait(5)] + repeat(2, {"delta": 1}, [isa.store(ONE, XV, 1, slot=7)]))
+    assert list(model.padding.values()) == [2]
 
 
 def test_three_nested_blocks_rejected():
