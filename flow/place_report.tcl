@@ -197,18 +197,26 @@ foreach inst [$block getInsts] {
 # a channel's ends.
 set congestion_file $::env(LAYOUT_DIR)/4_place_congestion.rpt
 file delete $congestion_file
-global_route -allow_congestion -congestion_report_file $congestion_file
+# Without -allow_congestion the router stops on overflow, so a clean return proves there is
+# none; only then is a missing report read as zero.
+set overflow_free [expr {![catch {global_route -congestion_report_file $congestion_file}]}]
+if {!$overflow_free} {
+  global_route -allow_congestion -congestion_report_file $congestion_file
+}
 set mouth [expr {round(50 * $dbu)}]
 set total 0
 set at_mouths 0
 set over_banks 0
 set bank_boxes [lmap inst [dict values $banks] {set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-if {![file exists $congestion_file]} {
-  error "global routing wrote no congestion report"
+if {$overflow_free} {
+  set markers {}
+} elseif {![file exists $congestion_file]} {
+  error "global routing overflowed but wrote no congestion report"
+} else {
+  set report [open $congestion_file]
+  set markers [regexp -all -inline {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)} [read $report]]
+  close $report
 }
-set report [open $congestion_file]
-set markers [regexp -all -inline {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)} [read $report]]
-close $report
 foreach {all x0 y0 x1 y1} $markers {
   incr total
   set x [expr {($x0 + $x1) / 2 * $dbu}]

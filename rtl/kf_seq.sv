@@ -369,7 +369,38 @@ module kf_seq
   logic ds_bad;
   logic condition;
 
-  assign condition = |({ds_bad, lane_bad, sample_y_bad, sample_u_bad} & head[7:4]) ^ head[11];
+  // LOCAL COPIES OF FAR INPUTS
+  // The sample input, the estimate output, the interpolator and the lanes sit far from the
+  // sequencer, so their status is registered here before it reaches the issue decision.
+  // Each copy is one cycle late, which can only lengthen a stall or delay a flag within the
+  // distances of the specification. The copies of the sample count and flags are cleared
+  // with the accepted strobe, so a stale count from the previous sample is never seen.
+  logic [3:0] sample_words_local;
+  logic       sample_u_bad_local;
+  logic       sample_y_bad_local;
+  logic       est_sending_local;
+  logic       interp_done_local;
+  logic       lane_bad_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_words_local <= '0;
+      sample_u_bad_local <= 1'b0;
+      sample_y_bad_local <= 1'b0;
+      est_sending_local <= 1'b0;
+      interp_done_local <= 1'b0;
+      lane_bad_event <= 1'b0;
+    end else begin
+      sample_words_local <= sample_start ? 4'd0 : sample_words;
+      sample_u_bad_local <= !sample_start && sample_u_bad;
+      sample_y_bad_local <= !sample_start && sample_y_bad;
+      est_sending_local <= est_sending;
+      interp_done_local <= interp_done;
+      lane_bad_event <= |lane_nonfinite;
+    end
+  end
+
+  assign condition = |({ds_bad, lane_bad, sample_y_bad_local, sample_u_bad_local} & head[7:4]) ^ head[11];
 
   // STALLS
   logic [7:0] wait_count;
@@ -390,11 +421,11 @@ module kf_seq
   assign strobe_taken = waiting && sample_start;
   assign stalled = !phase
                 && (wait_count != 8'd0
-                    || (reads_sample && sample_words <= head_element[4:1])
+                    || (reads_sample && sample_words_local <= head_element[4:1])
                     || (reads_divide && ds_count != 5'd0)
                     || (reads_divide && is_bwrite && ds_write_count != 5'd0)
                     || (reads_interp && interp_pending)
-                    || (is_out_send && (send_pending || est_sending))
+                    || (is_out_send && (send_pending || est_sending_local))
                     || (is_wait_strobe && !strobe_taken));
 
   // ISSUE
@@ -735,7 +766,7 @@ module kf_seq
       interp_pending <= 1'b0;
       send_pending <= 1'b0;
     end else begin
-      lane_bad <= |lane_nonfinite || (lane_bad && !(issue && is_clear_flags));
+      lane_bad <= lane_bad_event || (lane_bad && !(issue && is_clear_flags));
       ds_bad <= (ds_done && ds_nonfinite) || (ds_bad && !(issue && is_clear_flags));
       if (issue && is_flip) begin
         p_select <= p_select ^ head[0];
@@ -756,8 +787,8 @@ module kf_seq
       end else if (ds_write_count != 5'd0) begin
         ds_write_count <= ds_write_count - 5'd1;
       end
-      interp_pending <= (issue && is_interpolate) || (interp_pending && !interp_done);
-      send_pending <= (issue && is_out_send) || (send_pending && !est_sending);
+      interp_pending <= (issue && is_interpolate) || (interp_pending && !interp_done_local);
+      send_pending <= (issue && is_out_send) || (send_pending && !est_sending_local);
     end
   end
 
