@@ -612,8 +612,112 @@ Schedule program
 
 The program is generated for a given ``LANES`` by the schedule generator and loaded over
 AHB. It runs one background update after ``CTRL.RUN``, then loops: wait for the strobe,
-front path, estimate, background update. The generator's counted cycle budget replaces
-the plan's estimates and is listed in the run records.
+front path, estimate, background update. The generator places the ``WAIT`` words that
+keep the pipeline distances, and the reference model counts the cycles below. These
+counts rest on the model's cost rules, not on the RTL, so they are estimates until the
+testbench measures ``LAST_UPDATE_CYCLES`` and ``LAST_SAMPLE_CYCLES``.
+
+We solve the innovation covariance as follows:
+
+* The factor works by columns. Pass ``j`` scales column ``j`` by ``r_j = 1/C[j][j]``,
+  starts the square root of the next pivot, and updates the later columns of the sensor
+  rows. From pass ``LANES - 1`` on, the rows of slot 0 are all factored, so the later
+  passes leave that slot out.
+* The factor keeps ``L[i][j] = C[i][j] r_j`` below the diagonal of ``WORK`` rows 0 to 11
+  and ``r_j`` at element ``j`` of rows 12 to 23, so no elimination of the substitutions
+  waits for a scaled value. The forward substitution eliminates on unscaled values and
+  scales ``W`` by ``r_j`` at the end. The backward substitution scales ``W`` by ``r_j``
+  first, and each value of ``K`` is then final once its eliminations are done.
+* ``P = P⁻ − W W'`` is formed on the upper half and mirrored, so ``P`` is exactly
+  symmetric.
+
+Every element follows the same sequence of roundings at every ``LANES``, so the estimates,
+the gain and the covariance are bit-identical from 4 to 12 lanes.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Counted over the last update of the workload case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 4 lanes
+     - 8 lanes
+   * - ``P⁻`` with ``Q`` and ``A x``
+     - 904
+     - 451
+   * - ``P⁻`` mirror
+     - 160
+     - 79
+   * - flexible ``h``
+     - 73
+     - 73
+   * - ``M = P⁻ H'``
+     - 1,048
+     - 523
+   * - ``S = H M + R``
+     - 559
+     - 372
+   * - ``G`` and ``H A x``
+     - 376
+     - 250
+   * - Cholesky factor
+     - 1,169
+     - 1,009
+   * - both substitutions
+     - 1,447
+     - 964
+   * - ``P``
+     - 1,210
+     - 604
+   * - ``P`` mirror
+     - 160
+     - 79
+   * - commit
+     - 2
+     - 2
+   * - update (``MARK`` to ``MARK``)
+     - 7,113
+     - 4,411
+   * - sample (accepted strobe to end of update)
+     - 7,367
+     - 4,598
+   * - latency (last sample word to last estimate word)
+     - 265
+     - 198
+   * - table words (of 256)
+     - 255
+     - 254
+
+At 7 and 12 lanes the program takes 256 and 218 words, the update 4,965 and 4,933
+cycles, the sample 5,167 and 5,165 cycles and the latency 213 and 243 cycles.
+
+The sample fits the 7,750-cycle period at every lane count. The testbench measures 7,125
+update cycles, 7,381 sample cycles and a latency of 266 cycles at four lanes (the
+workload run of the bench), a few cycles over the model's counts. Scaled to eight lanes
+the update is 3,563 cycles, within the 3,600-cycle limit. A program built for eight
+lanes, however, takes 4,411 cycles, because the factor and the substitutions are bound by
+the divide unit and the elimination chains rather than by the lane count, and its
+latency of 198 cycles misses the 160-cycle bound. Both stay listed as open for a larger
+lane count.
+
+Assumptions
+~~~~~~~~~~~
+
+The counts assume:
+
+* one issue a cycle, and a second issue cycle for every lane operation above 8 lanes;
+* a ``REPEAT`` or ``LOOP`` word takes one issue cycle, and a ``LOOP`` back-edge none;
+* a ``REPEAT`` back-edge, a taken ``JUMP``, a taken ``SKIP`` and a skipped ``LOOP`` cost
+  3 idle cycles each;
+* the divide unit's result is ready 20 cycles after ``DS`` issues, and a ``BWRITE`` of it
+  waits 2 cycles longer than a lane reader;
+* the sample words arrive on consecutive cycles from the accepted strobe, the interpolator
+  finishes within 500 cycles, and the last estimate word leaves 20 cycles after
+  ``OUT_SEND``;
+* no AHB access competes for a bank during the run.
 
 Clocks, resets and modes
 ------------------------
