@@ -577,8 +577,8 @@ Issue waits, and nothing in flight stops, while:
 * ``WAIT_STROBE`` has no accepted strobe
 * an instruction reads sample value ``v`` before word ``v div 2`` of the sample arrived
 * an instruction reads the divide unit, or issues ``DS``, while a ``DS`` is in flight
-  (a ``BWRITE`` of the divide result waits two cycles longer than a lane reader, because
-  it takes the value in the cycle before the bank access)
+  (a ``BWRITE`` of the divide result waits three cycles longer than a lane reader, because
+  it takes the value two cycles before the bank access)
 * an instruction reads the interpolator while an interpolation is in flight
 * ``OUT_SEND`` is issued while the previous estimate is still being sent
 
@@ -713,7 +713,7 @@ The counts assume:
 * a ``REPEAT`` back-edge, a taken ``JUMP``, a taken ``SKIP`` and a skipped ``LOOP`` cost
   3 idle cycles each;
 * the divide unit's result is ready 20 cycles after ``DS`` issues, and a ``BWRITE`` of it
-  waits 2 cycles longer than a lane reader;
+  waits 3 cycles longer than a lane reader;
 * the sample words arrive on consecutive cycles from the accepted strobe, the interpolator
   finishes within 500 cycles, and the last estimate word leaves 20 cycles after
   ``OUT_SEND``;

@@ -74,8 +74,9 @@ module kf_seq
   localparam int QUEUE_DEPTH = 4;
   localparam int BODY_MAX = 4;
   localparam logic [4:0] DS_READ_GAP = 5'd20;   // issue cycles from DS to its first reader, less one
-  // BWRITE takes the divide result in t+5, two cycles before a lane reader, so it waits two more.
-  localparam logic [4:0] DS_WRITE_GAP = 5'd22;
+  // BWRITE takes the divide result in t+4, three cycles before a lane reader, so it waits
+  // three more.
+  localparam logic [4:0] DS_WRITE_GAP = 5'd23;
 
   // DISPATCHED OPERATION
   typedef struct packed {

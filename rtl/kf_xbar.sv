@@ -90,28 +90,20 @@ module kf_xbar
   end
 
   // BWRITE VALUE
-  // The sample and interpolator values are read in t+4 and registered. The divide result
-  // is a register already and is still taken in t+5, so a BWRITE after DS sees the same
-  // result as before and the DS stall distance is unchanged.
+  // Every source is read in t+4 and registered, so the banks' falling-edge data registers
+  // see a register. The sequencer issues a BWRITE of the divide result late enough for the
+  // result to be in its register by t+4.
   logic [31:0] sample_value;
   logic [31:0] bwrite_value;
-  logic        bwrite_divide;
 
   assign sample_value = bwrite.sample_high ? sample_bwrite_word[63:32] : sample_bwrite_word[31:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bwrite_divide <= 1'b0;
-    end else begin
-      bwrite_divide <= bwrite.source == BUS_DIVIDE;
-    end
-  end
-
   always_ff @(posedge clk) begin
     bwrite_value <= ({32{bwrite.source == BUS_SAMPLE}} & sample_value)
-                  | ({32{bwrite.source == BUS_INTERP}} & interp_bwrite_value);
+                  | ({32{bwrite.source == BUS_INTERP}} & interp_bwrite_value)
+                  | ({32{bwrite.source == BUS_DIVIDE}} & divide_result);
   end
 
-  assign bwrite_data = bwrite_value | ({32{bwrite_divide}} & divide_result);
+  assign bwrite_data = bwrite_value;
 
 endmodule
