@@ -94,6 +94,7 @@ tool-versions:
 
 # LAYOUT
 -include flow/flow.mk
+include tools/equiv.mk
 
 # TESTS
 # The test command of the README and of CI. Sign-off's own checks run through the signoff
