@@ -180,6 +180,8 @@ def sample_words(commands, readings, case):
                 values[3] = 0x7FC01234
             if n == 6:
                 values[6 + 7] = fp32.INF | fp32.SIGN
+            if n == 8:
+                values[4] = fp32.INF
         samples.append(values)
     return samples
 

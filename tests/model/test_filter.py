@@ -36,7 +36,7 @@ def test_model_follows_float64(generated, case):
 def test_errors_flag_exactly_the_faulty_samples(generated):
     directory, summary = generated
     flags = [error for error, _ in summary[cases.DEFAULT_LANES]["errors"].outputs]
-    assert flags == [0, 0, 1, 0, 1, 0, 1, 0, 0, 0]
+    assert flags == [0, 0, 1, 0, 1, 0, 1, 0, 1, 0]
 
 
 def test_stiff_case_stays_finite(generated):
