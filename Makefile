@@ -102,9 +102,9 @@ include tools/equiv.mk
 SIGNOFF_CONFIG = signoff/kf_observer.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: test test-python test-unit signoff-function signoff-early
+.PHONY: test test-python test-unit signoff-function signoff-early audit-place
 
-test: test-python test-unit signoff-function check-floorplan signoff-early equiv
+test: test-python test-unit signoff-function audit-synth check-floorplan audit-place signoff-early equiv
 
 test-python:
 	$(PYTHON) -m pytest -q tests/model tests/scripts tests/unit
@@ -117,3 +117,6 @@ signoff-function:
 
 signoff-early: $(LAYOUT_DIR)/4_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+audit-place: $(LAYOUT_DIR)/4_placed.def $(APPROVED)
+	$(PYTHON) scripts/audit_cells.py $< --approved $(APPROVED) $(addprefix --macro ,$(MACROS))

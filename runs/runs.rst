@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of the flow on the commit given. Placement figures are at the slow
+corner with wires estimated from placement, ideal clocks and the func constraints with
+5% derates. Nothing has been routed yet, so hold, DRC and final overflow are not
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow (gcells)
+     - DRC
+     - cell area (um²)
+   * - R01, 8 lanes
+     - 3013c2f with the sequencer then in review
+     - synthesis
+     - −1.62
+     -
+     -
+     -
+     -
+     - 2,824,845
+   * - R01, 4 lanes
+     - the same
+     - synthesis
+     - −1.34
+     -
+     -
+     -
+     -
+     - 1,794,498
+   * - R02, 8 lanes
+     - c4152f4
+     - placement
+     - −2.25
+     - −1,613
+     - not run
+     - 11,922
+     - not run
+     - 2,810,000
+   * - R03, 4 lanes
+     - 1d9d766
+     - placement
+     - −3.62
+     - −2,433
+     - not run
+     - 13,076
+     - not run
+     - 1,810,000
+   * - R04
+     - 6f5e42f
+     - placement
+     - −1.78
+     - −288
+     - not run
+     - 270
+     - not run
+     - 1,801,046
+   * - R05
+     - b1731e6
+     - placement
+     - −0.85
+     - not recorded
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+   * - R06
+     - 3680123
+     - placement
+     - −0.91
+     - −43.6
+     - not run
+     - 0
+     - not run
+     - 1,823,792
+
+Synthesis cell areas come from the synthesis report; placement rows give the synthesized
+standard-cell area the placement started from (R02 and R03 rounded, from their reports).
