@@ -163,3 +163,90 @@ its severity, the fix (or the reason for none) and the test or run that covers i
      - All 24 values are gathered and checked before the 12 words are sent. A non-finite
        command is replaced by the last clean one.
      - error run
+
+Review of the changed architecture
+----------------------------------
+
+The architecture changed after the first review: whole-matrix storage, four lanes, the
+``LOOP`` and ``REPEAT`` instructions with one bank access per issue, the bank columns at
+the core's west and east edges, the wait after an AHB reset, and the registered far
+status in the sequencer. A reviewer with only the requirements and the plan documents
+worked cases through the changed plan. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A mode-4 FMA and a STORE four issues later need four register reads in one cycle,
+       against the three read ports the plan gave.
+     - not a fault
+     - The register file has four read ports, one for STORE. The plan now says so.
+     - the lane unit bench, both write ports and all modes
+   * - R2-2
+     - BWRITE and host write data travelled in half a cycle from one register to the
+       falling-edge registers of banks 1.9 mm apart (−3.62 ns at placement).
+     - serious
+     - The BWRITE value is registered a cycle earlier for every source, and each bank
+       registers the held host word locally.
+     - placement runs R04 to R06
+   * - R2-3
+     - The filter text said every element of ``P`` is computed from both sides, while
+       the schedule forms the upper half and mirrors it.
+     - serious
+     - The plan now states the upper half and the copy, which the schedule does.
+     - the readback of ``P`` in every bench case
+   * - R2-4
+     - Above four lanes a row-relative read of a 12-row region can put two active lanes
+       on one bank.
+     - serious above four lanes
+     - None yet. The product runs four lanes, where it cannot happen; the model must
+       reject such a read before a larger lane count is used.
+     - open
+   * - R2-5
+     - The update scaled to eight lanes (3,563 cycles) hides the eight-lane program's
+       4,411 cycles and its 198-cycle latency.
+     - serious at eight lanes
+     - Both are stated as open in the plan and the README. A reciprocal square root and
+       two divides in flight would shorten the factor.
+     - open
+   * - R2-6
+     - With a slow core access, an acknowledge of a cut transfer could still arrive after
+       the five-cycle wait and complete the next transfer.
+     - serious
+     - None yet. A transfer tag reset only by the core reset, echoed by the core, would
+       remove the dependence on timing.
+     - open; the AHB reset run sweeps the reset over the transfer at the specified clocks
+   * - R2-7
+     - An interpolator reader right after ``INTERPOLATE`` could pass the stall before the
+       unit's busy status arrived.
+     - not a fault
+     - The sequencer marks the unit in flight at issue; the plan now says so.
+     - bench workload, every sample
+   * - R2-8
+     - ``U_BAD`` tested before command word 2 arrived reads 0.
+     - serious
+     - The plan now requires the test to follow a read of the last word concerned, which
+       stalls until it has arrived; the generator keeps that order.
+     - errors run, commands in both word halves
+   * - R2-9
+     - Register and slot offsets applied to control words would change their codes.
+     - minor
+     - The plan now states that only lane operations take them, as the sequencer does.
+     - sequencer unit bench with ``BWRITE`` in blocks
+   * - R2-10
+     - ``HALTED`` rises before the pipeline drains, so a window write right after a halt
+       could meet a late store.
+     - minor
+     - None yet.
+     - open
+   * - R2-11
+     - No clock gate in the lanes.
+     - not a fault
+     - Each lane has its own clock gate, enabled while an operation is in flight.
+     - lane unit bench

@@ -34,8 +34,9 @@ The background update that follows sample ``n`` prepares sample ``n+1``:
 * ``M = P⁻ H'``, ``S = H M + R``
 * ``S = C C'`` (Cholesky), ``W = M C⁻ᵀ`` (forward substitution), ``K = W C⁻¹`` (back
   substitution)
-* ``P = P⁻ − W W'``, which equals ``P⁻ − K M'`` and is bit-for-bit symmetric because
-  every element is the same sequence of fused multiply-adds from both sides
+* ``P = P⁻ − W W'``, which equals ``P⁻ − K M'``; each lane forms the upper half of its
+  rows (the relative columns 0 to 12) and copies the rest from the rows that formed
+  them, so ``P`` is exactly symmetric, and ``P⁻`` is symmetrized the same way
 * each diagonal entry of ``P`` is raised to at least ``DIAG_FLOOR``
 * ``HAx = H A x⁺`` and ``G = H B`` with the new ``H``
 
@@ -99,7 +100,8 @@ Units
        macros, 72-entry result buffer
    * - FMA lane (``LANES`` copies)
      - ``kf_lane``
-     - 32x32 register file with three read and two write ports, 64-bit operand
+     - 32x32 register file with four read ports (three for the FMA, one for STORE) and two
+       write ports, 64-bit operand
        register, fused multiply-add ``kf_fma`` (five stages), store data register
    * - covariance banks (8)
      - ``kf_bank``
@@ -553,7 +555,10 @@ one), with ``j`` and ``i`` counting the passes from 0. Each body instruction's `
 in the order ``ra``, ``rb``, ``rd``, ``element``, ``delta``, ``slot`` from the high bits.
 Register and element offsets wrap modulo 32, ``delta`` modulo 32 and ``slot`` modulo 8.
 A body holds no control instruction other than ``DS``, ``BWRITE``, ``POSITION``,
-``OUT_VALUE`` and ``NOP``, and loops do not nest.
+``OUT_VALUE`` and ``NOP``, and loops do not nest. The ``ra``, ``rb``, ``rd`` and ``slot``
+offsets of ``LOOP`` and ``REPEAT`` apply to lane operations only; a control word takes
+only the ``element`` and ``delta`` offsets (with ``BWRITE``'s destination and
+``OUT_VALUE``'s index as stated), and ``LOOP`` and ``REPEAT`` words take none.
 
 ``REPEAT`` runs the next ``length`` words (bits 31:24, plus one) ``count`` times (bits
 39:32, plus one), with ``b`` counting the passes from 0. In every word of the block,
@@ -571,6 +576,15 @@ offset.
 
 Stalls
 ~~~~~~
+
+The sequencer marks a divide, an interpolation or an estimate send as in flight from the
+issue of ``DS``, ``INTERPOLATE`` or ``OUT_SEND``, and the unit's own status only ends
+it. The status of the sample input, the estimate output, the interpolator and the lanes
+is registered in the sequencer, one cycle late, which can only lengthen a stall or delay
+a flag within the distances above. A ``SKIP`` or ``OUT_SEND`` that tests ``U_BAD`` must
+come after an instruction that read command word 2 has issued, and one that tests
+``Y_BAD`` after one that read reading word 8, since the flags cover only the words that
+have arrived.
 
 Issue waits, and nothing in flight stops, while:
 
