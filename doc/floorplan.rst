@@ -224,6 +224,14 @@ the columns, centred on the middle line of the columns, sized at 62 %. Left free
 placer drew them towards the interpolator at the south edge, and the route from a bank in
 the north-east to lane 0 ran through them, 4.6 mm long.
 
+The BWRITE value register of the crossbar (``u_xbar.bwrite_value``, 32 flip-flops) is placed
+in the band as well. It drives the write data of all eight banks, and the banks' falling-edge
+input registers take it half a cycle later. Left free, it was placed next to the sample input
+unit in the north-west corner, and its repeater chain to the east column ran round the south
+of the core (about 4 mm along the path, -0.494 ns). From the band every bank channel is
+within 1.4 mm. The banks' own copies of the host word need no region, because the channel
+fences already hold them next to their banks.
+
 Lanes. A lane's members are its registers by name and the cells whose named neighbours
 all belong to that lane, since synthesis names only the registers. Lane ``l`` lies level
 with bank row ``l``, between its two home banks. Lanes 1 and 2 fill the span above and below
@@ -389,13 +397,40 @@ All rows are four-lane runs on the same netlist and outline.
      - crossbar +0.586 ns, longest 4,558 um, 9,914 gcells over, WNS -3.863 ns
      - crossbar +1.516 ns, longest 2,654 um, 13,076 gcells over, WNS -3.618 ns
      - yes
+   * - BWRITE value register in the crossbar band
+     - WNS -0.912 ns, TNS -43.6 ns, 142 endpoints failing (73 in the sequencer, 61 bank write
+       data, 7 FMA, 1 estimate output), 89 gcells over
+     - WNS +0.062 ns, TNS 0, none failing, 1 gcell over
+     - yes
+   * - sequencer region round the schedule table, with the BWRITE register in the band
+     - as above
+     - WNS -1.298 ns, TNS -252.3 ns, 722 failing (445 in the sequencer, 61 FMA), 16,091
+       gcells over
+     - no
 
 The band is kept because the crossbar is held to its length and slack. The 3,162 gcells of
 overflow that it adds lie, like the rest, in the west half of the core, and all of them are
 counted before the clock tree and without layer adjustments.
 
+The two new rows come from ``make place place-report`` on the netlist in ``build/synth`` of
+117,199 cells, with the failing endpoints grouped by unit from the same placed database. The
+sequencer region was a suggested region in the span between the columns, from the north edge
+down, round the table and its halo (157,726 um² of cells at 62 %, 256,680 um², y 1,406 to
+1,724 um). It held the sequencer's cells by name and the logic that only they reach, less the
+sensor and grid tables, which the interpolator reads at the south edge. With these tables the
+region did not fit above lane 1. The sequencer came out compact, but its ring round the table
+still put the issue state and the stage registers up to 1,000 um apart, lane 0 had to move
+into wider corners over the columns, and global routing overflowed. That is why it was dropped.
+
 Open items
 ----------
+
+* Without a region the sequencer's issue state (``head``, ``queue``, ``loop_body``) is placed
+  in the south-east corner with its host registers, about 1.9 mm in x and y from the table in
+  the north band. In the run before the BWRITE change the same state was split between the north-east
+  corner and the south edge, and ``u_seq.head`` to ``u_seq.head`` failed by 0.912 ns through
+  chains of repeaters. Timing now closes by 62 ps, so a small change of the netlist can split
+  it again. A region that fits the whole sequencer has not been found.
 
 * The longest crossbar route is 2,654 um against 2,000 um. The longest routes all end in
   lane 0, whose region has to reach round the ends of the columns and starts 350 um north

@@ -174,9 +174,12 @@ def main():
 
     # CROSSBAR BAND
     # The selects sit on the middle line between the two columns, where bit i of every bank
-    # is equally far, and not where the interpolator and the sequencer would draw them.
+    # is equally far, and not where the interpolator and the sequencer would draw them. The
+    # BWRITE value register joins them, since it drives the write data of all eight banks in
+    # half a cycle. Left free, it sat next to the sample input unit in the north-west corner.
     density = number(settings, "lane_density")
     crossbar = crossbar_cells(args.def_file, layout, settings["crossbar_start"])
+    crossbar.update(name for name in layout.components if re.match(settings["broadcast_register"], name))
     for name in crossbar:
         if name in lanes:
             master = cells[layout.components[name].master]

@@ -57,6 +57,7 @@ set sync_first_stage {_sync\.stage0}
 set lane_instances {^gen_lane\[(\d+)\]\.u_lane\.}
 set lane_density 0.62
 set bank_ports {^gen_bank\[(\d+)\]\.}
+set broadcast_register {^u_xbar\.bwrite_value}
 
 # PLACEMENT
 # Wire values per um for estimates before routing, from the correlation of OpenROAD-flow-scripts
