@@ -6,6 +6,7 @@ PYTHON ?= python3
 SIGNOFF_HOME ?= /opt/signoff
 
 # KIT VIEWS
+PDK_ROOT ?= /opt/pdk
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -81,6 +81,15 @@ measured.
      - 0
      - not run
      - 1,823,792
+   * - R07
+     - 89cc7eb
+     - placement
+     - +0.062
+     - 0
+     - not run
+     - 1
+     - not run
+     - 1,823,792
 
 Synthesis cell areas come from the synthesis report; placement rows give the synthesized
 standard-cell area the placement started from (R02 and R03 rounded, from their reports).
