@@ -62,13 +62,25 @@ module kf_observer_tb;
   // SEQUENCER OPERATION CODES
   localparam int OP_HALT = 1;
   localparam int OP_WAIT_STROBE = 2;
+  localparam int OP_LOOP = 3;
   localparam int OP_JUMP = 4;
+  localparam int OP_SKIP = 5;
+  localparam int OP_CLEAR_FLAGS = 6;
   localparam int OP_WAIT = 8;
   localparam int OP_DS = 9;
+  localparam int OP_BWRITE = 10;
   localparam int OP_OUT_VALUE = 13;
   localparam int OP_OUT_SEND = 14;
+  localparam int OP_MARK = 15;
+  localparam int SOURCE_DIVIDE = 5;
   localparam int REGION_CONST = 12;
   localparam int CONST_BASE = 230;
+
+  // DIVIDE VECTORS
+  localparam string DIVIDE_FILE = "tests/cases/divsqrt_vectors.hex";
+  localparam int DIVIDE_DEPTH = 4096;
+  localparam int DIVIDE_FIRST = 176;        // leading reciprocal and root vectors taken
+  localparam logic [31:0] UNWRITTEN = 32'hFFC0_DEAD;
 
   // DESIGN PORTS
   logic        core_clk;
@@ -171,6 +183,9 @@ module kf_observer_tb;
   bit est_hold;
   logic est_stream_error;
   int last_word_cycle [MAX_SAMPLES];
+  int strobe_cycle [MAX_SAMPLES];          // accepted strobe, by sample
+  int stream_start_cycle [MAX_SAMPLES];    // first est_valid, by stream
+  int stream_end_cycle [MAX_SAMPLES];      // est_last, by stream
   int latency_max;
 
   // CYCLE COUNTERS
@@ -203,6 +218,13 @@ module kf_observer_tb;
   // RESET RECORD
   int core_fall_edge;
   int core_rise_edge;
+  int core_rise_cycle;                     // core_cycle when core_rst_n last rose
+  int last_strobe_cycle;
+
+  // SAMPLE TIME CHECK
+  bit sample_time_check;
+  bit sample_tail_known;
+  int sample_tail;                         // est_last to the sample-end MARK, less the update
 
   // REGISTER SHADOW
   bit          shadow_known [REGISTER_SLOTS];
@@ -213,6 +235,7 @@ module kf_observer_tb;
 
   // SHORT PROGRAMS
   logic [47:0] program_mem [64];
+  logic [139:0] divide_mem [DIVIDE_DEPTH];
 
   // AHB TRANSFER LIST
   logic [15:0] list_address     [LIST_SIZE];
@@ -379,11 +402,13 @@ module kf_observer_tb;
       end
       if (est_word == 0) begin
         est_stream_error = est_error;
+        if (est_done < MAX_SAMPLES) stream_start_cycle[est_done] = core_cycle;
       end else if (est_error !== est_stream_error) begin
         fail($sformatf("sample %0d: est_error changes within the stream at word %0d", est_done, est_word));
       end
       est_word++;
       if (est_word == ESTIMATE_WORDS) begin
+        if (est_done < MAX_SAMPLES) stream_end_cycle[est_done] = core_cycle;
         if (est_done < MAX_SAMPLES && last_word_cycle[est_done] >= 0) begin
           if (core_cycle - last_word_cycle[est_done] > latency_max) begin
             latency_max = core_cycle - last_word_cycle[est_done];
@@ -726,6 +751,7 @@ module kf_observer_tb;
     #(start_ns + length_ns - $realtime);
     core_rst_n = 1'b1;
     core_rise_edge = fabric_edge;
+    core_rise_cycle = core_cycle;
   endtask
 
   // Places the present time delta_ns after the next fabric rising edge.
@@ -873,8 +899,12 @@ module kf_observer_tb;
     est_expected_total = streams;
     for (int index = 0; index < MAX_SAMPLES; index++) begin
       last_word_cycle[index] = -1;
+      strobe_cycle[index] = -1;
+      stream_start_cycle[index] = -1;
+      stream_end_cycle[index] = -1;
       sample_words_accepted[index] = 0;
     end
+    sample_tail_known = 1'b0;
     strobes_main = 0;
     strobes_overrun = 0;
     words_discarded = 0;
@@ -952,6 +982,7 @@ module kf_observer_tb;
     smp_strobe = 1'b1;
     @(negedge core_clk);
     seen = smp_ready === 1'b1;
+    last_strobe_cycle = core_cycle;
     core_tick();
     smp_strobe = 1'b0;
   endtask
@@ -1018,6 +1049,7 @@ module kf_observer_tb;
       if (!seen) begin
         fail($sformatf("smp_ready low at the strobe of sample %0d", sample));
       end
+      strobe_cycle[sample] = last_strobe_cycle;
       strobes_main++;
       elapsed = 1;
       if (late_strobe_offset[sample] > 0) begin
@@ -1062,12 +1094,41 @@ module kf_observer_tb;
     while (drivers_running != 0) core_tick();
   endtask
 
+  // SAMPLE TIME
+  // The bench counts core cycles from the falling-edge sample in which the accepted strobe
+  // is seen to the one with est_last high, and adds LAST_UPDATE_CYCLES. What remains to
+  // the sample-end MARK is fixed by the schedule (the update starts a few cycles before
+  // est_last, so it is negative). It is taken from the first sample of the run, and every
+  // later sample must then give LAST_SAMPLE_CYCLES exactly, with no cycle of difference.
+  function automatic void check_sample_time(int sample, int sample_cycles, int update_cycles);
+    int counted;
+    int tail;
+    if (strobe_cycle[sample] < 0 || stream_end_cycle[sample] < 0) begin
+      fail($sformatf("sample %0d: strobe or est_last cycle not recorded", sample));
+      return;
+    end
+    counted = stream_end_cycle[sample] - strobe_cycle[sample];
+    tail = sample_cycles - counted - update_cycles;
+    if (!sample_tail_known) begin
+      sample_tail_known = 1'b1;
+      sample_tail = tail;
+      if (tail < -64 || tail > 64) begin
+        fail($sformatf("sample %0d: LAST_SAMPLE_CYCLES %0d leaves %0d cycles beyond the %0d counted and the update of %0d",
+                       sample, sample_cycles, tail, counted, update_cycles));
+      end
+    end else if (sample_cycles != counted + update_cycles + sample_tail) begin
+      fail($sformatf("sample %0d: LAST_SAMPLE_CYCLES is %0d, the bench counts %0d (%0d to est_last, update %0d, remainder %0d)",
+                     sample, sample_cycles, counted + update_cycles + sample_tail, counted, update_cycles, sample_tail));
+    end
+  endfunction
+
   // PER SAMPLE CHECKS
   // After each estimate the sequencer finishes the update and waits for the next strobe.
   // The counters are read then, well before that strobe.
   task automatic check_after_sample(int sample);
     logic [31:0] status;
     logic [31:0] data;
+    int update_cycles;
     real deadline_ns;
     deadline_ns = $realtime + 3.0 * SAMPLE_PERIOD * core_period_ns;
     while (est_done <= sample) begin
@@ -1080,6 +1141,7 @@ module kf_observer_tb;
     wait_core(update_hint * 7 / 8);
     poll_status(STATUS_WAITING, 1'b1, 4000, status);
     ahb_read(REG_LAST_UPDATE_CYCLES, data);
+    update_cycles = data;
     if (data > update_cycles_max) update_cycles_max = data;
     if (data == 0 || data > SAMPLE_PERIOD) begin
       fail($sformatf("LAST_UPDATE_CYCLES is %0d after sample %0d, outside 1 to %0d", data, sample, SAMPLE_PERIOD));
@@ -1088,6 +1150,9 @@ module kf_observer_tb;
     if (data > sample_cycles_max) sample_cycles_max = data;
     if (data == 0 || data > SAMPLE_PERIOD + sample_delay(sample)) begin
       fail($sformatf("LAST_SAMPLE_CYCLES is %0d after sample %0d, outside 1 to %0d", data, sample, SAMPLE_PERIOD + sample_delay(sample)));
+    end
+    if (sample_time_check) begin
+      check_sample_time(sample, data, update_cycles);
     end
     if (status[STATUS_HALTED] !== 1'b0 || status[STATUS_UPDATING] !== 1'b0 || status[STATUS_SENDING] !== 1'b0) begin
       fail($sformatf("STATUS %h while waiting after sample %0d", status, sample));
@@ -1186,13 +1251,14 @@ module kf_observer_tb;
 
   // GAPS
   // Random idle cycles between words, word 0 now and then in the strobe's cycle, one
-  // sample whose second half comes 600 cycles late, tenth words, and words before the
-  // first strobe and while halted.
+  // sample whose second half comes 600 cycles late and whose last word 700 cycles later
+  // still, tenth words, and words before the first strobe and while halted.
   task automatic test_gaps(int samples);
     logic [31:0] data;
     bit taken;
     int cycle;
     reset_stream_state(samples);
+    sample_time_check = 1'b1;
     plan_plain(0, samples);
     for (int sample = 0; sample < samples; sample++) begin
       word0_with_strobe[sample] = $urandom % 3 == 0;
@@ -1208,6 +1274,7 @@ module kf_observer_tb;
     if (samples > 1) begin
       word_gap[1][0] = 40;
       word_gap[1][5] = 600;
+      word_gap[1][8] = 700;
       tenth_word_gap[1] = -1;
     end
     load_case();
@@ -1237,6 +1304,13 @@ module kf_observer_tb;
     join_none
     for (int sample = 0; sample < samples; sample++) begin
       check_after_sample(sample);
+      // the late sample must carry the counter past bit 12
+      if (sample == 1) begin
+        ahb_read(REG_LAST_SAMPLE_CYCLES, data);
+        if (data < 8192) begin
+          fail($sformatf("LAST_SAMPLE_CYCLES of the late sample is %0d, expected above 8192", data));
+        end
+      end
     end
     wait_drivers();
     halt_filter();
@@ -1311,6 +1385,10 @@ module kf_observer_tb;
 
   function automatic logic [47:0] control_read(int code, int region, int element, int delta, logic [24:0] low_bits);
     return {2'b00, 6'(code), 4'(region), 5'(element), 1'b0, 5'(delta), low_bits};
+  endfunction
+
+  function automatic logic [47:0] bwrite_divide(int region, int row, int element);
+    return control(OP_BWRITE, {18'd0, 4'(region), 5'(row), 5'(element), 5'd0, 3'(SOURCE_DIVIDE)});
   endfunction
 
   task automatic write_program(int count);
@@ -1610,6 +1688,172 @@ module kf_observer_tb;
     run_self_halting_program();
     if (est_done != 3) fail($sformatf("%0d estimate streams after the second output program, expected 3", est_done));
     ahb_expect(REG_STATUS, 32'h1, '1);
+
+    check_divide_vectors();
+    check_floor_change();
+  endtask
+
+  // DIVIDE UNIT THROUGH THE BLOCK
+  // Each vector runs alone: the operand goes to CONST row 1, DS reads it, and BWRITE puts
+  // the result in row 2. A second BWRITE to row 3 stands behind a SKIP on DS_BAD, so row 3
+  // shows whether the result was flagged as not finite. The clamp vectors of the file use
+  // the unit's diagonal floor, which is tied off in the block, so only reciprocal and
+  // square root vectors are taken: the first DIVIDE_FIRST of them and every later
+  // reciprocal of an operand with a biased exponent of 253 or 254, whose result flushes.
+  task automatic check_divide_vectors();
+    string remark;
+    int lines;
+    int count;
+    int taken;
+    int flagged;
+    int clamped_seen;
+    logic [1:0]  op;
+    logic [1:0]  op_loaded;
+    logic [31:0] operand;
+    logic [31:0] floor_value;
+    logic [31:0] expected;
+    logic        expect_clamped;
+    logic        expect_nonfinite;
+    logic [31:0] status;
+    logic [31:0] marker;
+
+    lines = data_lines(DIVIDE_FILE, remark);
+    if (lines < 2 || lines > DIVIDE_DEPTH) begin
+      abort($sformatf("%s has %0d data lines", DIVIDE_FILE, lines));
+    end
+    $readmemh(DIVIDE_FILE, divide_mem, 0, lines - 1);
+    count = int'(divide_mem[0]);
+    if (count != lines - 1) begin
+      abort($sformatf("%s gives %0d vectors in %0d data lines", DIVIDE_FILE, count, lines));
+    end
+
+    program_mem[0] = control(OP_CLEAR_FLAGS, 40'd0);
+    program_mem[1] = control_read(OP_DS, REGION_CONST, 0, 1, 25'd0);
+    program_mem[2] = bwrite_divide(REGION_CONST, 2, 0);
+    program_mem[3] = control(OP_WAIT, 40'd15);
+    program_mem[4] = control(OP_SKIP, 40'h881);     // skip one word unless DS_BAD
+    program_mem[5] = bwrite_divide(REGION_CONST, 3, 0);
+    program_mem[6] = control(OP_HALT, 40'd0);
+    write_program(7);
+    op_loaded = 2'd0;
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+
+    taken = 0;
+    flagged = 0;
+    clamped_seen = 0;
+    for (int index = 1; index <= count; index++) begin
+      op = divide_mem[index][137:136];
+      operand = divide_mem[index][135:104];
+      floor_value = divide_mem[index][103:72];
+      expected = divide_mem[index][39:8];
+      expect_clamped = divide_mem[index][4];
+      expect_nonfinite = divide_mem[index][0];
+      if (divide_mem[index][139:138] != 2'd0 || op > 2'd1) continue;
+      if (taken >= DIVIDE_FIRST && !(op == 2'd0 && operand[30:23] >= 8'd253)) continue;
+      taken++;
+
+      list_clear();
+      if (op != op_loaded) begin
+        program_mem[1] = control_read(OP_DS, REGION_CONST, 0, 1, 25'(op));
+        list_add(schedule_address(1, 0), 1'b1, program_mem[1][31:0]);
+        op_loaded = op;
+      end
+      list_add(bank_address(1, CONST_BASE, 0), 1'b1, operand);
+      list_add(bank_address(2, CONST_BASE, 0), 1'b1, UNWRITTEN);
+      list_add(bank_address(3, CONST_BASE, 0), 1'b1, UNWRITTEN);
+      list_add(REG_PIVOT_FLOOR, 1'b1, floor_value);
+      list_add(REG_CTRL, 1'b1, 32'h1);
+      ready_expect = 2;
+      ahb_run_list();
+      for (int entry = 0; entry < list_count; entry++) begin
+        if (list_error[entry] !== 1'b0) begin
+          fail($sformatf("divide vector %0d: write to %h got ERROR", index, list_address[entry]));
+        end
+      end
+      poll_status(STATUS_HALTED, 1'b1, 200, status);
+      ready_expect = 0;
+      list_clear();
+      list_add(bank_address(2, CONST_BASE, 0), 1'b0, 32'd0);
+      list_add(bank_address(3, CONST_BASE, 0), 1'b0, 32'd0);
+      ahb_run_list();
+      marker = expect_nonfinite ? expected : UNWRITTEN;
+      if (list_rdata[0] !== expected || list_rdata[1] !== marker || status[STATUS_CLAMPED] !== expect_clamped) begin
+        fail($sformatf("divide vector %0d: %s of %h with floor %h gave %h, DS_BAD row %h, CLAMPED %b; expected %h, %h, %b", index,
+                       op == 2'd0 ? "reciprocal" : "square root", operand, floor_value, list_rdata[0], list_rdata[1],
+                       status[STATUS_CLAMPED], expected, marker, expect_clamped));
+      end
+      if (status[STATUS_CLAMPED] === 1'b1) begin
+        ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+        clamped_seen++;
+      end
+      flagged += expect_nonfinite;
+    end
+    shadow_write(REG_PIVOT_FLOOR, floor_value);
+    $display("divide vectors: %0d of %0d run through DS and BWRITE, %0d clamped, %0d not finite", taken, count, clamped_seen, flagged);
+  endtask
+
+  // PIVOT FLOOR CHANGED UNDER A SQUARE ROOT
+  // A loop runs 24 clamped square roots of -1.0 back to back while the floor is changed
+  // from +inf to 4.0. Each root must use one floor whole, so the results are +inf up to
+  // some row and 2.0 from there on. The change is placed at five points that together
+  // span about one DS.
+  task automatic check_floor_change();
+    logic [31:0] status;
+    logic [31:0] result;
+    int first_root;
+    int roots;
+
+    list_clear();
+    for (int row = 0; row < 24; row++) begin
+      list_add(bank_address(row % 8, CONST_BASE + row / 8, 0), 1'b1, 32'hBF80_0000);
+    end
+    ahb_run_list();
+    program_mem[0] = control(OP_LOOP, {8'd23, 6'd0, 2'd1, 12'h004, 12'h000});
+    program_mem[1] = control_read(OP_DS, REGION_CONST, 0, 0, 25'd1);
+    program_mem[2] = bwrite_divide(REGION_CONST, 0, 1);
+    program_mem[3] = control(OP_HALT, 40'd0);
+    write_program(4);
+
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      list_clear();
+      for (int row = 0; row < 24; row++) begin
+        list_add(bank_address(row % 8, CONST_BASE + row / 8, 1), 1'b1, UNWRITTEN);
+      end
+      list_add(REG_PIVOT_FLOOR, 1'b1, 32'h7F80_0000);
+      list_add(REG_STATUS, 1'b1, 32'h1 << STATUS_CLAMPED);
+      list_add(REG_CTRL, 1'b1, 32'h1);
+      repeat (8 + 3 * attempt) list_add_gap();
+      list_add(REG_PIVOT_FLOOR, 1'b1, 32'h4080_0000);
+      ready_expect = 2;
+      ahb_run_list();
+      poll_status(STATUS_HALTED, 1'b1, 400, status);
+      ready_expect = 0;
+      if (status[STATUS_CLAMPED] !== 1'b1) begin
+        fail($sformatf("floor change %0d: CLAMPED not set by roots of -1.0", attempt));
+      end
+      list_clear();
+      for (int row = 0; row < 24; row++) begin
+        list_add(bank_address(row % 8, CONST_BASE + row / 8, 1), 1'b0, 32'd0);
+      end
+      ahb_run_list();
+      first_root = -1;
+      roots = 0;
+      for (int row = 0; row < 24; row++) begin
+        result = list_rdata[row];
+        if (result === 32'h4000_0000) begin
+          roots++;
+          if (first_root < 0) first_root = row;
+        end else if (result !== 32'h7F80_0000 || first_root >= 0) begin
+          fail($sformatf("floor change %0d: row %0d holds %h, expected +inf before the change and 2.0 after", attempt, row, result));
+        end
+      end
+      if (roots == 0 || roots == 24) begin
+        fail($sformatf("floor change %0d landed outside the loop (%0d roots of 4.0)", attempt, roots));
+      end
+      $display("floor change %0d: first root of 4.0 in row %0d", attempt, first_root);
+    end
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+    shadow_write(REG_PIVOT_FLOOR, 32'h4080_0000);
   endtask
 
   function automatic logic [15:0] window_address(int memory, int word, int half);
@@ -1810,6 +2054,22 @@ module kf_observer_tb;
       ahb_write(REG_PIVOT_FLOOR, 32'h3DCC_CCCD);
     end
 
+    // reload, run, and reset the core right behind an OUT_SEND
+    shadow_reset();
+    reset_stream_state(3);
+    plan_plain(0, 3);
+    load_case();
+    start_filter();
+    core_tick();
+    fork
+      drive_samples(0, 3);
+    join_none
+    check_after_sample(0);
+    check_after_sample(1);
+    // even seeds reset in the cycle right after the issue, odd ones one to three later
+    reset_behind_send(2, seed % 2 == 0 ? 0 : 1 + seed % 3);
+    check_release_count();
+
     // reload and run from the start
     shadow_reset();
     reset_stream_state(2);
@@ -1824,6 +2084,94 @@ module kf_observer_tb;
     check_after_sample(1);
     wait_drivers();
     halt_filter();
+  endtask
+
+  // RESET BEHIND AN OUT_SEND
+  // Plain samples give their first estimate word a fixed number of cycles after the
+  // strobe, measured on the samples before. OUT_SEND issues seven cycles before that word
+  // (its action comes from the seventh dispatch stage, and est_valid is registered once
+  // more), so the reset can be placed the given number of cycles behind its issue edge.
+  // At offset 0 the reset starts 1 ns after that edge and holds for four core edges,
+  // which with the two of the synchronizer would just carry an unreset OUT_SEND through
+  // the dispatch stages. No estimate word may follow until the sequencer is started.
+  task automatic reset_behind_send(int sample, int offset);
+    int lead;
+    int target;
+    lead = stream_start_cycle[0] - strobe_cycle[0];
+    for (int earlier = 1; earlier < sample; earlier++) begin
+      if (stream_start_cycle[earlier] - strobe_cycle[earlier] != lead) begin
+        fail($sformatf("sample %0d gave its first estimate word %0d cycles after the strobe, sample 0 after %0d", earlier,
+                       stream_start_cycle[earlier] - strobe_cycle[earlier], lead));
+      end
+    end
+    while (strobe_cycle[sample] < 0) core_tick();
+    target = strobe_cycle[sample] + lead - 7 + offset;
+    if (core_cycle >= target - 1) begin
+      abort($sformatf("OUT_SEND of sample %0d passed before the bench could place the reset", sample));
+    end
+    while (core_cycle != target - 1) @(negedge core_clk);
+    @(posedge core_clk);
+    #(DRIVE_NS);
+    $display("core reset %0d cycles behind the OUT_SEND of sample %0d (first estimate word due in cycle %0d)", offset, sample,
+             strobe_cycle[sample] + lead);
+    pulse_core_reset(CORE_RESET_NS);
+    shadow_reset();
+    wait_drivers();
+    wait_core(300);
+    if (est_done != sample || est_word != 0) begin
+      fail($sformatf("%0d estimate streams and %0d words after a reset behind the OUT_SEND of sample %0d", est_done, est_word, sample));
+    end
+    ahb_expect(REG_STATUS, 32'h1, '1);
+    ahb_expect(REG_SAMPLE_COUNT, 32'd0, '1);
+  endtask
+
+  // RELEASE OF THE CORE RESET
+  // The status timers count from the cycle the core leaves reset, so a MARK with no strobe
+  // or update start before it records that time. The program MARKs the update and sample
+  // ends and sends an estimate in the next word. Counted in core_cycle from the moment
+  // core_rst_n rose to the falling-edge sample of the first est_valid, both timers must
+  // read 11 less: two edges of the reset synchronizer, one to the first count, and eight
+  // from the MARK's issue to est_valid. Without the synchronizer they read 9 less.
+  task automatic check_release_count();
+    int first_valid;
+    int expected;
+    logic [31:0] status;
+    logic [31:0] data;
+    program_mem[0] = control(OP_MARK, 40'h6);
+    program_mem[1] = control(OP_OUT_SEND, 40'd0);
+    program_mem[2] = control(OP_HALT, 40'd0);
+    write_program(3);
+    first_valid = -1;
+    est_hold = 1'b1;
+    ready_expect = 2;
+    fork
+      begin
+        for (int cycle = 0; cycle < 2000 && first_valid < 0; cycle++) begin
+          @(negedge core_clk);
+          if (est_valid === 1'b1) first_valid = core_cycle;
+        end
+      end
+      ahb_write(REG_CTRL, 32'h1);
+    join
+    wait_core(20);
+    est_hold = 1'b0;
+    poll_status(STATUS_HALTED, 1'b1, 50, status);
+    ready_expect = 0;
+    if (first_valid < 0) begin
+      fail("no estimate from the release-count program");
+      return;
+    end
+    expected = first_valid - core_rise_cycle - 11;
+    ahb_read(REG_LAST_SAMPLE_CYCLES, data);
+    if (data !== expected) begin
+      fail($sformatf("LAST_SAMPLE_CYCLES after the release is %0d, expected %0d (est_valid %0d cycles after core_rst_n rose)",
+                     data, expected, first_valid - core_rise_cycle));
+    end
+    ahb_read(REG_LAST_UPDATE_CYCLES, data);
+    if (data !== expected) begin
+      fail($sformatf("LAST_UPDATE_CYCLES after the release is %0d, expected %0d", data, expected));
+    end
+    $display("timers after the release: %0d cycles, est_valid %0d cycles after core_rst_n rose", data, first_valid - core_rise_cycle);
   endtask
 
   // RESET OF THE BUS ALONE
@@ -2133,6 +2481,9 @@ module kf_observer_tb;
     lanes_read = 0;
     core_fall_edge = 0;
     core_rise_edge = 0;
+    core_rise_cycle = 0;
+    last_strobe_cycle = 0;
+    sample_time_check = 1'b0;
     drivers_running = 0;
     overrun_sticky = 1'b0;
     list_count = 0;
