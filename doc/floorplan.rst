@@ -307,6 +307,12 @@ spelled out as shapes (``flow/fixed_vias.py``).
 Results
 -------
 
+The current result is run R07 (the runs table in ``runs/``): setup slack +0.062 ns with no
+failing endpoint, the longest crossbar route 2,343 um with +1.9 ns of slack, one gcell
+over capacity, lane regions 68 to 71 % and the crossbar band 78.6 % full. The RTL changes
+between R03 and R07 that removed the structural paths below are in the run records. The
+table below compares the first four-lane floorplan (run R03) with the eight-lane one.
+
 The figures are from ``make place`` and ``make place-report`` on the four-lane netlist of
 117,199 cells, with the eight-lane run on the earlier floorplan beside them. They rest on
 ideal clocks and on estimated wires, and the SRAM read paths on the kit's Liberty views.
