@@ -219,9 +219,13 @@ worked cases through the changed plan. The findings and what became of them:
      - With a slow core access, an acknowledge of a cut transfer could still arrive after
        the five-cycle wait and complete the next transfer.
      - serious
-     - None yet. A transfer tag reset only by the core reset, echoed by the core, would
-       remove the dependence on timing.
-     - open; the AHB reset run sweeps the reset over the transfer at the specified clocks
+     - The request is reset by the core reset alone, like the acknowledge synchronizer. A
+       request that an AHB reset interrupts is performed and acknowledged, its result is
+       dropped, and the next request waits for that handshake to end. An acknowledge can
+       then complete only its own request, and the five-cycle wait is removed.
+     - the AHB reset unit bench, which cuts a transfer at every cycle with core accesses
+       of 0 to 14 cycles and the core clock at its period and 3.9 and 6.5 times slower
+       (the earlier RTL failed 165 of 3,185 cuts at the slower clocks); the AHB reset run
    * - R2-7
      - An interpolator reader right after ``INTERPOLATE`` could pass the stall before the
        unit's busy status arrived.
@@ -243,8 +247,12 @@ worked cases through the changed plan. The findings and what became of them:
      - ``HALTED`` rises before the pipeline drains, so a window write right after a halt
        could meet a late store.
      - minor
-     - None yet.
-     - open
+     - The sequencer stops issuing at the halt, and ``HALTED``, which opens the windows,
+       follows once a drain counter reloaded with 30 at every issue has run out and no
+       interpolation is running. The longest write of another instruction is a divide
+       result with its flags.
+     - the sequencer halt unit bench, in which no window access may come before the last
+       write of the program (the earlier RTL opened the windows up to 22 cycles early)
    * - R2-11
      - No clock gate in the lanes.
      - not a fault

@@ -74,8 +74,9 @@ words. Word ``k`` carries value ``2k`` in bits 31:0 and value ``2k+1`` in bits 6
 Values 0 to 5 are the force commands ``u[0..5]`` and values 6 to 17 the readings
 ``y[0..11]``.
 
-* ``smp_ready`` is high while the core is out of reset and the sequencer runs
-  (``STATUS.HALTED`` = 0). It is low during a core reset and while halted.
+* ``smp_ready`` is high while the core is out of reset and the sequencer runs. It is
+  low during a core reset and from the cycle after the sequencer stops, which comes
+  before ``STATUS.HALTED`` is set.
 * A strobe is seen when ``smp_strobe`` and ``smp_ready`` are both high in a cycle. It is
   accepted if the sequencer waits for it (``STATUS.WAITING``). An accepted strobe empties
   the word buffer, and the next accepted word is word 0 of the sample. A word accepted in
@@ -113,6 +114,14 @@ returns the data of the addressed register or word at the moment the core perfor
 While the core is in reset every transfer gets ERROR. The memory windows can be reached
 only while ``STATUS.HALTED`` is set; otherwise the transfer gets ERROR and has no effect.
 An unmapped address gets ERROR. ERROR is the two-cycle AHB response.
+
+The sequencer stops on ``HALT``, or at ``WAIT_STROBE`` once ``CTRL.RUN`` is 0, and issues
+nothing after that. ``STATUS.HALTED`` is set only when every instruction already issued
+has written its results and no interpolation is running, so a window access never meets
+a late store, FMA result or divide result, nor an interpolator read of a map. Without an
+interpolation it is set in the 32nd ``core_clk`` cycle after the last issue, or in the
+second cycle after the stop where that is later. ``CTRL.RUN`` written with 1 before
+``STATUS.HALTED`` is set does not start the program.
 
 Registers
 ~~~~~~~~~
@@ -224,7 +233,7 @@ Contention
 ~~~~~~~~~~
 
 * AHB and the sequencer never meet on a memory, because the windows answer only while
-  the sequencer is halted.
+  the sequencer is halted and its issued instructions have finished.
 * Lanes, the broadcast bus and the AHB port share each bank's write port. The sequencer
   uses every bank port in the sixth cycle after issue, and issues at most one
   instruction a cycle, so two of its accesses never meet on one port.
@@ -241,8 +250,10 @@ address, data and direction. The core side synchronizes the request, performs th
 access, places read data in ``read_data_core`` and raises ``acknowledge_core``. The slave
 synchronizes the acknowledge, completes the transfer and drops the request, and the core
 drops the acknowledge once it sees the request low. A new request starts only when the
-synchronized acknowledge is low, and the held fields are stable from the request's rise
-until the acknowledge is seen.
+previous one has dropped and the synchronized acknowledge is low, and the held fields are
+stable from the request's rise until the acknowledge is seen. The request, like the
+acknowledge synchronizer, is reset by the core reset alone, so every request that rises
+is acknowledged once and an acknowledge only ever completes its own request.
 
 Resets
 ------
@@ -260,8 +271,8 @@ Resets
        return to 0
    * - ``ahb_hresetn``
      - 1 cycle of ``fabric_clk``
-     - the slave returns to idle with ``ahb_hreadyout`` high, and its request is dropped;
-       the filter keeps running
+     - the slave returns to idle with ``ahb_hreadyout`` high, and a request already
+       raised is still performed and acknowledged in the core. The filter keeps running.
    * - both
      - the longer of the two
      - both of the above
@@ -276,16 +287,14 @@ one that comes later is served normally. The core's own reset synchronizer relea
 first cycles after the core reset is ignored, since ``smp_ready`` stays low until
 software starts the sequencer.
 
-AHB reset alone. The held address, data and direction are not reset by
-``ahb_hresetn``, and the acknowledge synchronizer is reset only by the core reset, so it
-always follows the core's acknowledge. A transfer cut by an AHB reset is therefore
-either performed completely by the core or not at all, and which one is not defined. A
-transfer whose address phase comes in the first cycle after ``ahb_hresetn`` rises is
-accepted. Its request starts no earlier than five ``fabric_clk`` cycles after the reset
-ends, and only once the acknowledge of a cut transfer has dropped. The five cycles cover
-an acknowledge that the core raises for a cut transfer after the reset, which could
-otherwise reach the synchronizer just after the next request rose and complete it with
-old data.
+AHB reset alone. The request, its held address, data and direction, and the acknowledge
+synchronizer are not reset by ``ahb_hresetn``. A transfer whose request has risen when
+the reset comes is therefore performed completely by the core, and the slave drops the
+request when the acknowledge arrives and discards the result. A transfer cut before its
+request rose is not performed. A transfer whose address phase comes in the first cycle
+after ``ahb_hresetn`` rises is accepted, and its request starts once the handshake of
+the interrupted transfer is complete. Its wait states then include the rest of that
+access. This holds at any ratio of the two clocks and for any length of core access.
 
 Both together. The core reset governs. Transfers get ERROR until the flag clears.
 

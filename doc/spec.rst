@@ -489,7 +489,8 @@ of row ``delta``:
      - one idle cycle
    * - 1
      - ``HALT``
-     - stop; ``STATUS.HALTED`` is set
+     - stop issue; ``STATUS.HALTED`` is set once the issued instructions have written
+       their results
    * - 2
      - ``WAIT_STROBE``
      - wait for an accepted strobe, then start a sample (clears ``U_BAD`` and ``Y_BAD``)

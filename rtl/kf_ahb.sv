@@ -22,7 +22,7 @@ module kf_ahb (
 
   input  logic        core_clk,
   // The raw core reset is both sampled by the flag synchronizer and resets the
-  // acknowledge synchronizer.
+  // acknowledge synchronizer and the request.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -82,36 +82,19 @@ module kf_ahb (
   logic [31:0] held_wdata;
   logic [31:0] read_data_core;
   logic        error_core;
-  logic [2:0]  settle_count;
   logic        slave_ready;
   logic        transfer;
   logic        transfer_bad;
+  logic        request_start;
 
   assign slave_ready = state == IDLE || state == ERROR_LAST;
   assign transfer = slave_ready && ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign transfer_bad = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || core_in_reset;
-
-  // SETTLING AFTER AN AHB RESET
-  // A request cut by an AHB reset may still be acknowledged by the core. At the
-  // specified clock periods that acknowledge reaches acknowledge_sync within about 50 ns
-  // of the cut (three core_clk cycles for the core to see the request fall, then three
-  // fabric_clk edges, both with one cycle for metastability). No request starts until
-  // five cycles after the reset, so a late acknowledge is seen high and waited out
-  // instead of completing the next transfer.
-  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
-
-  always_ff @(posedge fabric_clk or negedge ahb_hresetn) begin
-    if (!ahb_hresetn) begin
-      settle_count <= SETTLE_CYCLES;
-    end else if (settle_count != 3'd0) begin
-      settle_count <= settle_count - 3'd1;
-    end
-  end
+  assign request_start = state == START && !core_in_reset && !request_fabric && !acknowledge_sync;
 
   always_ff @(posedge fabric_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       state <= IDLE;
-      request_fabric <= 1'b0;
     end else begin
       case (state)
         IDLE, ERROR_LAST: begin
@@ -124,17 +107,14 @@ module kf_ahb (
         START: begin
           if (core_in_reset) begin
             state <= ERROR_FIRST;
-          end else if (!acknowledge_sync && settle_count == 3'd0) begin
-            request_fabric <= 1'b1;
+          end else if (request_start) begin
             state <= REQUEST;
           end
         end
         REQUEST: begin
           if (acknowledge_sync) begin
-            request_fabric <= 1'b0;
             state <= error_core ? ERROR_FIRST : IDLE;
           end else if (core_in_reset) begin
-            request_fabric <= 1'b0;
             state <= ERROR_FIRST;
           end
         end
@@ -145,16 +125,32 @@ module kf_ahb (
     end
   end
 
+  // REQUEST
+  // Reset by the core reset alone, like the acknowledge synchronizer. A request that an
+  // AHB reset interrupts stays up until the core acknowledges it, so the core never sees
+  // a request fall early, and the next request waits until that handshake is complete.
+  // An acknowledge can therefore only ever complete its own request, whatever the clock
+  // ratio or the length of the core access.
+  always_ff @(posedge fabric_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_fabric <= 1'b0;
+    end else if (request_start) begin
+      request_fabric <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request_fabric <= 1'b0;
+    end
+  end
+
   // HELD FIELDS
   // The address phase goes to its own register first and reaches the held fields only
-  // when a new request rises. An access cut by an AHB reset therefore still sees its
-  // own fields while the core takes them.
+  // when a new request rises. A request left up by an AHB reset therefore keeps its own
+  // fields until the core has acknowledged it.
   always_ff @(posedge fabric_clk) begin
     if (transfer) begin
       phase_address <= ahb_haddr[15:2];
       phase_write <= ahb_hwrite;
     end
-    if (state == START && !core_in_reset && !acknowledge_sync && settle_count == 3'd0) begin
+    if (request_start) begin
       held_address <= phase_address;
       held_write <= phase_write;
       held_wdata <= ahb_hwdata;
@@ -173,8 +169,6 @@ module kf_ahb (
   assign ahb_hresp = state == ERROR_FIRST || state == ERROR_LAST;
 
   // CORE SIDE
-  // A request that falls before the access ends was cut by an AHB reset. Its access
-  // completes without an acknowledge, and a request seen high afterwards is a new one.
   typedef enum logic [1:0] {
     CORE_IDLE,
     CORE_BUSY,
@@ -183,7 +177,6 @@ module kf_ahb (
 
   core_state_t core_state;
   logic        request_sync;
-  logic        request_cut;
 
   kf_sync u_request_sync (
     .clk   (core_clk),
@@ -196,7 +189,6 @@ module kf_ahb (
     if (!core_reset_n) begin
       core_state <= CORE_IDLE;
       host_valid <= 1'b0;
-      request_cut <= 1'b0;
       acknowledge_core <= 1'b0;
       error_core <= 1'b0;
     end else begin
@@ -205,22 +197,14 @@ module kf_ahb (
         CORE_IDLE: begin
           if (request_sync) begin
             host_valid <= 1'b1;
-            request_cut <= 1'b0;
             core_state <= CORE_BUSY;
           end
         end
         CORE_BUSY: begin
-          if (!request_sync) begin
-            request_cut <= 1'b1;
-          end
           if (host_done) begin
             error_core <= host_error;
-            if (request_cut || !request_sync) begin
-              core_state <= CORE_IDLE;
-            end else begin
-              acknowledge_core <= 1'b1;
-              core_state <= CORE_ACK;
-            end
+            acknowledge_core <= 1'b1;
+            core_state <= CORE_ACK;
           end
         end
         default: begin

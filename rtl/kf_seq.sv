@@ -77,6 +77,9 @@ module kf_seq
   // BWRITE takes the divide result in t+4, three cycles before a lane reader, so it waits
   // three more.
   localparam logic [4:0] DS_WRITE_GAP = 5'd23;
+  // The last write of an issued operation is a divide result with its flags, 30 cycles
+  // after the DS issues. The window accesses wait for it.
+  localparam logic [4:0] DRAIN_CYCLES = 5'd30;
 
   // DISPATCHED OPERATION
   typedef struct packed {
@@ -158,7 +161,8 @@ module kf_seq
   logic       table_window;
   logic       register_mapped;
   logic       host_bad;
-  logic       halted;
+  logic       stopped;             // no further issue
+  logic       halted;              // stopped and nothing issued in flight
 
   assign host_page = host_address[15:11];
   assign register_window = host_address[15:12] == 4'd0;
@@ -322,7 +326,7 @@ module kf_seq
   logic [4:0]  head_delta;
   logic [2:0]  head_value_source;
 
-  assign head_valid = !halted && (replay || queue_count != 3'd0);
+  assign head_valid = !stopped && (replay || queue_count != 3'd0);
   assign head_kind = head[47:46];
   assign head_lane = head_kind != KIND_CONTROL;
   assign head_code = head_lane ? OP_NOP : head[45:40];
@@ -493,15 +497,15 @@ module kf_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      halted <= 1'b1;
+      stopped <= 1'b1;
       waiting <= 1'b0;
       phase <= 1'b0;
       issue_pc <= '0;
     end else begin
       if (start) begin
-        halted <= 1'b0;
+        stopped <= 1'b0;
       end else if (halt_now) begin
-        halted <= 1'b1;
+        stopped <= 1'b1;
       end
       waiting <= head_valid && is_wait_strobe && wait_count == 8'd0 && run && !strobe_taken && !start;
       phase <= issue && two_phase && !phase && !start;
@@ -515,7 +519,31 @@ module kf_seq
     end
   end
 
-  assign running = !halted;
+  assign running = !stopped;
+
+  // DRAIN BEFORE HALTED
+  // The windows open only once the last issued operation has written its result, so a
+  // host access right after a halt never meets a late store, write-back or divide result,
+  // nor an interpolation still reading the maps.
+  logic [4:0] drain_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+      halted <= 1'b1;
+    end else begin
+      if (issue) begin
+        drain_count <= DRAIN_CYCLES;
+      end else if (drain_count != 5'd0) begin
+        drain_count <= drain_count - 5'd1;
+      end
+      if (start) begin
+        halted <= 1'b0;
+      end else if (stopped && drain_count == 5'd0 && !interp_pending) begin
+        halted <= 1'b1;
+      end
+    end
+  end
 
   // FETCH
   // A new read starts while the queue has room for every read in flight, counting the
@@ -539,7 +567,7 @@ module kf_seq
       if (start) begin
         fetch_pc <= '0;
         fetch_request <= 1'b1;
-      end else if (halt_now || halted) begin
+      end else if (halt_now || stopped) begin
         fetch_request <= 1'b0;
       end else if (redirect || back_edge) begin
         fetch_pc <= next_pc;
