@@ -258,3 +258,15 @@ worked cases through the changed plan. The findings and what became of them:
      - not a fault
      - Each lane has its own clock gate, enabled while an operation is in flight.
      - lane unit bench
+
+After the review the divide unit's CLAMP operation (ops 2 and 3) and its diagonal floor
+input were removed, as unreachable: ``DS`` defines only the reciprocal (0) and the square
+root (1) (Newberga-KF specification, sections Formats and Divide unit), the model rejects
+any other operation, and the floor input was tied to zero in the block. Every cell must
+serve the function, and coverage counted the branches as dead. The diagonal floor stays
+with the lanes' ``MAX``. The unit takes bit 0 of the ``DS`` operation field, whose format
+is unchanged, so a program with bits 1:0 at 2 or 3, which the model rejects, now runs a
+reciprocal or a square root. Run after the change: lint of the unit, the divide unit
+bench on the regenerated vectors (2,000 reciprocals and square roots, all passed), the
+model tests, and the block bench, with its figures unchanged (update 7,126 cycles, sample
+7,382, latency 266).

@@ -153,13 +153,3 @@ def sqrt_clamp(x, floor):
     if _below(x, floor):
         return _sqrt_positive(floor), True
     return _sqrt_positive(x), False
-
-
-def clamp(x, floor):
-    """max(x, floor) and whether x was replaced by the floor."""
-    x = flush(x)
-    if is_nan(x):
-        return QNAN, False
-    if _below(x, floor):
-        return floor, True
-    return x, False

@@ -1,12 +1,11 @@
-// FP32 reciprocal, clamped square root and clamp with a fixed latency.
+// FP32 reciprocal and clamped square root with a fixed latency.
 module kf_divsqrt (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [1:0]  op,
+  input  logic        op,               // 0 reciprocal, 1 square root
   input  logic [31:0] x,
   input  logic [31:0] pivot_floor,
-  input  logic [31:0] diag_floor,
   output logic        busy,
   output logic        done,
   output logic [31:0] result,
@@ -53,7 +52,7 @@ module kf_divsqrt (
   end
 
   // OPERAND CAPTURE
-  logic [1:0]  op_held;
+  logic        op_held;
   logic [31:0] x_held;
 
   always_ff @(posedge clk) begin
@@ -66,7 +65,6 @@ module kf_divsqrt (
   // OPERAND AND SPECIAL CASES
   logic        recip_op;
   logic        root_op;
-  logic        clamp_op;
   logic        nan;
   logic [30:0] floor_magnitude;
   logic        below;
@@ -76,11 +74,10 @@ module kf_divsqrt (
   logic        special;
   logic [31:0] special_value;
 
-  assign recip_op = op_held == 2'd0;
-  assign root_op = op_held == 2'd1;
-  assign clamp_op = op_held[1];
+  assign recip_op = !op_held;
+  assign root_op = op_held;
   assign nan = &x_held[30:23] && x_held[22:0] != 23'd0;
-  assign floor_magnitude = root_op ? pivot_floor[30:0] : diag_floor[30:0];
+  assign floor_magnitude = pivot_floor[30:0];
 
   // a negative or subnormal x is below every positive normal floor
   assign below = x_held[31] || x_held[30:0] < floor_magnitude;
@@ -93,8 +90,6 @@ module kf_divsqrt (
     special_value = operand;
     if (nan) begin
       special_value = QNAN;
-    end else if (clamp_op) begin
-      special_value = below ? diag_floor : x_held;
     end else if (&exponent) begin
       special_value = {operand[31], recip_op ? 31'd0 : 31'h7F80_0000};
     end else if (recip_op && exponent == 8'd0) begin
@@ -167,7 +162,7 @@ module kf_divsqrt (
     if (prepare) begin
       special_held <= special;
       special_value_held <= special_value;
-      clamped_held <= !nan && !recip_op && below;
+      clamped_held <= !nan && root_op && below;
       sign_held <= operand[31];
       base_held <= base;
     end

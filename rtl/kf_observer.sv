@@ -288,18 +288,17 @@ module kf_observer
   end
 
   // DIVIDE AND SQUARE ROOT
-  // The diagonal floor is applied by the lanes' MAX operation, so the unit's own floor
-  // input is tied off.
+  // The unit has the reciprocal (op 0) and the square root (op 1), so only bit 0 of the
+  // DS op field is taken. The diagonal floor is applied by the lanes' MAX operation.
   logic ds_busy;
 
   kf_divsqrt u_divsqrt (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .start       (action.ds_start),
-    .op          (action.ds_op),
+    .op          (action.ds_op[0]),
     .x           (bus_value),
     .pivot_floor (pivot_floor),
-    .diag_floor  (32'd0),
     .busy        (ds_busy),
     .done        (ds_done),
     .result      (divide_result),

@@ -9,10 +9,9 @@ module divsqrt_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         start = 1'b0;
-  logic [1:0]   op = '0;
+  logic         op = 1'b0;
   logic [31:0]  x = '0;
   logic [31:0]  pivot_floor = 32'h3F80_0000;
-  logic [31:0]  diag_floor = 32'h3F80_0000;
   logic         busy;
   logic         done;
   logic [31:0]  result;
@@ -61,9 +60,9 @@ module divsqrt_tb;
                    || nonfinite !== vectors[checked + 1][0] || cycle != accept_cycle + LATENCY) begin
         failed <= failed + 1;
         if (failed < 20) begin
-          $display("FAIL %0d: op=%0d x=%08x pivot=%08x diag=%08x got %08x/%0d/%0d in cycle %0d, expected %08x/%0d/%0d in cycle %0d",
-                   checked, vectors[checked + 1][137:136], vectors[checked + 1][135:104], vectors[checked + 1][103:72],
-                   vectors[checked + 1][71:40], result, clamped, nonfinite, cycle, vectors[checked + 1][39:8],
+          $display("FAIL %0d: op=%0d x=%08x pivot=%08x got %08x/%0d/%0d in cycle %0d, expected %08x/%0d/%0d in cycle %0d",
+                   checked, vectors[checked + 1][136], vectors[checked + 1][135:104], vectors[checked + 1][103:72],
+                   result, clamped, nonfinite, cycle, vectors[checked + 1][39:8],
                    vectors[checked + 1][4], vectors[checked + 1][0], accept_cycle + LATENCY);
         end
       end else begin
@@ -88,6 +87,13 @@ module divsqrt_tb;
       $fatal(1, "no vectors read from %s", file);
     end
 
+    // only op 0 (reciprocal) and op 1 (square root) exist
+    for (int i = 1; i <= count; i++) begin
+      if (vectors[i][139:137] != 3'd0 || vectors[i][71:40] != 32'd0) begin
+        $fatal(1, "vector %0d of %s has op %0d or a nonzero field in bits 71:40", i - 1, file, vectors[i][139:136]);
+      end
+    end
+
     // reset
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -95,7 +101,7 @@ module divsqrt_tb;
 
     // a reset in flight drops the operation
     start <= 1'b1;
-    op <= 2'd1;
+    op <= 1'b1;
     x <= 32'h4080_0000;
     @(posedge clk);
     start <= 1'b0;
@@ -110,10 +116,9 @@ module divsqrt_tb;
 
     for (int i = 0; i < count; i++) begin
       start <= 1'b1;
-      op <= vectors[i + 1][137:136];
+      op <= vectors[i + 1][136];
       x <= vectors[i + 1][135:104];
       pivot_floor <= vectors[i + 1][103:72];
-      diag_floor <= vectors[i + 1][71:40];
       @(posedge clk);
       start <= 1'b0;
 
@@ -122,7 +127,7 @@ module divsqrt_tb;
         if ($urandom_range(9) == 0) begin
           start <= 1'b1;
           x <= $urandom;
-          op <= 2'($urandom_range(3));
+          op <= 1'($urandom_range(1));
         end else begin
           start <= 1'b0;
         end

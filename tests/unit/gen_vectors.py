@@ -155,16 +155,14 @@ def positive_normal(rng, exp_low, exp_high):
 
 def divsqrt_case(rng):
     pivot = positive_normal(rng, 1, 254) if rng.random() < 0.2 else positive_normal(rng, 90, 130)
-    diag = positive_normal(rng, 1, 254) if rng.random() < 0.2 else positive_normal(rng, 90, 130)
-    op = rng.choice((0, 0, 1, 1, 2, 3))
+    op = rng.choice((0, 1))
     kind = rng.randrange(6)
     if kind == 0:
         x = rng.getrandbits(32)
     elif kind == 1:
         x = special_operand(rng)
     elif kind == 2:
-        floor = pivot if op == 1 else diag
-        x = (floor + rng.randint(-2, 2)) | (rng.random() < 0.1) << 31
+        x = (pivot + rng.randint(-2, 2)) | (rng.random() < 0.1) << 31
     elif kind == 3:
         x = pack(rng.getrandbits(1), rng.choice((1, 2, 126, 127, 128, 252, 253, 254)), rng.choice((0, 1, 0x7FFFFF, rng.getrandbits(23))))
     elif kind == 4:
@@ -174,23 +172,21 @@ def divsqrt_case(rng):
         x = (x + (rng.randint(-128, 128) << 23)) & 0x7FFFFFFF
     else:
         x = normal(rng)
-    return op, x, pivot, diag
+    return op, x, pivot
 
 
-def divsqrt_expect(op, x, pivot, diag):
+# op 0 is the reciprocal, op 1 the square root with the pivot floor
+def divsqrt_expect(op, x, pivot):
     if op == 0:
-        result, clamped = fp32.recip(x), False
-    elif op == 1:
-        result, clamped = fp32.sqrt_clamp(x, pivot)
-    else:
-        result, clamped = fp32.clamp(x, diag)
-    return result, clamped
+        return fp32.recip(x), False
+    return fp32.sqrt_clamp(x, pivot)
 
 
-# one hex word {op, x, pivot_floor, diag_floor, result, clamped, nonfinite}
-def divsqrt_line(op, x, pivot, diag):
-    result, clamped = divsqrt_expect(op, x, pivot, diag)
-    word = (op << 136) | (x << 104) | (pivot << 72) | (diag << 40) | (result << 8)
+# one hex word {op, x, pivot_floor, 32 zero bits, result, clamped, nonfinite}, one-bit fields
+# padded to four bits; the zero field keeps the layout that the block bench reads
+def divsqrt_line(op, x, pivot):
+    result, clamped = divsqrt_expect(op, x, pivot)
+    word = (op << 136) | (x << 104) | (pivot << 72) | (result << 8)
     word |= (int(clamped) << 4) | int(fp32.is_nonfinite(result))
     return f"{word:035x}"
 

@@ -184,7 +184,7 @@ def test_recip_against_fractions():
         assert fp32.recip(x) == round_fraction(1 / exact_value(x)), hex(x)
 
 
-# SQUARE ROOT AND CLAMP
+# CLAMPED SQUARE ROOT
 
 def test_sqrt_values():
     floor = f2b(1.0e-6)
@@ -220,18 +220,6 @@ def test_sqrt_against_isqrt():
         ulp = Fraction(2) ** (((result >> 23) & 0xFF) - 150)
         # the root lies within half an ulp, and a tie is impossible for square roots
         assert (value - ulp / 2) ** 2 < exact_value(x) < (value + ulp / 2) ** 2, hex(x)
-
-
-def test_clamp():
-    floor = f2b(1.0)
-    assert fp32.clamp(f2b(0.1), floor) == (floor, True)
-    assert fp32.clamp(f2b(2.0), floor) == (f2b(2.0), False)
-    assert fp32.clamp(floor, floor) == (floor, False)
-    assert fp32.clamp(0x00000010, floor) == (floor, True)
-    assert fp32.clamp(MINUS_ZERO, floor) == (floor, True)
-    assert fp32.clamp(MINUS_INF, floor) == (floor, True)
-    assert fp32.clamp(PLUS_INF, floor) == (PLUS_INF, False)
-    assert fp32.clamp(0x7F800001, floor) == (QNAN, False)
 
 
 def test_nonfinite():
