@@ -9,6 +9,9 @@ SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 PNR ?= laypnr
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+# Detailed routing stops after this many seconds with what violations are left, so that the
+# flow ends in bounded time.
+ROUTE_ARGS = -droute_time_limit 3300
 
 # SIMULATION
 SIM ?= poppy
