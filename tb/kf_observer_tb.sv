@@ -72,9 +72,28 @@ module kf_observer_tb;
   localparam int OP_OUT_VALUE = 13;
   localparam int OP_OUT_SEND = 14;
   localparam int OP_MARK = 15;
+  localparam int OP_POSITION = 11;
+  localparam int OP_INTERPOLATE = 12;
+  localparam int OP_REPEAT = 16;
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_ROW = 1;
   localparam int SOURCE_DIVIDE = 5;
+  localparam int REGION_WORK = 2;
+  localparam int REGION_SC = 6;
   localparam int REGION_CONST = 12;
+  localparam int WORK_BASE = 72;
+  localparam int WORK_STRIDE = 12;
+  localparam int SC_BASE = 162;
   localparam int CONST_BASE = 230;
+
+  // LANE OPERATION KINDS AND FMA MODES
+  localparam int LANE_FMA = 1;
+  localparam int LANE_LOAD = 2;
+  localparam int LANE_STORE = 3;
+  localparam int MODE_X_ZERO = 0;
+  localparam int MODE_RB_ZERO = 3;
+  localparam int MODE_RB_RD = 4;
+  localparam int MODE_MAX = 7;
 
   // DIVIDE VECTORS
   localparam string DIVIDE_FILE = "tests/cases/divsqrt_vectors.hex";
@@ -1387,6 +1406,33 @@ module kf_observer_tb;
     return {2'b00, 6'(code), 4'(region), 5'(element), 1'b0, 5'(delta), low_bits};
   endfunction
 
+  // Lane operation on slot 0 with no offsets: ra, rb, rd, mode and the negate bit.
+  function automatic logic [47:0] lane_op(int kind, int source, int region, int element, int ra, int rb, int rd, int mode,
+                                          bit negate);
+    return {2'(kind), 3'd0, 3'(source), 4'(region), 5'(element), 1'b0, 5'd0, 5'(ra), 5'(rb), 5'(rd), 3'(mode), negate, 1'b0, 5'd0};
+  endfunction
+
+  function automatic logic [47:0] repeat_op(int count, int length, logic [11:0] steps, logic [1:0] adjust);
+    return control(OP_REPEAT, {8'(count - 1), 8'(length - 1), steps, adjust, 10'd0});
+  endfunction
+
+  function automatic logic [47:0] loop_op(int inner, int outer, int body, logic [11:0] inner_steps, logic [11:0] outer_steps);
+    return control(OP_LOOP, {8'(inner - 1), 6'(outer - 1), 2'(body - 1), inner_steps, outer_steps});
+  endfunction
+
+  function automatic logic [15:0] work_address(int row, int element);
+    return bank_address(row % 8, WORK_BASE + row / 8 * WORK_STRIDE + element / 2, element % 2);
+  endfunction
+
+  // FP32 encoding of a whole number below 2^24.
+  function automatic logic [31:0] whole_float(int value);
+    int exponent;
+    if (value == 0) return 32'd0;
+    exponent = 0;
+    while ((value >> (exponent + 1)) != 0) exponent++;
+    return {1'b0, 8'(127 + exponent), 23'((value << (23 - exponent)) & 'h7F_FFFF)};
+  endfunction
+
   function automatic logic [47:0] bwrite_divide(int region, int row, int element);
     return control(OP_BWRITE, {18'd0, 4'(region), 5'(row), 5'(element), 5'd0, 3'(SOURCE_DIVIDE)});
   endfunction
@@ -1691,6 +1737,11 @@ module kf_observer_tb;
 
     check_divide_vectors();
     check_floor_change();
+    check_lane_corners();
+    check_block_passes();
+    check_block_offsets();
+    check_halt_drain();
+    check_map_after_interpolate();
   endtask
 
   // DIVIDE UNIT THROUGH THE BLOCK
@@ -1854,6 +1905,300 @@ module kf_observer_tb;
     end
     ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
     shadow_write(REG_PIVOT_FLOOR, 32'h4080_0000);
+  endtask
+
+  // LANE CORNER CASES
+  // A product below 2^-126 flushes to a zero of its sign, MAX of a NaN operand gives the
+  // standard NaN, and MAX with a larger operand returns it and sets CLAMPED. The inputs
+  // are elements 16 to 19 of WORK row l in lane l, the results go to elements 0 to 3.
+  task automatic check_lane_corners();
+    logic [31:0] inputs [4] = '{32'h0D80_0000, 32'h3080_0000, 32'h7FA0_0000, 32'h4000_0000};   // 2^-100, 2^-30, NaN, 2.0
+    logic [31:0] larger;
+    logic [31:0] expected [4];
+    logic [31:0] status;
+
+    larger = 32'h4040_0000;
+    expected = '{32'h0000_0000, 32'h8000_0000, 32'h7FC0_0000, larger};
+    list_clear();
+    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int element = 0; element < 4; element++) begin
+        list_add(work_address(lane, 16 + element), 1'b1, inputs[element]);
+        list_add(work_address(lane, element), 1'b1, UNWRITTEN);
+      end
+      list_add(work_address(lane, 20), 1'b1, larger);
+    end
+    list_add(REG_STATUS, 1'b1, 32'h1 << STATUS_CLAMPED);
+    ahb_run_list();
+
+    program_mem[0] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 16, 0, 0, 1, 0, 1'b0);
+    program_mem[1] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 17, 0, 0, 2, 0, 1'b0);
+    program_mem[2] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 19, 0, 0, 4, 0, 1'b0);
+    program_mem[3] = control(OP_WAIT, 40'd7);
+    program_mem[4] = lane_op(LANE_FMA, SOURCE_NONE, 0, 0, 1, 2, 5, MODE_RB_ZERO, 1'b0);
+    program_mem[5] = lane_op(LANE_FMA, SOURCE_NONE, 0, 0, 1, 2, 6, MODE_RB_ZERO, 1'b1);
+    program_mem[6] = lane_op(LANE_FMA, SOURCE_ROW, REGION_WORK, 18, 4, 0, 7, MODE_MAX, 1'b0);
+    program_mem[7] = lane_op(LANE_FMA, SOURCE_ROW, REGION_WORK, 20, 4, 0, 8, MODE_MAX, 1'b0);
+    program_mem[8] = control(OP_WAIT, 40'd15);
+    for (int element = 0; element < 4; element++) begin
+      program_mem[9 + element] = lane_op(LANE_STORE, SOURCE_NONE, REGION_WORK, element, 5 + element, 0, 0, 0, 1'b0);
+    end
+    program_mem[13] = control(OP_HALT, 40'd0);
+    write_program(14);
+    run_self_halting_program();
+
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_CLAMPED] !== 1'b1) begin
+      fail("MAX with a larger operand did not set CLAMPED");
+    end
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+    list_clear();
+    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int element = 0; element < 4; element++) begin
+        list_add(work_address(lane, element), 1'b0, 32'd0);
+      end
+    end
+    ahb_run_list();
+    for (int entry = 0; entry < list_count; entry++) begin
+      if (list_rdata[entry] !== expected[entry % 4]) begin
+        fail($sformatf("lane %0d corner case %0d: expected %h, seen %h", entry / 4, entry % 4, expected[entry % 4], list_rdata[entry]));
+      end
+    end
+  endtask
+
+  // BLOCK PASS COUNT
+  // A REPEAT block adds 1.0 to a register on every pass, and the sum is stored into SC.
+  // The block runs alone and then nested in a block of two passes, so the pass counters
+  // of both levels count. The two counts together set and clear every bit of a counter.
+  task automatic check_block_passes();
+    int counts [2] = '{165, 90};
+    int first;
+    logic [31:0] data;
+
+    list_clear();
+    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      list_add(work_address(lane, 16), 1'b1, 32'h0000_0000);
+      list_add(work_address(lane, 17), 1'b1, 32'h3F80_0000);
+    end
+    ahb_run_list();
+    program_mem[0] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 16, 0, 0, 1, 0, 1'b0);
+    program_mem[1] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 17, 0, 0, 2, 0, 1'b0);
+    program_mem[2] = control(OP_WAIT, 40'd7);
+    for (int nested = 0; nested < 2; nested++) begin
+      first = 3 + nested;
+      program_mem[3] = repeat_op(2, 3, 12'h000, 2'd0);
+      program_mem[first + 1] = lane_op(LANE_FMA, SOURCE_NONE, 0, 0, 2, 2, 1, MODE_RB_RD, 1'b0);
+      program_mem[first + 2] = control(OP_WAIT, 40'd5);
+      program_mem[first + 3] = control(OP_WAIT, 40'd15);
+      program_mem[first + 4] = lane_op(LANE_STORE, SOURCE_NONE, REGION_SC, 0, 1, 0, 0, 0, 1'b0);
+      program_mem[first + 5] = control(OP_HALT, 40'd0);
+      foreach (counts[index]) begin
+        program_mem[first] = repeat_op(counts[index], 2, 12'h000, 2'd0);
+        write_program(first + 6);
+        list_clear();
+        for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+          list_add(bank_address(lane, SC_BASE, 0), 1'b1, UNWRITTEN);
+        end
+        ahb_run_list();
+        run_self_halting_program();
+        for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+          ahb_read(bank_address(lane, SC_BASE, 0), data);
+          if (data !== whole_float((nested + 1) * counts[index])) begin
+            fail($sformatf("REPEAT of %0d passes%s: lane %0d counted %h, expected %h", counts[index], nested ? " nested in two" : "",
+                           lane, data, whole_float((nested + 1) * counts[index])));
+          end
+        end
+      end
+    end
+  endtask
+
+  // BLOCK OFFSETS
+  // A STORE inside a LOOP inside a REPEAT, and a STORE that closes two nested REPEAT blocks
+  // on the same word. The words each one writes show the offsets and pass counts: the
+  // REPEAT steps the slot, and the LOOP or the inner REPEAT steps the element.
+  task automatic check_block_offsets();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit written;
+
+    for (int shape = 0; shape < 2; shape++) begin
+      list_clear();
+      for (int row = 0; row < 12; row++) begin
+        list_add(work_address(row, 16), 1'b1, pattern(400 + shape, row, 0, 0));
+        for (int element = 0; element < 6; element++) begin
+          list_add(work_address(row, element), 1'b1, UNWRITTEN);
+        end
+      end
+      ahb_run_list();
+      program_mem[0] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 16, 0, 0, 1, 0, 1'b0);
+      program_mem[1] = control(OP_WAIT, 40'd7);
+      if (shape == 0) begin
+        // three passes, the inner count raised by one on each
+        program_mem[2] = repeat_op(3, 2, 12'h001, 2'd1);
+        program_mem[3] = loop_op(2, 1, 1, 12'h010, 12'h000);
+      end else begin
+        // two passes of a block whose last word closes an inner block of three passes
+        program_mem[2] = repeat_op(2, 2, 12'h001, 2'd0);
+        program_mem[3] = repeat_op(3, 1, 12'h010, 2'd0);
+      end
+      program_mem[4] = lane_op(LANE_STORE, SOURCE_NONE, REGION_WORK, 0, 1, 0, 0, 0, 1'b0);
+      program_mem[5] = control(OP_HALT, 40'd0);
+      write_program(6);
+      run_self_halting_program();
+
+      for (int row = 0; row < 12; row++) begin
+        list_clear();
+        for (int element = 0; element < 6; element++) begin
+          list_add(work_address(row, element), 1'b0, 32'd0);
+        end
+        ahb_run_list();
+        // the row gives the outer pass, the element the inner one
+        for (int element = 0; element < 6; element++) begin
+          if (shape == 0) begin
+            written = element <= 1 + row / DEFAULT_LANES;
+          end else begin
+            written = row < 2 * DEFAULT_LANES && element < 3;
+          end
+          value = written ? pattern(400 + shape, row % DEFAULT_LANES, 0, 0) : UNWRITTEN;
+          data = list_rdata[element];
+          if (data !== value) begin
+            fail($sformatf("block offsets, %s: WORK row %0d element %0d holds %h, expected %h",
+                           shape == 0 ? "LOOP in REPEAT" : "nested REPEAT", row, element, data, value));
+          end
+        end
+      end
+    end
+  endtask
+
+  // HALTED AFTER THE LAST STORE
+  // The program stores a loaded value into eight elements of WORK row l in each lane l,
+  // then halts right behind the last STORE, by HALT or by WAIT_STROBE with RUN cleared.
+  // The host writes the word of the last STORE as soon as it sees HALTED and must read
+  // back its own value, because HALTED may rise only after every issued write has landed.
+  task automatic check_halt_drain();
+    logic [31:0] loaded [DEFAULT_LANES];
+    logic [31:0] host_value;
+    logic [31:0] status;
+    logic [31:0] data;
+    int polls;
+
+    for (int round = 0; round < 4; round++) begin
+      list_clear();
+      for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+        loaded[lane] = pattern(300 + round, lane, 0, 0);
+        list_add(work_address(lane, 16), 1'b1, loaded[lane]);
+        for (int element = 0; element < 8; element++) begin
+          list_add(work_address(lane, element), 1'b1, UNWRITTEN);
+        end
+      end
+      ahb_run_list();
+      program_mem[0] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 16, 0, 0, 1, 0, 1'b0);
+      program_mem[1] = control(OP_WAIT, 40'd7);
+      for (int element = 0; element < 8; element++) begin
+        program_mem[2 + element] = lane_op(LANE_STORE, SOURCE_NONE, REGION_WORK, element, 1, 0, 0, 0, 1'b0);
+      end
+      program_mem[10] = control(round % 2 == 0 ? OP_HALT : OP_WAIT_STROBE, 40'd0);
+      program_mem[11] = control(OP_JUMP, 40'd0);
+      write_program(12);
+      host_value = ~loaded[0];
+
+      // start, and in odd rounds clear RUN behind the start, then poll without a gap
+      list_clear();
+      list_add(REG_CTRL, 1'b1, 32'h1);
+      if (round % 2 == 1) begin
+        list_add(REG_CTRL, 1'b1, 32'h0);
+      end
+      ready_expect = 2;
+      ahb_run_list();
+      shadow_write(REG_CTRL, round % 2 == 1 ? 32'h0 : 32'h1);
+      polls = 0;
+      do begin
+        ahb_read(REG_STATUS, status);
+        polls++;
+        if (polls > 50) begin
+          abort($sformatf("HALTED not seen within 50 reads of the store program (round %0d)", round));
+        end
+      end while (status[STATUS_HALTED] !== 1'b1);
+      ahb_write(work_address(0, 7), host_value);
+      ahb_read(work_address(0, 7), data);
+      ready_expect = 0;
+      if (data !== host_value) begin
+        fail($sformatf("%s: the host wrote %h to the last STORE's word right after HALTED (%0d polls) and reads %h",
+                       round % 2 == 0 ? "HALT" : "halt at WAIT_STROBE", host_value, polls, data));
+      end
+
+      // every other store landed
+      list_clear();
+      for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+        for (int element = 0; element < 8; element++) begin
+          list_add(work_address(lane, element), 1'b0, 32'd0);
+        end
+      end
+      ahb_run_list();
+      for (int entry = 0; entry < list_count; entry++) begin
+        if (entry != 7 && list_rdata[entry] !== loaded[entry / 8]) begin
+          fail($sformatf("store program round %0d: WORK row %0d element %0d holds %h, expected %h", round, entry / 8, entry % 8,
+                         list_rdata[entry], loaded[entry / 8]));
+        end
+      end
+    end
+  endtask
+
+  // MAP WINDOWS AFTER AN INTERPOLATION
+  // The program starts the interpolator and halts at once. As soon as HALTED is seen the
+  // host writes 16 words of one map back to back and then reads the same words of every
+  // map. A write must change its own word alone, also while the unit would still be
+  // reading the maps, because HALTED must wait for the interpolation to end.
+  task automatic check_map_after_interpolate();
+    localparam int WORDS = 16;
+    logic [31:0] expected [3][WORDS];
+    logic [31:0] status;
+    int polls;
+
+    list_clear();
+    for (int memory = 0; memory < 3; memory++) begin
+      for (int index = 0; index < WORDS; index++) begin
+        expected[memory][index] = pattern(500 + memory, index, 0, 0);
+        list_add(map_address(memory, 17 * index, 0), 1'b1, expected[memory][index]);
+      end
+    end
+    list_add(work_address(0, 16), 1'b1, 32'h40E0_0000);
+    list_add(work_address(0, 17), 1'b1, 32'h40C0_0000);
+    ahb_run_list();
+    program_mem[0] = control_read(OP_POSITION, REGION_WORK, 16, 0, 25'd0);
+    program_mem[1] = control_read(OP_POSITION, REGION_WORK, 17, 0, 25'd1);
+    program_mem[2] = control(OP_INTERPOLATE, 40'd0);
+    program_mem[3] = control(OP_HALT, 40'd0);
+    write_program(4);
+
+    for (int target = 0; target < 3; target++) begin
+      ready_expect = 2;
+      ahb_write(REG_CTRL, 32'h1);
+      polls = 0;
+      do begin
+        ahb_read(REG_STATUS, status);
+        polls++;
+        if (polls > 200) abort("HALTED not seen within 200 reads of the interpolation program");
+      end while (status[STATUS_HALTED] !== 1'b1);
+      ready_expect = 0;
+      list_clear();
+      for (int index = 0; index < WORDS; index++) begin
+        expected[target][index] = pattern(510 + target, index, 0, 0);
+        list_add(map_address(target, 17 * index, 0), 1'b1, expected[target][index]);
+      end
+      for (int memory = 0; memory < 3; memory++) begin
+        for (int index = 0; index < WORDS; index++) begin
+          list_add(map_address(memory, 17 * index, 0), 1'b0, 32'd0);
+        end
+      end
+      ahb_run_list();
+      for (int entry = WORDS; entry < list_count; entry++) begin
+        if (list_error[entry] !== 1'b0 || list_rdata[entry] !== expected[(entry - WORDS) / WORDS][entry % WORDS]) begin
+          fail($sformatf("map %0d written right after HALTED: map %0d word %0d reads %h%s, expected %h", target, (entry - WORDS) / WORDS,
+                         17 * (entry % WORDS), list_rdata[entry], list_error[entry] ? " with ERROR" : "",
+                         expected[(entry - WORDS) / WORDS][entry % WORDS]));
+        end
+      end
+    end
   endtask
 
   function automatic logic [15:0] window_address(int memory, int word, int half);
@@ -2353,6 +2698,127 @@ module kf_observer_tb;
         if (round == 0) shadow_write(cut_address, data);
       end
     end
+
+    // slow accesses cut by a bus reset
+    check_slow_cuts();
+  endtask
+
+  // SLOW ACCESSES CUT BY A BUS RESET
+  // A window access takes the core several times longer than a register access. A window
+  // access is cut by a bus reset at each offset, and the first transfer after the reset
+  // reads another word and must return that word, never the cut access's data. At the
+  // core clock's period a program of eight stores runs and halts before each cut, and the
+  // cut access starts as soon as HALTED is seen. Then the core clock runs 3.9 and 6.5
+  // times slower, since the handshake must hold at any ratio of the two clocks, and the
+  // offsets reach over the whole of the slower access.
+  task automatic check_slow_cuts();
+    real slowdowns [3] = '{1.0, 3.9, 6.5};
+    real period_ns;
+    logic cut_done;
+    logic cut_error;
+    logic [31:0] cut_rdata;
+    logic [31:0] next_rdata;
+    logic next_error;
+    int next_waits;
+    int waits_max;
+    logic [15:0] cut_address;
+    logic cut_write;
+    logic [31:0] cut_value;
+    logic [31:0] old_value;
+    logic [15:0] next_address;
+    logic [31:0] next_value;
+    bit next_register;
+    logic [31:0] status;
+    logic [31:0] data;
+    int polls;
+
+    program_mem[0] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 16, 0, 0, 1, 0, 1'b0);
+    program_mem[1] = control(OP_WAIT, 40'd7);
+    for (int element = 0; element < 8; element++) begin
+      program_mem[2 + element] = lane_op(LANE_STORE, SOURCE_NONE, REGION_WORK, element, 1, 0, 0, 0, 1'b0);
+    end
+    program_mem[10] = control(OP_HALT, 40'd0);
+    write_program(11);
+    period_ns = core_period_ns;
+
+    foreach (slowdowns[speed]) begin
+      set_core_period(period_ns * slowdowns[speed]);
+      waits_max = 0;
+      // cut at the core period: a bank read, a map read, a bank write, and a bank read followed by a register read
+      for (int round = 0; round < (speed == 0 ? 4 : 1); round++) begin
+        for (int offset = -1; offset <= $rtoi(28.0 * slowdowns[speed]); offset++) begin
+          next_register = speed == 0 ? round == 3 : offset % 2 == 1;
+          cut_write = speed == 0 && round == 2;
+          cut_address = speed == 0 && round == 1 ? map_address((offset & 3) % 3, 200 + offset + 1, offset & 1)
+                                                 : work_address(offset & 3, 8 + (offset & 7));
+          next_address = next_register ? REG_PIVOT_FLOOR : bank_address(4 + (offset & 3), 248 + (offset & 7), ~offset & 1);
+          old_value = pattern(600 + round + 4 * speed, offset + 1, 0, 0);
+          next_value = pattern(700 + round + 4 * speed, offset + 1, 0, 0);
+          cut_value = ~old_value;
+          list_clear();
+          list_add(cut_address, 1'b1, old_value);
+          if (!next_register) begin
+            list_add(next_address, 1'b1, next_value);
+          end
+          if (speed == 0) begin
+            list_add(REG_CTRL, 1'b1, 32'h1);
+          end
+          ready_expect = 2;
+          ahb_run_list();
+          if (next_register) begin
+            next_value = shadow_value[REG_PIVOT_FLOOR / 4];
+          end
+          if (speed == 0) begin
+            shadow_write(REG_CTRL, 32'h1);
+            polls = 0;
+            do begin
+              ahb_read(REG_STATUS, status);
+              polls++;
+              if (polls > 50) abort("HALTED not seen within 50 reads of the store program");
+            end while (status[STATUS_HALTED] !== 1'b1);
+          end
+          ready_expect = 0;
+
+          bus_reset_cut(cut_address, cut_write, cut_value, offset, next_address, 1'b0, 32'd0,
+                        cut_done, cut_error, cut_rdata, next_rdata, next_error, next_waits);
+          if (next_waits > waits_max) waits_max = next_waits;
+          if (next_error !== 1'b0) begin
+            fail($sformatf("read of %h after a bus reset cut a slow access to %h at offset %0d (core %0.1f ns) got ERROR",
+                           next_address, cut_address, offset, core_period_ns));
+          end else if (next_rdata !== next_value) begin
+            fail($sformatf("read of %h after a bus reset cut a slow %s of %h at offset %0d (core %0.1f ns): expected %h, seen %h%s",
+                           next_address, cut_write ? "write" : "read", cut_address, offset, core_period_ns, next_value, next_rdata,
+                           next_rdata === old_value ? ", the cut read's word" : ""));
+          end
+          if (cut_done && cut_error !== 1'b0) begin
+            fail($sformatf("window access to %h cut at offset %0d completed with ERROR while halted", cut_address, offset));
+          end
+          if (cut_done && !cut_write && cut_rdata !== old_value) begin
+            fail($sformatf("window read of %h completed before a bus reset at offset %0d gave %h, expected %h", cut_address,
+                           offset, cut_rdata, old_value));
+          end
+          ahb_read(cut_address, data);
+          if (cut_write ? data !== old_value && data !== cut_value : data !== old_value) begin
+            fail($sformatf("%h holds %h after a %s cut at offset %0d (before %h)", cut_address, data, cut_write ? "write" : "read",
+                           offset, old_value));
+          end else if (cut_write && cut_done && data !== cut_value) begin
+            fail($sformatf("write of %h to %h completed before a bus reset at offset %0d but reads %h", cut_value, cut_address,
+                           offset, data));
+          end
+        end
+      end
+      $display("core clock %0.3f ns: longest wait of the first transfer after a bus reset cut a slow access: %0d fabric cycles",
+               core_period_ns, waits_max);
+    end
+    set_core_period(period_ns);
+  endtask
+
+  // Changes the core clock period from its next rising edge on.
+  task automatic set_core_period(real period_ns);
+    @(posedge core_clk);
+    core_period_ns = period_ns;
+    core_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
   endtask
 
   // BOTH RESETS
