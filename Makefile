@@ -9,10 +9,14 @@ SIGNOFF_HOME ?= /opt/signoff
 PDK_ROOT ?= /opt/pdk
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_FAST_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+MACRO_TYP_LIBS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 
 # DESIGN SOURCES
@@ -96,16 +100,21 @@ tool-versions:
 # LAYOUT
 -include flow/flow.mk
 include tools/equiv.mk
+include tools/netsim.mk
 
 # TESTS
 # The test command of the README and of CI. Sign-off's own checks run through the signoff
 # command with their own output folders, since a run empties its folder.
 SIGNOFF_CONFIG = signoff/kf_observer.toml
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-python test-unit signoff-function signoff-early audit-place
+.PHONY: test test-python test-unit signoff-function signoff-early audit-place audit-layout equiv-final signoff
 
-test: test-python test-unit signoff-function audit-synth check-floorplan audit-place signoff-early equiv
+# The flow runs at full size through detailed routing. The route check fails on a router
+# violation or negative slack that signoff/pending does not list, and the last netlist of the
+# flow is then proved equal to the RTL.
+test: test-python test-unit signoff-function audit-synth check-floorplan audit-place signoff-early \
+      check-route audit-layout equiv-final scan-sim reset-sim
 
 test-python:
 	$(PYTHON) -m pytest -q tests/model tests/scripts tests/unit
@@ -121,3 +130,33 @@ signoff-early: $(LAYOUT_DIR)/4_placed.def
 
 audit-place: $(LAYOUT_DIR)/4_placed.def $(APPROVED)
 	$(PYTHON) scripts/audit_cells.py $< --approved $(APPROVED) $(addprefix --macro ,$(MACROS))
+
+# Every stage's database and the final netlist hold only approved cells.
+AUDIT_STAGES = 4_place 5_1_cts 5_2_hold 5_3_shift_hold 5_4_groute 6_2_final
+
+audit-layout: $(LAYOUT_DIR)/6_2_final.odb $(APPROVED)
+	@for stage in $(AUDIT_STAGES); do \
+	    echo "audit of $$stage"; \
+	    $(PYTHON) scripts/audit_cells.py $(LAYOUT_DIR)/$$stage.def --approved $(APPROVED) $(addprefix --macro ,$(MACROS)) \
+	    || exit 1; \
+	done
+	$(PYTHON) scripts/audit_cells.py $(LAYOUT_DIR)/final.v --approved $(APPROVED) $(addprefix --macro ,$(MACROS))
+
+equiv-final: $(LAYOUT_DIR)/6_2_final.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v
+
+# SIGN-OFF
+# From a clean checkout to GDS and the hand-off views, then the whole sign-off run and the
+# project's own checks. Every part runs, and the target fails if any of them failed.
+SIGNOFF_OWN = audit-synth audit-layout check-floorplan check-route equiv-final scan-sim reset-sim \
+              hold-share clock-report utilization
+SIGNOFF_WHOLE_DIR = $(BUILD)/signoff/whole
+
+signoff: final views
+	@failed=""; \
+	for target in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_WHOLE_DIR) || failed="$$failed signoff-run"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"

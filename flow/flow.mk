@@ -14,32 +14,47 @@ BUILD ?= build
 LAYOUT_DIR = $(BUILD)/layout
 LAYOUT_NETLIST ?= $(BUILD)/synth/kf_observer.v
 LAYOUT_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/scan_shift.sdc
 LAYOUT_CELLS ?= $(BUILD)/cells/approved.txt
 LAYOUT_DONT_USE = $(dir $(LAYOUT_CELLS))dont_use.txt
 LAYOUT_LIBS = $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+LAYOUT_FAST_LIBS = $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS)
 LAYOUT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYOUT_LIBS)
 LAYOUT_COMMON = flow/settings.tcl flow/load.tcl flow/flow.mk
 LAYOUT_PYTHON = flow/settings.tcl flow/layout_files.py
-LAYOUT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(LAYOUT_LIBS)" \
+LAYER_RC ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+KLAYOUT_TECH ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+KLAYOUT_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ROUTE_ARGS ?=
+LAYOUT_ENV = LAYER_RC=$(LAYER_RC) RC_RULES=$(RC_RULES) ROUTE_HOOK=$(ROUTE_HOOK) ROUTE_ARGS="$(ROUTE_ARGS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(LAYOUT_LIBS)" \
              LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) DONT_USE=$(LAYOUT_DONT_USE)
 
 # One stage of the router: its log goes to the layout folder, and its summary lines to the terminal.
 define layout_stage
 	@echo "$(1): log in $(LAYOUT_DIR)/$(1).log"
 	@start=$$(date +%s); \
-	env $(LAYOUT_ENV) $(PIN_CPUS) $(PNR_RUN) flow/$(2) > $(LAYOUT_DIR)/$(1).log 2>&1; \
+	env $(LAYOUT_ENV) $(3) $(PIN_CPUS) $(PNR_RUN) flow/$(2) > $(LAYOUT_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(outline|regions|scan swap|scan stitch|placed|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
+	grep -E '^(outline|regions|scan swap|scan stitch|placed|hold|final|worst slack|tns|Design area|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
 	echo "$(1) ended with $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
 endef
 
-.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture check-floorplan
+.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture check-floorplan cts hold groute route final
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power-grid: $(LAYOUT_DIR)/2_power_grid.odb
 scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
 place: $(LAYOUT_DIR)/4_place.odb
+cts: $(LAYOUT_DIR)/5_1_cts.odb
+hold: $(LAYOUT_DIR)/5_3_shift_hold.odb
+groute: $(LAYOUT_DIR)/5_4_groute.odb
+route: $(LAYOUT_DIR)/6_1_route.odb
+final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # FLOORPLAN
 $(LAYOUT_DIR)/1_1_outline.sha: $(LAYOUT_NETLIST) FORCE
@@ -118,3 +133,69 @@ placed-picture: $(LAYOUT_DIR)/4_place.odb
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --outline $(LAYOUT_DIR)/1_1_outline.def \
 	    --placed $(LAYOUT_DIR)/4_place.def --lef $(CELL_LEF) $(MACRO_LEFS)
+
+# CLOCK TREE
+$(LAYOUT_DIR)/5_1_cts.sha: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_CELLS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^) $(LAYOUT_DONT_USE) flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON),clock tree)
+
+$(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/5_1_cts.sha
+	$(call layout_stage,5_1_cts,cts.tcl)
+
+# A script of one's own on the layout databases, with the same views as the stages.
+.PHONY: layout-script
+layout-script:
+	env $(LAYOUT_ENV) $(if $(FAST),FAST_LIBS="$(LAYOUT_FAST_LIBS)") $(PIN_CPUS) $(PNR_RUN) $(SCRIPT)
+
+# HOLD REPAIR
+# Hold is repaired at the fast corner with the slow one in view, first in functional mode and
+# then in shift mode, each in a session of its own.
+$(LAYOUT_DIR)/5_2_hold.sha: $(LAYOUT_DIR)/5_1_cts.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_DONT_USE) flow/hold.tcl $(LAYOUT_SDC) $(LAYOUT_FAST_LIBS) $(LAYOUT_COMMON),hold)
+
+$(LAYOUT_DIR)/5_2_hold.odb: $(LAYOUT_DIR)/5_2_hold.sha
+	$(call layout_stage,5_2_hold,hold.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)" HOLD_FROM=5_1_cts HOLD_TO=5_2_hold HOLD_SDC=$(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/5_3_shift_hold.sha: $(LAYOUT_DIR)/5_2_hold.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_DONT_USE) flow/hold.tcl $(SHIFT_SDC) $(LAYOUT_FAST_LIBS) $(LAYOUT_COMMON),shift hold)
+
+$(LAYOUT_DIR)/5_3_shift_hold.odb: $(LAYOUT_DIR)/5_3_shift_hold.sha
+	$(call layout_stage,5_3_shift_hold,hold.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)" HOLD_FROM=5_2_hold HOLD_TO=5_3_shift_hold HOLD_SDC=$(SHIFT_SDC))
+
+# GLOBAL ROUTE
+$(LAYOUT_DIR)/5_4_groute.sha: $(LAYOUT_DIR)/5_3_shift_hold.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_DONT_USE) flow/groute.tcl $(LAYOUT_SDC) $(LAYOUT_FAST_LIBS) $(LAYER_RC) $(LAYOUT_COMMON),global route)
+
+$(LAYOUT_DIR)/5_4_groute.odb: $(LAYOUT_DIR)/5_4_groute.sha
+	$(call layout_stage,5_4_groute,groute.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)")
+
+# DETAILED ROUTE
+$(LAYOUT_DIR)/6_1_route.sha: $(LAYOUT_DIR)/5_4_groute.odb FORCE
+	$(call content_stamp,$< flow/route.tcl $(ROUTE_HOOK) $(LAYOUT_SDC) $(LAYER_RC) $(LAYOUT_COMMON),detailed route $(ROUTE_ARGS))
+
+$(LAYOUT_DIR)/6_1_route.odb: $(LAYOUT_DIR)/6_1_route.sha
+	$(call layout_stage,6_1_route,route.tcl)
+
+# FINAL DATABASE, DEF, NETLIST AND GDS
+$(LAYOUT_DIR)/6_2_final.sha: $(LAYOUT_DIR)/6_1_route.odb FORCE
+	$(call content_stamp,$< flow/final.tcl $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) $(LAYOUT_COMMON),final)
+
+$(LAYOUT_DIR)/6_2_final.odb: $(LAYOUT_DIR)/6_2_final.sha
+	$(call layout_stage,6_2_final,final.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)")
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/6_2_final.odb flow/fixed_vias.py
+	$(PYTHON) flow/fixed_vias.py --def $(LAYOUT_DIR)/6_2_final.def --out $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $< --lyt $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --top $(TOP) --out $@
+
+# ROUTE CHECK
+# Router violations and the final stage's slack, held against the open items.
+.PHONY: check-route
+check-route: $(LAYOUT_DIR)/6_2_final.odb
+	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_DIR)/6_1_route_drc.rpt --log $(LAYOUT_DIR)/6_2_final.log \
+	    --pending signoff/pending
+
+# MEASUREMENTS AND HAND-OFF VIEWS
+FINAL_DB = $(LAYOUT_DIR)/6_2_final.odb
+include flow/views.mk

@@ -6,11 +6,46 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+
+# Stages that repair hold load the fast corner beside the slow one.
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 proc write_stage {name} {
   write_db $::env(LAYOUT_DIR)/$name.odb
   write_def $::env(LAYOUT_DIR)/$name.def
+}
+
+proc record_new_cells {before name} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  set file [open $::env(LAYOUT_DIR)/$name w]
+  foreach inst [lsort $added] {
+    puts $file $inst
+  }
+  close $file
+  return [llength $added]
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
 }

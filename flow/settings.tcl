@@ -3,8 +3,13 @@ set design_top kf_observer
 set threads 8
 
 # FLOORPLAN
+# The outline is fixed at RTL freeze: the frozen RTL's synthesized standard cells
+# (1,834,380 um2 by their LEF sizes) and the 12 macros (1,095,836 um2) at 62 % utilization
+# and 1.6:1, rounded to whole sites and rows.
 set core_utilization 0.62
 set core_aspect 1.6
+set core_width 2749.92
+set core_height 1719.90
 set core_margin_x 9.60                  ;# 20 sites
 set core_margin_y 7.56                  ;# 2 rows
 set site CoreSite
@@ -66,9 +71,41 @@ set wire_resistance 2.07259e-3
 set wire_capacitance 1.73072e-4
 set clock_wire_resistance 2.48603e-3
 set clock_wire_capacitance 1.44812e-4
-set place_density 0.66
+set place_density 0.60                  ;# 0.66 left 1,170 gcell edges over after the clock tree
 
 # PLACED REPORTS
 set crossbar_start {^gen_bank\[(\d+)\]\.u_bank\.capture}
 set lane_operand {^gen_lane\[\d+\]\.u_lane\.operand}
 set fma_instances {^gen_lane\[\d+\]\.u_lane\.u_fma\.}
+
+# CLOCK TREE
+# Clock wires are estimated as Metal4 per length, which is near what global routes gave. Their
+# layers are left to the router: held to Metal5 and TopMetal1, the short nets between balance
+# buffers stacked vias through the lower layers and overflowed global routing.
+set clock_estimate_layer Metal4         ;# global routes came out near Metal4 per length
+set clock_tree_port core_clk
+set clock_tree_buffer sg13g2_buf_4
+set clock_tree_inverter sg13g2_inv_4
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_2}
+set clock_root_buffer sg13g2_buf_4
+set clock_cluster_size 8                ;# the Liberty fanout limit binds the leaves
+set clock_max_skew 0.30
+set clock_max_slew 0.30
+
+set clock_balance_buffer sg13g2_buf_1
+set clock_balance_delay 0.10            ;# one balance buffer, slow corner
+set clock_balance_step 0.06
+set clock_balance_rounds 6
+set sram_clock_lead 0.25                ;# SRAM clock pins lead the register mean
+
+# HOLD
+set hold_margin 0.10                    ;# SRAM inputs need it at the fast corner
+set hold_buffer sg13g2_buf_1
+
+# ROUTING
+# No layer keeps a share free for detailed routing: shares of 0.30 on Metal2 and 0.25 on
+# Metal3 overflowed global routing in the north-east, where bank 4 leaves only Metal5.
+set global_route_adjustment {}
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_threads 8

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(LAYOUT_DIR)/5_3_shift_hold.odb
+set_dont_use [split [string trim [read [open $::env(DONT_USE)]]] \n]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(LAYER_RC)
+set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+set_routing_layers -signal $signal_layers
+
+# GLOBAL ROUTE AND REPAIR
+foreach {layers share} $global_route_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# The repaired design is routed again from scratch, and this time it must fit.
+global_route -congestion_report_file $::env(LAYOUT_DIR)/5_4_congestion.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+check_antennas
+
+# FILLER
+# Fill goes in before detailed routing, which then routes clear of it.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_stage 5_4_groute

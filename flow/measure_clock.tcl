@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(FINAL_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# PARASITICS
+# The SPEF is read after the constraints, since a load set later is timed wrongly until the
+# SPEF is read again.
+set spef $::env(LAYOUT_DIR)/final_slow.spef
+if {![file exists $spef]} {
+  error "measure_clock: no parasitics at $spef"
+}
+
+proc unannotated_drivers {} {
+  sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    error "measure_clock: unreadable annotation report"
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match Found* $name]} {
+      lappend pins $name
+    }
+  }
+  list $count $pins
+}
+
+lassign [unannotated_drivers] before
+read_spef $spef
+lassign [unannotated_drivers] after pins
+
+# Every driver in the clock network must carry parasitics from the file. The report lists
+# unannotated and partly annotated drivers alike.
+set clock_drivers 0
+foreach name $pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "measure_clock: driver $name of the annotation report is not in the design"
+  }
+  if {[llength [get_property $pin clocks]] > 0} {
+    incr clock_drivers
+    puts "measure_clock: clock driver $name has no parasitics"
+  }
+}
+
+# SINKS
+# A sink is a register or macro clock pin. Its arrival is the late one, with the constraints'
+# derates, of the transition that the triggering source edge gives at the pin, counted from that
+# edge. Both clocks are created without a waveform, so they fall at half period.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\ {}} [$inst getName]] 1
+  }
+}
+
+set sink_file $::env(LAYOUT_DIR)/clock_sinks.txt
+set table [open $sink_file.new w]
+puts $table "parasitics $spef unannotated_before $before unannotated_after $after clock_drivers_unannotated $clock_drivers"
+foreach clock {core_clk fabric_clk} {
+  set period [get_property [get_clocks $clock] period]
+  puts $table "clock $clock period $period"
+  set seen {}
+  foreach edge {rise fall} symbol {{\^} v} time [list 0.0 [expr {$period / 2.0}]] {
+    foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name]} {
+        error "measure_clock: $name is triggered by both edges of $clock"
+      }
+      dict set seen $name 1
+      set instance [string range $name 0 [string last / $name]-1]
+      set kind [expr {[dict exists $macros $instance] ? "sram" : "register"}]
+
+      sta::with_output_to_variable text { report_arrival -digits 4 $pin }
+      set pattern [format {\(%s %s\) r (\S+):(\S+) f (\S+):(\S+)} $clock $symbol]
+      if {![regexp -line $pattern $text -> rise_min rise_max fall_min fall_max]} {
+        error "measure_clock: no arrival of $clock $symbol at $name"
+      }
+      set arrivals [lsearch -all -inline -not -exact [list $rise_max $fall_max] ---]
+      if {[llength $arrivals] != 1} {
+        error "measure_clock: $name has [llength $arrivals] transitions from $clock $symbol"
+      }
+      set arrival [expr {[lindex $arrivals 0] - $time}]
+      puts $table [format "sink %s %s %s %.4f %s" $clock $kind $edge $arrival $name]
+    }
+  }
+  puts "measure_clock: $clock has [dict size $seen] sinks"
+}
+close $table
+file rename -force $sink_file.new $sink_file

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(FINAL_DB)
+
+# CONSTRAINTS
+# The driving cells are left out, because the model would count the slow library's driver of the
+# clock port into every arc at every corner.
+set corner $::env(VIEW_CORNER)
+set source [open $::env(SDC)]
+set constraints $::env(LAYOUT_DIR)/timing_view_$corner.sdc
+set output [open $constraints w]
+set dropped 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  puts $output $line
+}
+close $source
+close $output
+if {$dropped == 0} {
+  error "timing_view: no set_driving_cell line found in $::env(SDC)"
+}
+set ::clock_tree_built 1
+read_sdc $constraints
+
+# PARASITICS
+read_spef $::env(LAYOUT_DIR)/final_$corner.spef
+
+# TIMING MODEL
+set library $::env(VIEW_LIBRARY)
+write_timing_model -library_name $library -cell_name kf_observer $::env(VIEWS_DIR)/$library.lib
+puts "timing_view: $library from the $corner parasitics"
