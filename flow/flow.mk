@@ -39,7 +39,7 @@ define layout_stage
 	@start=$$(date +%s); \
 	env $(LAYOUT_ENV) $(3) $(PIN_CPUS) $(PNR_RUN) flow/$(2) > $(LAYOUT_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(outline|regions|scan swap|scan stitch|placed|hold|final|worst slack|tns|Design area|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
+	grep -E '^(outline|regions|scan swap|scan stitch|placed|hold|groute|final|worst slack|tns|Design area|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
 	echo "$(1) ended with $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
 endef
