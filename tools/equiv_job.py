@@ -607,6 +607,9 @@ def write_job(arguments):
             f"verilog_design2_top: {quoted(arguments.top)}",
             f"liberty_files: {listed(arguments.liberty)}",
             "registers: paired",
+            # The clock tree stage copies clock gates into every tile their registers lie in,
+            # so a paired register may take its clock from a copy of its gate.
+            "cloned_gates: allow",
         ]
     else:
         reference = inputs / "ref.v"
