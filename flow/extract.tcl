@@ -9,7 +9,7 @@ read_db $::env(FINAL_DB)
 # (libs.tech/librelane/openrcx) were not taken, because their capacitance tables are about 2.5
 # times those of the flow's rules, and sign-off uses the latter.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RC_RULES)
+extract_parasitics -ext_model_file $::env(RC_RULES) {*}$::env(EXTRACT_ARGS)
 set typical $::env(LAYOUT_DIR)/final_typ.spef
 write_spef $typical
 

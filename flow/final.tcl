@@ -14,7 +14,7 @@ set antenna_violations [check_antennas]
 puts "final: $antenna_violations antenna violations"
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(RC_RULES)
+extract_parasitics -ext_model_file $::env(RC_RULES) {*}$::env(EXTRACT_ARGS)
 puts [format "final: setup slack %.3f ns" [sta::worst_slack -max]]
 puts [format "final: hold slack %.3f ns" [sta::worst_slack -min]]
 report_tns
