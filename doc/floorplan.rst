@@ -20,9 +20,8 @@ Outline
 -------
 
 The core is a rectangle of 1.6:1, wide along east-west, sized so that the synthesized
-cells and the twelve macros fill 62 % of it. The floorplan stage computes it from the
-netlist it reads, and rounds the width to the site (0.48 um) and the height to the row
-(3.78 um):
+cells of the frozen RTL and the twelve macros fill 62 % of it. The width is rounded to the
+site (0.48 um) and the height to the row (3.78 um):
 
 * core area = (cell area + macro area) / 0.62
 * width = sqrt(1.6 x core area), height = width / 1.6
@@ -43,13 +42,19 @@ and south.
      - 1.60 mm²
      - 1.10 mm²
      - about 2,640 x 1,650 um
-   * - trial synthesis with four lanes (used for the results below)
+   * - trial synthesis with four lanes (placement results below)
      - 117,199
      - 1.81 mm²
      - 1.10 mm²
      - 2,740.32 x 1,712.34 um
+   * - frozen RTL (commit de10f6a), fixed outline
+     - 116,486
+     - 1.834 mm²
+     - 1.096 mm²
+     - 2,749.92 x 1,719.90 um
 
-The outline follows the netlist until RTL freeze.
+The outline was fixed at RTL freeze and stands in ``flow/settings.tcl`` as
+``core_width`` and ``core_height``. The die is 2,769.12 x 1,735.02 um (4.804 mm²).
 
 Data flow
 ---------
@@ -303,6 +308,32 @@ The DEF written by the placement stage names the TopVia1 arrays of the grid by a
 rule that the sign-off's technology LEF calls by another name, and that LEF cannot read it.
 ``make placed-def`` therefore writes ``build/layout/4_placed.def`` with the generated vias
 spelled out as shapes (``flow/fixed_vias.py``).
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge. Above the tree builder's own trees, the
+flow draws the top of the tree itself (``flow/clock_tree.tcl``):
+
+* a trunk inverter at the pin and a root inverter at the centre of the core
+* an H-tree of two levels of ``sg13g2_inv_4``, east-west and then north-south
+* two ``sg13g2_buf_4`` taps in each of 4 x 4 tiles of 687 x 430 um: one for the tile's
+  registers and one for its clock gates and clock inverters
+
+The four inverter levels keep the clock's sense, and an inverter is faster than a buffer of the
+same drive. A clock gate or inverter whose registers lie in several tiles is copied into each
+of them and stands at the middle of its registers, so no gated tree spans the die. The tree
+builder then builds one tree below each tap and each gate, with at most eight loads a buffer,
+since Liberty's fanout limit of 8 holds on clocks too.
+
+Gated trees are deeper than a tap's plain tree, and the builder does not balance separate trees
+against each other. ``flow/clock_balance.tcl`` therefore takes each register tap and each clock
+gate or inverter as a unit, and puts ``sg13g2_buf_1`` cells (about 0.1 ns each at the slow
+corner) in front of early units until they reach the latest one. The SRAM clock gates are
+brought 0.25 ns ahead of the register mean, so that the macros' read path gains that time.
+Clock wires are estimated as Metal4 per length, which is near what global routes gave.
+
+``fabric_clk`` gets a small tree of its own from the tree builder.
 
 Results
 -------

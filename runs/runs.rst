@@ -3,8 +3,11 @@ Runs
 
 Each row is one run of the flow on the commit given. Placement figures are at the slow
 corner with wires estimated from placement, ideal clocks and the func constraints with
-5% derates. Nothing has been routed yet, so hold, DRC and final overflow are not
-measured.
+5% derates. Routed figures come from the final stage's extraction with the flow's rules,
+at the slow and fast corners with propagated clocks.
+
+The RTL was frozen at commit de10f6a, after the halt drain, the AHB request change and the
+removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +93,21 @@ measured.
      - 1
      - not run
      - 1,823,792
+   * - R09, first full route
+     - 63f5673, frozen RTL
+     - detailed route, stopped at 3,300 s
+     - −0.034 (routed)
+     - not recorded
+     - −0.027 (routed)
+     - 32 after repair
+     - 12,474 router violations
+     - 1,834,380
 
 Synthesis cell areas come from the synthesis report; placement rows give the synthesized
 standard-cell area the placement started from (R02 and R03 rounded, from their reports).
+
+Records:
+
+* R01 to R08: see the files of those runs
+* R09: ``r09_first_route.rst``, clock tree, global routing and the first detailed route
+* R10: ``r10_signoff.rst``, the first whole sign-off run, on the layout of R09

@@ -62,3 +62,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch of scan chain 7, where the chain passes from the fabric_clk flip-flops to the core_clk ones; it holds the shift data for half a cycle and is read only by a deselected scan input in functional mode"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the AHB slave serves every burst as single transfers and takes no protection or lock attributes, as the interface note states, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); the ports stay for the standard bus connection"
+
+# DECKS
+# The extra rules run on one core each and take over an hour at this size; a release of
+# over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
