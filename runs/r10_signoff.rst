@@ -3,8 +3,10 @@ R10 first whole sign-off run
 
 ``signoff run signoff/kf_observer.toml --record`` on the layout of R09 (commit 63f5673 for
 the layout, c720d17 for the final stage's extraction option), with ``files.def`` the final
-DEF and ``files.gds`` the merged GDS. The run started at 04:35 and took over an hour; the
-configuration then still ran the kit's extra DRC rules.
+DEF and ``files.gds`` the merged GDS. The run started at 04:35. Every check but drc had
+reported by 05:30; drc, with the kit's extra rules still in the configuration then, had not
+ended at 05:50, so the run has no verdict line here. With checks failing that were not
+on the open list, its verdict is a fail.
 
 Verdict by check
 ----------------
@@ -54,8 +56,10 @@ Verdict by check
      - fail
      - 504 shorts and the same open in the GDS; the kit's SRAMs are black boxes
    * - drc
-     - DRC_RESULT
-     -
+     - not finished
+     - the kit's extra rules were still running after 45 minutes on one core each when this
+       record was written, and the main deck had not started; the configuration now leaves
+       the extra rules out, as a release of this size does
 
 Timing, power and drop were therefore not judged in either mode at any corner. The final
 stage's own extraction (R09) stands in for setup and hold: −0.034 ns and −0.027 ns.
