@@ -251,9 +251,10 @@ access, places read data in ``read_data_core`` and raises ``acknowledge_core``. 
 synchronizes the acknowledge, completes the transfer and drops the request, and the core
 drops the acknowledge once it sees the request low. A new request starts only when the
 previous one has dropped and the synchronized acknowledge is low, and the held fields are
-stable from the request's rise until the acknowledge is seen. The request, like the
-acknowledge synchronizer, is reset by the core reset alone, so every request that rises
-is acknowledged once and an acknowledge only ever completes its own request.
+stable from the request's rise until the acknowledge is seen. The request is cleared by
+the core reset alone, through the fabric-clock core-in-reset flag, and the acknowledge
+synchronizer is reset by it, so every request that rises is acknowledged once and an
+acknowledge only ever completes its own request.
 
 Resets
 ------

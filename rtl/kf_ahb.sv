@@ -21,8 +21,8 @@ module kf_ahb (
   output logic [31:0] ahb_hrdata,
 
   input  logic        core_clk,
-  // The raw core reset is both sampled by the flag synchronizer and resets the
-  // acknowledge synchronizer and the request.
+  // The raw core reset is sampled by the flag synchronizer and resets the
+  // acknowledge synchronizer; the flag clears the request.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -126,13 +126,15 @@ module kf_ahb (
   end
 
   // REQUEST
-  // Reset by the core reset alone, like the acknowledge synchronizer. A request that an
-  // AHB reset interrupts stays up until the core acknowledges it, so the core never sees
-  // a request fall early, and the next request waits until that handshake is complete.
-  // An acknowledge can therefore only ever complete its own request, whatever the clock
-  // ratio or the length of the core access.
-  always_ff @(posedge fabric_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Cleared by the core reset alone, like the acknowledge synchronizer, but through the
+  // core-in-reset flag: the raw core reset reaches only synchronizer chains, so the
+  // request is a plain fabric_clk register whose clear is released in step with
+  // fabric_clk. A request that an AHB reset interrupts stays up until the core
+  // acknowledges it, so the core never sees a request fall early, and the next request
+  // waits until that handshake is complete. An acknowledge can therefore only ever
+  // complete its own request, whatever the clock ratio or the length of the core access.
+  always_ff @(posedge fabric_clk) begin
+    if (core_in_reset) begin
       request_fabric <= 1'b0;
     end else if (request_start) begin
       request_fabric <= 1'b1;
