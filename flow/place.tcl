@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 puts "placed: [llength $captures] capture flip-flops at their SRAM pins"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -skip_io
+global_placement {*}$place_options -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect

@@ -72,6 +72,10 @@ set wire_capacitance 1.73072e-4
 set clock_wire_resistance 2.48603e-3
 set clock_wire_capacitance 1.44812e-4
 set place_density 0.60                  ;# 0.66 left 1,170 gcell edges over after the clock tree
+# Global placement for wire length alone: with -skip_io the placer leaves out its timing and
+# routability aims. Both aims, or either, gave 5 to 20 % more wire and more overflow on global
+# routes in the R11 trials.
+set place_options {-timing_driven -skip_io}
 
 # PLACED REPORTS
 set crossbar_start {^gen_bank\[(\d+)\]\.u_bank\.capture}
@@ -108,4 +112,4 @@ set hold_buffer sg13g2_buf_1
 set global_route_adjustment {}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_threads 8
+set route_threads 7                    ;# two routes side by side on 15 cores
