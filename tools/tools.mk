@@ -11,7 +11,7 @@ PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 # Detailed routing stops after this many seconds with what violations are left, so that the
 # flow ends in bounded time.
-ROUTE_ARGS = -droute_time_limit 3300
+ROUTE_ARGS = -droute_time_limit 6000
 # A route that the time limit stopped has shorts and opens, and the final stage still extracts
 # it for its timing figures.
 EXTRACT_ARGS = -allow_connection_faults
