@@ -184,8 +184,8 @@ Power grid
      - 2 um straps, VDD every 30.24 um, VSS 15.12 um above VDD, centred between rails
      - see below
    * - TopMetal1
-     - 6 um straps, pairs every 90 um with a 4 um gap, block supply pins
-     - one pair straddles the middle of the core
+     - 2.5 um straps, pairs every 90 um with a 4 um gap, block supply pins
+     - one pair straddles the middle of the core; width see below
 
 The Metal5 straps run east-west over the logic and across the SRAMs' Metal4 bars, where a
 macro grid adds the Metal4 to Metal5 vias. ``VDD!`` covers the 38.8 um of a bank next to
@@ -195,6 +195,12 @@ straps and their spacing take about 13 of the 72 Metal5 tracks of a pitch, 18 %,
 leaves over 80 % to the crossbar. The straps lie in the middle of a row, because a strap
 over a rail of the other net blocks that rail's via stack to TopMetal1. ``check_power_grid``
 passes for VDD and VSS after the grid and again after placement.
+
+Every rail meets the TopMetal1 strap of its net in a via stack as wide as the strap, and
+these stacks stand every 7.56 um along the strap, so no Metal2 or Metal4 wire runs
+north-south under a strap. At 6 um the straps took 12 um of every 90 um, 13 % of those two
+layers. At 2.5 um they take 5.6 %. The narrowest strap tried, 2 um, left the Metal5 straps
+over the SRAMs without vias to TopMetal1, and the grid check failed.
 
 Scan
 ----

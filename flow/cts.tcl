@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(LAYOUT_DIR)/4_place.odb
+keep_padding
 read_sdc $::env(SDC)
 set_dont_use [split [string trim [read [open $::env(DONT_USE)]]] \n]
 set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(LAYOUT_DIR)/5_3_shift_hold.odb
+keep_padding
 set_dont_use [split [string trim [read [open $::env(DONT_USE)]]] \n]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

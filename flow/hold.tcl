@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(LAYOUT_DIR)/$::env(HOLD_FROM).odb
+keep_padding
 set_dont_use [split [string trim [read [open $::env(DONT_USE)]]] \n]
 set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance

@@ -49,3 +49,9 @@ proc cell_names {} {
   }
   return $names
 }
+
+# Cells keep the padding of placement through every later legalization.
+proc keep_padding {} {
+  lassign $::place_padding left right
+  set_placement_padding -global -left $left -right $right
+}

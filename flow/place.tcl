@@ -76,7 +76,9 @@ foreach inst [$block getInsts] {
 puts "placed: [llength $captures] capture flip-flops at their SRAM pins"
 
 # GLOBAL PLACEMENT
-global_placement {*}$place_options -density $place_density
+lassign $place_padding pad_left pad_right
+keep_padding
+global_placement {*}$place_options -density $place_density -pad_left $pad_left -pad_right $pad_right
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect

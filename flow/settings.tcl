@@ -48,7 +48,7 @@ set m5_strap_pitch 30.24                ;# 8 rows
 set m5_strap_offset 1.89                ;# strap centre, mid-row
 set m5_strap_spacing 13.12              ;# VSS 4 rows above VDD
 # One TopMetal1 pair straddles the middle of the core, where the lanes lie.
-set tm1_strap_width 6.0
+set tm1_strap_width 2.5                 ;# the via stacks to the rails block Metal2 and Metal4 under it
 set tm1_strap_pitch 90.0
 set tm1_strap_spacing 4.0
 
@@ -76,6 +76,9 @@ set place_density 0.60                  ;# 0.66 left 1,170 gcell edges over afte
 # routability aims. Both aims, or either, gave 5 to 20 % more wire and more overflow on global
 # routes in the R11 trials.
 set place_options {-timing_driven -skip_io}
+# Two free sites right of every cell give the router ways into the pins; with none, the first
+# detailed route left 354,000 violations, with these 252,000 (R11).
+set place_padding {0 2}
 
 # PLACED REPORTS
 set crossbar_start {^gen_bank\[(\d+)\]\.u_bank\.capture}
