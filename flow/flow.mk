@@ -30,8 +30,10 @@ CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ROUTE_ARGS ?=
+ECO_HOOK ?=
+ECO_ROUTE_ARGS ?=
 EXTRACT_ARGS ?=
-LAYOUT_ENV = LAYER_RC=$(LAYER_RC) RC_RULES=$(RC_RULES) ROUTE_HOOK=$(ROUTE_HOOK) ROUTE_ARGS="$(ROUTE_ARGS)" EXTRACT_ARGS="$(EXTRACT_ARGS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(LAYOUT_LIBS)" \
+LAYOUT_ENV = LAYER_RC=$(LAYER_RC) RC_RULES=$(RC_RULES) ROUTE_HOOK=$(ROUTE_HOOK) ROUTE_ARGS="$(ROUTE_ARGS)" ECO_HOOK=$(ECO_HOOK) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" EXTRACT_ARGS="$(EXTRACT_ARGS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(LAYOUT_LIBS)" \
              LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) DONT_USE=$(LAYOUT_DONT_USE)
 
 # One stage of the router: its log goes to the layout folder, and its summary lines to the terminal.
@@ -40,12 +42,12 @@ define layout_stage
 	@start=$$(date +%s); \
 	env $(LAYOUT_ENV) $(3) $(PIN_CPUS) $(PNR_RUN) flow/$(2) > $(LAYOUT_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(outline|regions|scan swap|scan stitch|placed|hold|groute|final|worst slack|tns|Design area|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
+	grep -E '^(outline|regions|scan swap|scan stitch|placed|hold|groute|eco|final|worst slack|tns|Design area|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
 	echo "$(1) ended with $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
 endef
 
-.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture check-floorplan cts hold groute route final
+.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture check-floorplan cts hold groute route eco final
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power-grid: $(LAYOUT_DIR)/2_power_grid.odb
@@ -55,6 +57,7 @@ cts: $(LAYOUT_DIR)/5_1_cts.odb
 hold: $(LAYOUT_DIR)/5_3_shift_hold.odb
 groute: $(LAYOUT_DIR)/5_4_groute.odb
 route: $(LAYOUT_DIR)/6_1_route.odb
+eco: $(LAYOUT_DIR)/6_1_eco.odb
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # FLOORPLAN
@@ -176,8 +179,17 @@ $(LAYOUT_DIR)/6_1_route.sha: $(LAYOUT_DIR)/5_4_groute.odb FORCE
 $(LAYOUT_DIR)/6_1_route.odb: $(LAYOUT_DIR)/6_1_route.sha
 	$(call layout_stage,6_1_route,route.tcl)
 
+# ECO
+# Timing repair on extracted wires and the last router violations, on the routed database.
+$(LAYOUT_DIR)/6_1_eco.sha: $(LAYOUT_DIR)/6_1_route.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl $(ECO_HOOK) $(LAYOUT_DONT_USE) $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) \
+	    $(LAYOUT_COMMON),eco $(ECO_ROUTE_ARGS))
+
+$(LAYOUT_DIR)/6_1_eco.odb: $(LAYOUT_DIR)/6_1_eco.sha
+	$(call layout_stage,6_1_eco,eco.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)")
+
 # FINAL DATABASE, DEF, NETLIST AND GDS
-$(LAYOUT_DIR)/6_2_final.sha: $(LAYOUT_DIR)/6_1_route.odb FORCE
+$(LAYOUT_DIR)/6_2_final.sha: $(LAYOUT_DIR)/6_1_eco.odb FORCE
 	$(call content_stamp,$< flow/final.tcl $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) $(LAYOUT_COMMON),final)
 
 $(LAYOUT_DIR)/6_2_final.odb: $(LAYOUT_DIR)/6_2_final.sha
@@ -194,7 +206,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # Router violations and the final stage's slack, held against the open items.
 .PHONY: check-route
 check-route: $(LAYOUT_DIR)/6_2_final.odb
-	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_DIR)/6_1_route_drc.rpt --log $(LAYOUT_DIR)/6_2_final.log \
+	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_DIR)/6_1_eco_drc.rpt --log $(LAYOUT_DIR)/6_2_final.log \
 	    --pending signoff/pending
 
 # MEASUREMENTS AND HAND-OFF VIEWS

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(LAYOUT_DIR)/6_1_route.odb
+set_dont_use [split [string trim [read [open $::env(DONT_USE)]]] \n]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(LAYER_RC)
+set_routing_layers -signal $signal_layers
+set_thread_count $route_threads
+
+# ECO ON THE ROUTED DESIGN
+# Timing and limits are repaired on extracted wires at the slow and fast corners, the touched
+# nets routed again and the router's last markers mended, by the router's own stages. The
+# clock tree keeps its dont_touch from the tree stage.
+set before [cell_names]
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
+} else {
+  puts "eco: no ECO stage for this router, the route is passed on as it is"
+}
+puts "eco: [record_new_cells $before 6_1_eco_hold_buffers.txt] cells added"
+check_placement -verbose
+global_connect
+check_antennas
+
+write_stage 6_1_eco
