@@ -12,6 +12,10 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 # Detailed routing stops after this many seconds with what violations are left, so that the
 # flow ends in bounded time.
 ROUTE_ARGS = -droute_time_limit 6000
+# The ECO stage on the routed database: laypnr's routed timing repair and finish_route. Its
+# routing calls share one time limit.
+ECO_HOOK = tools/eco_hook.tcl
+ECO_ROUTE_ARGS = -droute_time_limit 1800
 # A route that the time limit stopped has shorts and opens, and the final stage still extracts
 # it for its timing figures.
 EXTRACT_ARGS = -allow_connection_faults
