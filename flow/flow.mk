@@ -47,7 +47,7 @@ define layout_stage
 	test $$status -eq 0
 endef
 
-.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture check-floorplan cts hold groute route eco final
+.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture routed-picture check-floorplan cts hold groute route eco final
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power-grid: $(LAYOUT_DIR)/2_power_grid.odb
@@ -132,6 +132,12 @@ placed-picture: $(LAYOUT_DIR)/4_place.odb
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	@mkdir -p doc/images
 	$(IMAGE_CONVERT) $(LAYOUT_DIR)/placed.png -colors 32 doc/images/placed.png
+
+routed-picture: $(LAYOUT_DIR)/final.def
+	env $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(LAYOUT_DIR)/routed.png PICTURE_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
+	@mkdir -p doc/images
+	$(IMAGE_CONVERT) $(LAYOUT_DIR)/routed.png -colors 32 doc/images/routed.png
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(LAYOUT_DIR)/4_place.odb

@@ -102,6 +102,15 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 32 after repair
      - 12,474 router violations
      - 1,834,380
+   * - R11, padding and 2.5 um straps
+     - 15a3a6d, RTL with the AHB request change
+     - ECO on the routed database
+     - −0.100 (routed)
+     - −1.26 (routed)
+     - −0.026 (routed)
+     - 1,538 after repair
+     - 2,660 router violations
+     - 1,828,266
 
 Synthesis cell areas come from the synthesis report; placement rows give the synthesized
 standard-cell area the placement started from (R02 and R03 rounded, from their reports).
@@ -111,3 +120,4 @@ Records:
 * R01 to R08: see the files of those runs
 * R09: ``r09_first_route.rst``, clock tree, global routing and the first detailed route
 * R10: ``r10_signoff.rst``, the first whole sign-off run, on the layout of R09
+* R11: ``r11_routability.rst``, placement trials, cell padding, narrower straps, the ECO stage
