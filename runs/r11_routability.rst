@@ -217,8 +217,12 @@ checks reported by then:
                        hold/func/fast -0.056; hold/scan_shift/slow -1.285 (bank 2 capture);
                        recovery/func/slow -1.999 (core reset synchronizer to read_pending)
     OPEN  clocks       clock slew 492 ps (at most 150) at the typical corner, 248 pins
+    PASS  power, ir    static drop 0.17 % on VDD and 0.20 % on VSS, fed at the TopMetal1 pins
+    OPEN  lvs          10 of 11: 109 shorts, such as scan_in[0] with _056893_
+    OPEN  drc          3 of 9: spacing on Metal2 to Metal4 (22, 33, 32), Metal5 (605),
+                       TopMetal1 (9), TopVia1 width (3)
 
 Sign-off's own extraction is read by its timer this time, so parasitics and corners pass
 and the timing checks judge the layout; their misses sit on the nets that the unfinished
-route leaves open or round about. Gate simulation, mutants, the RTL check, routing, power,
-drop, DRC and LVS were still running or waiting.
+route leaves open or round about. The narrower TopMetal1 straps keep the drop far under the
+3 % limit. Gate simulation, mutants, the RTL check and routing were still running.
