@@ -24,6 +24,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # CROSSINGS
+# The first entry that matches takes a crossing: the core-in-reset synchronizer comes before
+# the reset entry, which takes every other crossing from core_rst_n.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ahb.u_core_reset_sync.*"]
+reason = "the core-in-reset flag follows the core reset level through two fabric_clk flip-flops on both edges"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -39,12 +47,6 @@ reason = "four-phase request from the AHB slave into the core clock"
 scheme = "synchroniser"
 from = ["u_ahb.acknowledge_core"]
 reason = "four-phase acknowledge from the core back to the AHB slave"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_ahb.u_core_reset_sync.*"]
-reason = "the core-in-reset flag follows the core reset level through two fabric_clk flip-flops on both edges"
 
 [[crossing]]
 scheme = "qualified"
