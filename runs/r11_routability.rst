@@ -201,28 +201,32 @@ Own checks on the R11 layout
 Sign-off run
 ------------
 
-The whole run (``signoff run --record``) had not ended when this record was written; the
-checks reported by then:
+The whole run (``signoff run --record``, 2,640 s on eight cores) was made on the R11 layout
+with the configuration of commit d61cca8, whose only change from the layout's commit is the
+order of the crossing entries. Its figures are in ``runs/signoff.csv``. Verdict: SIGNOFF
+OPEN, 22 checks passed.
 
 ::
 
-    PASS  lock, design, size, placement, structure, bench, grid, coverage, equiv, macros,
-          parasitics, corners, constrained, exceptions, sdc
+    PASS  lock, design, size, placement, structure, bench, grid, crossings, coverage, equiv,
+          parasitics, corners, macros, exceptions, constrained, sdc, power, ir, rtl, mutants,
+          gatesim, goals
+    N/A   frozen, rebuilt, levels, faults, record (figures written, nothing to compare)
     OPEN  antenna      449 nets, such as ahb_hwdata[10] on Metal5 at 234.65 (at most 200)
-    OPEN  crossings    7 of 8: the core-in-reset synchronizer entry matches no crossing that
-                       the reset entry has not taken
-    OPEN  electrical   415 slew and 176 capacitance pins over at the slow corner
-    OPEN  slack        setup/func/slow -13.734 ns (u_interp.axis_y to operand_c[5]);
-                       setup/func/typ -5.335; setup/func/fast -0.955;
-                       hold/func/fast -0.056; hold/scan_shift/slow -1.285 (bank 2 capture);
+    OPEN  electrical   6 of 19: 415 slew and 176 capacitance pins over at the slow corner
+    OPEN  slack        33 of 42: setup/func/slow -13.734 ns (u_interp.axis_y to
+                       operand_c[5]); setup/func/typ -5.335; setup/func/fast -0.955;
+                       hold/func/typ -0.005; hold/func/fast -0.056;
+                       hold/scan_shift slow -1.285, typ -0.799, fast -0.505 (bank 2 capture);
                        recovery/func/slow -1.999 (core reset synchronizer to read_pending)
-    OPEN  clocks       clock slew 492 ps (at most 150) at the typical corner, 248 pins
-    PASS  power, ir    static drop 0.17 % on VDD and 0.20 % on VSS, fed at the TopMetal1 pins
+    OPEN  clocks       14 of 16: clock slew 492 ps (at most 150) at the typical corner, 248 pins
+    PASS  power, ir    117.7 mW; static drop 0.17 % on VDD and 0.20 % on VSS
     OPEN  lvs          10 of 11: 109 shorts, such as scan_in[0] with _056893_
     OPEN  drc          3 of 9: spacing on Metal2 to Metal4 (22, 33, 32), Metal5 (605),
                        TopMetal1 (9), TopVia1 width (3)
+    OPEN  routing      4 of 18: the router's own violations, by rule and layer
 
-Sign-off's own extraction is read by its timer this time, so parasitics and corners pass
-and the timing checks judge the layout; their misses sit on the nets that the unfinished
-route leaves open or round about. The narrower TopMetal1 straps keep the drop far under the
-3 % limit. Gate simulation, mutants, the RTL check and routing were still running.
+Sign-off's own extraction is read by its timer, so parasitics and corners pass and the
+timing checks judge the layout; their misses sit on the nets that the unfinished route
+leaves open or round about. With the crossing entries reordered, crossings passes. The
+narrower TopMetal1 straps keep the drop far under the 3 % limit.
