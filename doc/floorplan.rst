@@ -180,20 +180,41 @@ Power grid
    * - Metal1
      - 0.44 um rails on every row
      - cell supply pins
-   * - Metal5
-     - 2 um straps, VDD every 30.24 um, VSS 15.12 um above VDD, centred between rails
+   * - Metal5, logic
+     - 2 um straps, VDD every 30.24 um, VSS 15.12 um above VDD, centred between rails; none
+       between the banks of a column
+     - see below
+   * - Metal5, SRAMs
+     - 2 um straps of each SRAM's own grid: VDD, VSS, VDD, VSS every 24 um, the first VDD
+       centred 33.78 um from the pin edge
      - see below
    * - TopMetal1
      - 2.5 um straps, pairs every 90 um with a 4 um gap, block supply pins
      - one pair straddles the middle of the core; width see below
 
-The Metal5 straps run east-west over the logic and across the SRAMs' Metal4 bars, where a
-macro grid adds the Metal4 to Metal5 vias. ``VDD!`` covers the 38.8 um of a bank next to
-its pins and ``VDDARRAY!`` the far 73.3 um, so a VDD strap pitch under 38.8 - 2 = 36.8 um
-puts a whole strap over each, whatever the bank's place. At 30.24 um (eight rows) the two
-straps and their spacing take about 13 of the 72 Metal5 tracks of a pitch, 18 %, which
-leaves over 80 % to the crossbar. The straps lie in the middle of a row, because a strap
-over a rail of the other net blocks that rail's via stack to TopMetal1. ``check_power_grid``
+The Metal5 straps run east-west over the logic, 30.24 um apart (eight rows), where the two
+straps and their spacing take about 13 of the 72 Metal5 tracks of a pitch, 18 %. They lie
+in the middle of a row, because a strap over a rail of the other net blocks that rail's via
+stack to TopMetal1. They meet only the TopMetal1 straps: the rails take their current from
+their own via stacks to TopMetal1.
+
+Each SRAM has a grid of its own, and the core grid leaves out its Metal5 straps over it. The
+SRAM's ``VDD!`` bars cover the 38.8 um next to its pins, ``VDDARRAY!`` the far 73.3 um
+(from 45.5 um on) and ``VSS!`` the whole height, all upright on Metal4. Four straps, VDD and
+VSS in turn every 24 um with the first VDD centred 33.78 um from the pin edge, put one VDD
+strap over each VDD bar and two VSS straps across the macro, with Metal4 to Metal5 and
+Metal5 to TopMetal1 vias. The MX macros, whose pins face north, get the mirror image, so
+that on every macro the first 32 um from the pin edge carry no strap. In the R11 route 1,531
+of the 2,266 Metal5 violations lay within 30 um of a bank's pin edge, where the core grid
+had put one or two straps over every bank.
+
+Between the banks of a column (the channels and the gaps between bank pairs, from 20 um
+west to 20 um east of the banks) the core grid's Metal5 straps are taken out after the grid
+is built, with their vias to TopMetal1. The crossbar leaves the channels on Metal3 and
+Metal5, and in R11 another 611 Metal5 violations lay in them; their cells take their supply
+from the rails' via stacks like every other cell. With both changes, the gcells over
+capacity after the global-route repair went from 1,538 (R11) to 1,198 with the first SRAM
+strap at 23.78 um and to 775 at 33.78 um (R12 trials, one run each). ``check_power_grid``
 passes for VDD and VSS after the grid and again after placement.
 
 Every rail meets the TopMetal1 strap of its net in a via stack as wide as the strap, and

@@ -47,6 +47,11 @@ set m5_strap_width 2.0
 set m5_strap_pitch 30.24                ;# 8 rows
 set m5_strap_offset 1.89                ;# strap centre, mid-row
 set m5_strap_spacing 13.12              ;# VSS 4 rows above VDD
+# Over each SRAM its own straps: VDD, VSS, VDD, VSS every 24 um, the first VDD centred 33.78 um
+# from the pin edge, so that VDD crosses both the VDD! pins (0 to 38.8 um from the pin edge)
+# and the VDDARRAY! pins (45.5 um onwards), and Metal5 stays free along the pin edge.
+set sram_strap_pitch 48.0
+set sram_strap_offset 33.78
 # One TopMetal1 pair straddles the middle of the core, where the lanes lie.
 set tm1_strap_width 2.5                 ;# the via stacks to the rails block Metal2 and Metal4 under it
 set tm1_strap_pitch 90.0
