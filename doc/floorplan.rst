@@ -249,6 +249,16 @@ netlist. The global placer uses them, and the groups are dissolved before legali
 because the legalizer treats any region as a fence and drove other cells up to 900 um out
 of them on the eight-lane runs. The outlines stay in the database for the reports.
 
+Once the groups are dissolved, a second global placement goes on from where the cells stand,
+without the regions, and the scan chains are stitched after it. In the R12 trials it took the
+placed wire length from 9.75 to 7.36 m by the placer's count, with the crossbar's longest
+route, the crossbar slack and the lanes' and channels' fill unchanged (place report), and the
+router's estimate of a first detailed route of the placed design from 195,432 violations to
+17,306. The regions keep the lanes where they are drawn; the second pass shortens what they
+stretched. Before it, the post-tree repair's own re-placement had given the same kind of gain
+in R11 (wire −12.1 %) and was put back for setup on the R12 grid, so that the route after
+the tree started from 319,529 violations in place of 117,200.
+
 Crossbar band. The AND-OR selects of the lane operands and of the broadcast bus are the
 cells that capture registers of two or more banks reach without passing a register (3,819
 cells, 36,705 um² in this netlist). They get a suggested region across the span between

@@ -80,9 +80,6 @@ lassign $place_padding pad_left pad_right
 keep_padding
 global_placement {*}$place_options -density $place_density -pad_left $pad_left -pad_right $pad_right
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
-global_connect
-
 # The legalizer treats a region as a fence and pushes other cells out of it, so the groups
 # are dissolved once global placement has used them. The outlines stay for the reports.
 foreach group [$block getGroups] {
@@ -91,6 +88,13 @@ foreach group [$block getGroups] {
   }
   odb::dbGroup_destroy $group
 }
+
+# The regions have drawn the lanes together; a second global placement from where the cells
+# stand, without them, shortens the wires that the regions stretched.
+global_placement -incremental {*}$place_options -density $place_density -pad_left $pad_left -pad_right $pad_right
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
 
 foreach flop $captures {
   $flop setPlacementStatus PLACED
