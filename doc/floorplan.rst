@@ -210,9 +210,16 @@ had put one or two straps over every bank.
 
 Between the banks of a column (the channels and the gaps between bank pairs, from 20 um
 west to 20 um east of the banks) the core grid's Metal5 straps are taken out after the grid
-is built, with their vias to TopMetal1. The crossbar leaves the channels on Metal3 and
-Metal5, and in R11 another 611 Metal5 violations lay in them; their cells take their supply
-from the rails' via stacks like every other cell. With both changes, the gcells over
+is built, with their vias to TopMetal1; the rails' via stacks to TopMetal1, which have small
+Metal5 pads of their own, stay. The crossbar leaves the channels on Metal3 and Metal5, and
+in R11 another 611 Metal5 violations lay in them; their cells take their supply from the
+rails' via stacks like every other cell. The first version of this step, on which the R12
+layout was built, took the stacks' Metal5 pads for straps and removed the stacks in the
+bank columns as well, so that channel cells were fed along their rails from the middle span:
+sign-off's static drop rose from 0.17 to 2.57 % on VDD and from 0.20 to 1.93 % on VSS,
+worst at the west ends of the west channels. The step now cuts only boxes of the strap
+width, and keeps 108 stacks a net in a west channel, as R11 had; no layout has been routed
+on it yet. With both changes, the gcells over
 capacity after the global-route repair went from 1,538 (R11) to 1,198 with the first SRAM
 strap at 23.78 um and to 775 at 33.78 um (R12 trials, one run each). ``check_power_grid``
 passes for VDD and VSS after the grid and again after placement.

@@ -83,6 +83,7 @@ proc over_macro {y0 y1} {
   }
   return 0
 }
+set strap_width [expr {round($m5_strap_width * $dbu)}]
 set cut_straps 0
 set cut_vias 0
 foreach net {VDD VSS} {
@@ -93,7 +94,9 @@ foreach net {VDD VSS} {
         continue
       }
       set bx0 [$box xMin]; set bx1 [$box xMax]; set by0 [$box yMin]; set by1 [$box yMax]
-      if {[over_macro $by0 $by1]} {
+      # Only straps: the rails' via stacks to TopMetal1 have Metal5 pads of their own, and
+      # they and their vias stay.
+      if {$by1 - $by0 != $strap_width || $bx1 - $bx0 < 10 * $strap_width || [over_macro $by0 $by1]} {
         continue
       }
       set pieces [list [list $bx0 $bx1]]
