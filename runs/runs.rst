@@ -111,6 +111,15 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 1,538 after repair
      - 2,660 router violations
      - 1,828,266
+   * - R12, SRAM straps and second placement pass
+     - 0e3c14b, RTL as R11
+     - ECO on the routed database
+     - −0.033 (routed); sign-off −8.88
+     - −0.52 (routed)
+     - −0.061 (routed); sign-off −0.66
+     - 63 after repair
+     - 253 router violations
+     - 1,828,266
 
 Synthesis cell areas come from the synthesis report; placement rows give the synthesized
 standard-cell area the placement started from (R02 and R03 rounded, from their reports).
@@ -121,3 +130,5 @@ Records:
 * R09: ``r09_first_route.rst``, clock tree, global routing and the first detailed route
 * R10: ``r10_signoff.rst``, the first whole sign-off run, on the layout of R09
 * R11: ``r11_routability.rst``, placement trials, cell padding, narrower straps, the ECO stage
+* R12: ``r12_route.rst``, Metal5 straps of the SRAMs' own, the second placement pass, the
+  route that nearly closes, and the whole sign-off run on it
