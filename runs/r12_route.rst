@@ -159,8 +159,9 @@ SIGNOFF OPEN, 22 checks passed.
     N/A   frozen, rebuilt, levels, faults, record (figures written, nothing to compare)
     OPEN  antenna      369 nets, such as scan_in[1] on TopMetal1 at 1600 (at most 200)
     OPEN  electrical   6 of 19: 277 slew and 107 capacitance pins over at the slow corner
-    OPEN  slack        33 of 42: setup/func slow -8.877 ns, typ -2.126 ns, fast met
+    OPEN  slack        33 of 42: setup/func slow -8.877 ns, typ -2.126 ns, fast +0.757
                        (u_interp.operation[2] to operand_a[4]);
+                       setup/scan_shift slow +4.427, typ +5.220, fast +5.674;
                        hold/func slow -0.662, typ -0.397, fast -0.204 (u_interp.operand_b[6]);
                        hold/scan_shift slow -1.474, typ -0.871, fast -0.525 (bank 0 captures);
                        recovery/func/slow -0.032 (core reset synchronizer to sensor_x[26])
