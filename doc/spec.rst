@@ -426,7 +426,7 @@ picks the half):
      - result ``6 × delta + element`` (sensor ``delta``, flexible mode ``element``)
    * - 7
      - reserved
-     - as 0
+     - the operand reads as +0.0
 
 For sources 1 to 3 the word is ``element div 2`` of the row (or ``((r + element) mod
 24) div 2`` when ``relative`` is set). For source 4 the half is ``element`` bit 0 of

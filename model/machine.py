@@ -260,7 +260,8 @@ class Machine:
         return ins.element
 
     def fetch(self, ins, row, cycle, ports):
-        """The selected half of the operand word for one lane, or None for source 0."""
+        """The selected half of the operand word for one lane, None for source 0 and +0 for
+        the reserved source 7."""
         source = ins.source
         if source == isa.NONE:
             return None
@@ -294,7 +295,7 @@ class Machine:
                 raise ScheduleError("interpolator result %d not available at pc %d"
                                     % (index, self.pc))
             return self.interp_results[index]
-        raise ScheduleError("reserved source at pc %d" % self.pc)
+        return 0
 
     def sample_value(self, index, cycle):
         if self.sample_values is None or index >= 18:
@@ -448,7 +449,7 @@ class Machine:
         mode = ins.mode
         self.check_read(lane, ins.ra, at, FMA_TO_USE)
         a = regs[ins.ra]
-        if mode in (0, 1, 2, 6, 7) and x is None:
+        if mode in (0, 1, 2, 5, 6, 7) and x is None:
             raise ScheduleError("FMA mode %d without an operand at pc %d" % (mode, self.pc))
         if mode == isa.MODE_MAX:
             a = fp32.flush(a)

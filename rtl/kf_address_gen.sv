@@ -11,7 +11,7 @@ module kf_address_gen
   input  logic            lane,             // FMA, LOAD or STORE
   input  logic            store,
   input  logic            bank_read,        // lane reads a bank row (sources 1 to 3)
-  input  logic            bus_operand,      // lane takes the broadcast bus (sources 4 to 6)
+  input  logic            bus_operand,      // lane takes the broadcast bus (sources 4 to 7)
   input  logic [2:0]      source,
   input  logic [2:0]      slot,
   input  logic            low,

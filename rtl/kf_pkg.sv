@@ -28,6 +28,7 @@ package kf_pkg;
   localparam logic [2:0] SOURCE_SAMPLE = 3'd4;
   localparam logic [2:0] SOURCE_DIVIDE = 3'd5;
   localparam logic [2:0] SOURCE_INTERP = 3'd6;
+  localparam logic [2:0] SOURCE_RESERVED = 3'd7;
 
   // CONTROL CODES
   localparam logic [5:0] OP_NOP = 6'd0;

@@ -839,9 +839,11 @@ module kf_seq
     issued.bank_read = head_kind != KIND_STORE
                     && (head_source == SOURCE_ROW || head_source == SOURCE_PARTNER
                         || head_source == SOURCE_BROADCAST);
+    // The reserved source takes the broadcast bus with no bus source selected, so the
+    // crossbar gives the lane an all-zero operand word.
     issued.bus_operand = head_kind != KIND_STORE
                       && (head_source == SOURCE_SAMPLE || head_source == SOURCE_DIVIDE
-                          || head_source == SOURCE_INTERP);
+                          || head_source == SOURCE_INTERP || head_source == SOURCE_RESERVED);
     issued.source = head_source;
     issued.slot = head[45:43] + offset.slot;
     issued.low = head[5];

@@ -78,6 +78,7 @@ module kf_observer_tb;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_ROW = 1;
   localparam int SOURCE_DIVIDE = 5;
+  localparam int SOURCE_RESERVED = 7;
   localparam int REGION_WORK = 2;
   localparam int REGION_SC = 6;
   localparam int REGION_CONST = 12;
@@ -91,8 +92,12 @@ module kf_observer_tb;
   localparam int LANE_LOAD = 2;
   localparam int LANE_STORE = 3;
   localparam int MODE_X_ZERO = 0;
+  localparam int MODE_X_RD = 1;
+  localparam int MODE_X_RB = 2;
   localparam int MODE_RB_ZERO = 3;
   localparam int MODE_RB_RD = 4;
+  localparam int MODE_RB_X = 5;
+  localparam int MODE_X_X = 6;
   localparam int MODE_MAX = 7;
 
   // DIVIDE VECTORS
@@ -1738,6 +1743,7 @@ module kf_observer_tb;
     check_divide_vectors();
     check_floor_change();
     check_lane_corners();
+    check_reserved_source();
     check_block_passes();
     check_block_offsets();
     check_halt_drain();
@@ -1961,6 +1967,76 @@ module kf_observer_tb;
     for (int entry = 0; entry < list_count; entry++) begin
       if (list_rdata[entry] !== expected[entry % 4]) begin
         fail($sformatf("lane %0d corner case %0d: expected %h, seen %h", entry / 4, entry % 4, expected[entry % 4], list_rdata[entry]));
+      end
+    end
+  endtask
+
+  // RESERVED OPERAND SOURCE
+  // Source 7 reads as +0 in every FMA mode, in MAX and in LOAD. Each such operation follows
+  // a LOAD of 3.0, so a lane that passed on its last bank capture gives a wrong value in
+  // every case. The expected values are the reference model's for the same program
+  // (2.0 in r1, 5.0 in r2 and r3, -2.0 in r4), and MAX(-2.0, +0) also sets CLAMPED.
+  task automatic check_reserved_source();
+    logic [31:0] inputs [4] = '{32'h4000_0000, 32'h40A0_0000, 32'h4040_0000, 32'hC000_0000};   // 2.0, 5.0, 3.0, -2.0
+    logic [31:0] expected [7] = '{32'h40A0_0000, 32'h4120_0000, 32'h40A0_0000, 32'h0, 32'h0, 32'h0, 32'h0};
+    int results [7] = '{3, 5, 6, 7, 8, 10, 11};
+    logic [47:0] bait;
+    logic [31:0] status;
+
+    list_clear();
+    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int element = 0; element < 4; element++) begin
+        list_add(work_address(lane, 16 + element), 1'b1, inputs[element]);
+      end
+      for (int element = 0; element < 7; element++) begin
+        list_add(work_address(lane, element), 1'b1, UNWRITTEN);
+      end
+    end
+    list_add(REG_STATUS, 1'b1, 32'h1 << STATUS_CLAMPED);
+    ahb_run_list();
+
+    bait = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 18, 0, 0, 9, 0, 1'b0);
+    program_mem[0] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 16, 0, 0, 1, 0, 1'b0);
+    program_mem[1] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 17, 0, 0, 2, 0, 1'b0);
+    program_mem[2] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 17, 0, 0, 3, 0, 1'b0);
+    program_mem[3] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 19, 0, 0, 4, 0, 1'b0);
+    program_mem[4] = bait;
+    program_mem[5] = lane_op(LANE_FMA, SOURCE_RESERVED, REGION_WORK, 16, 1, 2, 3, MODE_X_RD, 1'b0);
+    program_mem[6] = bait;
+    program_mem[7] = lane_op(LANE_FMA, SOURCE_RESERVED, REGION_WORK, 16, 1, 2, 5, MODE_RB_X, 1'b0);
+    program_mem[8] = bait;
+    program_mem[9] = lane_op(LANE_FMA, SOURCE_RESERVED, REGION_WORK, 16, 1, 2, 6, MODE_X_RB, 1'b1);
+    program_mem[10] = bait;
+    program_mem[11] = lane_op(LANE_FMA, SOURCE_RESERVED, REGION_WORK, 16, 1, 2, 7, MODE_X_ZERO, 1'b1);
+    program_mem[12] = bait;
+    program_mem[13] = lane_op(LANE_FMA, SOURCE_RESERVED, REGION_WORK, 16, 1, 2, 8, MODE_X_X, 1'b0);
+    program_mem[14] = bait;
+    program_mem[15] = lane_op(LANE_FMA, SOURCE_RESERVED, REGION_WORK, 16, 4, 0, 10, MODE_MAX, 1'b0);
+    program_mem[16] = bait;
+    program_mem[17] = lane_op(LANE_LOAD, SOURCE_RESERVED, REGION_WORK, 16, 0, 0, 11, 0, 1'b0);
+    program_mem[18] = control(OP_WAIT, 40'd14);
+    for (int element = 0; element < 7; element++) begin
+      program_mem[19 + element] = lane_op(LANE_STORE, SOURCE_NONE, REGION_WORK, element, results[element], 0, 0, 0, 1'b0);
+    end
+    program_mem[26] = control(OP_HALT, 40'd0);
+    write_program(27);
+    run_self_halting_program();
+
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_CLAMPED] !== 1'b1) begin
+      fail("MAX with reserved source 7 over -2.0 did not set CLAMPED");
+    end
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+    list_clear();
+    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int element = 0; element < 7; element++) begin
+        list_add(work_address(lane, element), 1'b0, 32'd0);
+      end
+    end
+    ahb_run_list();
+    for (int entry = 0; entry < list_count; entry++) begin
+      if (list_rdata[entry] !== expected[entry % 7]) begin
+        fail($sformatf("lane %0d reserved source, r%0d: expected %h, seen %h", entry / 7, results[entry % 7], expected[entry % 7], list_rdata[entry]));
       end
     end
   endtask

@@ -1,0 +1,81 @@
+import pytest
+
+import isa
+import machine
+from isa import RESERVED, ROW, WORK
+
+LANES = 4
+TWO = 0x40000000
+FIVE = 0x40A00000
+THREE = 0x40400000
+MINUS_TWO = 0xC0000000
+TEN = 0x41200000
+
+
+def locate_write(model, region, row, element, value):
+    bank, word, half = model.locate(region, row, element)
+    model.host_write(machine.BANK_WINDOW + 0x800 * bank + 8 * word + 4 * half, value)
+
+
+def run(body):
+    model = machine.Machine(LANES, [isa.encode(item) for item in body + [isa.halt()]])
+    for row in range(LANES):
+        for element, value in ((16, TWO), (17, FIVE), (18, THREE), (19, MINUS_TWO)):
+            locate_write(model, WORK, row, element, value)
+    model.run([])
+    return model
+
+
+def stored(model, row, element):
+    bank, word, half = model.locate(WORK, row, element)
+    assert model.bank_written[bank][word][half]
+    return model.bank[bank][word][half]
+
+
+def reserved(rd, ra=1, rb=2, mode=isa.MODE_X_RD, neg=0):
+    return isa.fma(ra, rd, RESERVED, WORK, 16, rb=rb, mode=mode, neg=neg)
+
+
+# Every operation with source 7 follows a LOAD of 3.0, so a lane that took its last bank
+# capture instead of +0 gives a different result in every mode.
+def test_reserved_source_reads_as_positive_zero():
+    bait = isa.load(9, ROW, WORK, 18)
+    program = [isa.load(1, ROW, WORK, 16), isa.load(2, ROW, WORK, 17),
+               isa.load(3, ROW, WORK, 17), isa.load(4, ROW, WORK, 19),
+               bait, reserved(3),
+               bait, reserved(5, mode=isa.MODE_RB_X),
+               bait, reserved(6, mode=isa.MODE_X_RB, neg=1),
+               bait, reserved(7, mode=isa.MODE_X_ZERO, neg=1),
+               bait, reserved(8, mode=isa.MODE_X_X),
+               bait, isa.fmax(4, 10, RESERVED, WORK, 16),
+               bait, isa.load(11, RESERVED, WORK, 16),
+               isa.wait(15)]
+    program += [isa.store(ra, WORK, element) for element, ra in enumerate((3, 5, 6, 7, 8, 10, 11))]
+    model = run(program)
+
+    expected = [FIVE, TEN, FIVE, 0, 0, 0, 0]
+    for row in range(LANES):
+        assert [stored(model, row, element) for element in range(7)] == expected
+    assert model.clamped
+    assert not model.lane_bad
+
+
+def test_store_with_the_reserved_source_rejected():
+    bad = isa.Instruction(kind=isa.STORE, source=RESERVED, region=WORK, element=0, ra=1)
+    with pytest.raises(machine.ScheduleError):
+        run([isa.load(1, ROW, WORK, 16), isa.wait(5), bad])
+
+
+def test_bwrite_from_the_reserved_source_rejected():
+    bad = isa.control(isa.BWRITE, WORK << 18 | 1 << 13 | RESERVED)
+    with pytest.raises(machine.ScheduleError):
+        run([bad])
+
+
+def test_no_source_still_rejected_where_x_is_used():
+    for mode in (isa.MODE_X_ZERO, isa.MODE_RB_X, isa.MODE_MAX):
+        with pytest.raises(machine.ScheduleError):
+            run([isa.load(1, ROW, WORK, 16), isa.load(2, ROW, WORK, 17),
+                 isa.fma(1, 3, isa.NONE, rb=2, mode=mode)])
+    with pytest.raises(machine.ScheduleError):
+        run([isa.load(1, isa.NONE)])
