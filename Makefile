@@ -149,7 +149,7 @@ equiv-final: $(LAYOUT_DIR)/6_2_final.odb
 # From a clean checkout to GDS and the hand-off views, then the whole sign-off run and the
 # project's own checks. Every part runs, and the target fails if any of them failed.
 SIGNOFF_OWN = audit-synth audit-layout check-floorplan check-route equiv-final scan-sim reset-sim \
-              hold-share clock-report utilization
+              exit-criterion clock-report utilization
 SIGNOFF_WHOLE_DIR = $(BUILD)/signoff/whole
 
 signoff: final views

@@ -25,9 +25,12 @@ set ::clock_tree_built 1
 read_sdc $constraints
 
 # PARASITICS
-read_spef $::env(LAYOUT_DIR)/final_$corner.spef
+read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL
 set library $::env(VIEW_LIBRARY)
-write_timing_model -library_name $library -cell_name kf_observer $::env(VIEWS_DIR)/$library.lib
-puts "timing_view: $library from the $corner parasitics"
+write_timing_model -library_name $library -cell_name kf_observer $::env(VIEW_OUT)
+puts "timing_view: $library from $::env(VIEW_SPEF)"
+
+# The insertion delay that the model's clock tree arcs give, for the comparison with sign-off.
+report_clock_latency

@@ -3,10 +3,7 @@ read_db $::env(FINAL_DB)
 
 # LEF ABSTRACT
 # Every layer that the block uses is blocked whole, so the SoC routes over it on TopMetal2 alone.
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/kf_observer.lef
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-write_sdc -no_timestamp $::env(VIEWS_DIR)/kf_observer.sdc
-puts "views: abstract and constraints in $::env(VIEWS_DIR)"
+# The supply pins are the TopMetal1 straps, which the abstract keeps as pins under the blockage.
+set abstract $::env(VIEW_OUT)
+write_abstract_lef -bloat_occupied_layers $abstract
+puts "views: abstract in $abstract"
