@@ -42,7 +42,7 @@ define layout_stage
 	@start=$$(date +%s); \
 	env $(LAYOUT_ENV) $(3) $(PIN_CPUS) $(PNR_RUN) flow/$(2) > $(LAYOUT_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(outline|regions|scan swap|scan stitch|placed|hold|groute|eco|final|worst slack|tns|Design area|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
+	grep -E '^(outline|regions|fences|scan swap|scan stitch|placed|hold|groute|eco|final|worst slack|tns|Design area|Error|\[ERROR)' $(LAYOUT_DIR)/$(1).log; \
 	echo "$(1) ended with $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
 endef
@@ -123,7 +123,7 @@ $(LAYOUT_DIR)/4_place_report.sha: $(LAYOUT_DIR)/4_place.odb FORCE
 
 $(LAYOUT_DIR)/4_place_report.txt: $(LAYOUT_DIR)/4_place_report.sha
 	$(call layout_stage,4_place_report,place_report.tcl)
-	@grep -E '^(wns|tns|class|region|channel|crossbar|dout|congestion)' $(LAYOUT_DIR)/4_place_report.log > $@
+	@grep -E '^(wns|tns|class|region|channel|crossbar|crossing|dout|congestion)' $(LAYOUT_DIR)/4_place_report.log > $@
 
 # Written into doc/images for the documents, from the placed DEF, with the colours reduced
 # to keep the file small.

@@ -34,6 +34,60 @@ close $report
 puts "groute: $overflow gcells over capacity after repair"
 estimate_parasitics -global_routing
 
+# DETOURED NETS
+# A net counts as detoured where its global route is more than twice its pins' half perimeter
+# and at least 200 um longer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set detoured 0
+set detoured_clock 0
+set worst {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set hpwl [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  set length 0.0
+  foreach guide $guides {
+    set box [$guide getBox]
+    set length [expr {$length + max([$box dx], [$box dy])}]
+  }
+  set length [expr {$length / $dbu}]
+  if {$length > 2 * $hpwl && $length - $hpwl > 200} {
+    incr detoured
+    if {[$net getSigType] eq "CLOCK"} {
+      incr detoured_clock
+    }
+    lappend worst [list [$net getName] $hpwl $length]
+  }
+}
+puts "groute: $detoured nets detoured, $detoured_clock of them clock nets"
+foreach item [lrange [lsort -real -decreasing -index 2 $worst] 0 9] {
+  lassign $item name hpwl length
+  puts [format "groute: detour %s, pins %.0f um apart, route %.0f um" $name $hpwl $length]
+}
+
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin 10
 detailed_placement

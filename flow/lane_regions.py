@@ -4,7 +4,7 @@ import math
 import re
 import sys
 
-from layout_files import core_box, number, plain_name, read_def, read_lefs, read_settings, row_height
+from layout_files import core_box, number, plain_name, read_def, read_lefs, read_settings, row_height, words
 
 FANOUT_LIMIT = 64       # clock, reset and scan enable nets carry no lane membership
 ROUNDS = 60
@@ -58,16 +58,19 @@ def crossbar_cells(path, layout, capture_pattern):
     return {inst for inst, banks in reached.items() if len(banks) > 1}
 
 
-def lane_members(layout, nets, lane_pattern):
-    """Lane of each cell: its registers by name, then every cell whose tagged neighbours all
-    belong to one lane. Registers of other units block the spread."""
+def unit_members(layout, nets, patterns):
+    """Group of each cell: the registers of a unit by name, then every cell whose tagged
+    neighbours all belong to one group. Registers of units without a group block the spread."""
     tag = {}
     for name in layout.components:
-        match = re.match(lane_pattern, name)
-        if match:
-            tag[name] = int(match.group(1))
-        elif re.match(r"^[A-Za-z]\w*(\[\d+\])?\.", name):
-            tag[name] = -1
+        for group, pattern in patterns:
+            match = re.match(pattern, name)
+            if match:
+                tag[name] = group % tuple(int(index) for index in match.groups()) if "%" in group else group
+                break
+        else:
+            if re.match(r"^[A-Za-z]\w*(\[\d+\])?\.", name):
+                tag[name] = None
     neighbours = collections.defaultdict(set)
     for members in nets:
         for name in members:
@@ -77,43 +80,39 @@ def lane_members(layout, nets, lane_pattern):
         for name in neighbours:
             if name in tag:
                 continue
-            lanes = {tag[n] for n in neighbours[name] if n in tag}
-            if len(lanes) == 1 and -1 not in lanes:
-                found[name] = lanes.pop()
+            groups = {tag[n] for n in neighbours[name] if n in tag}
+            if len(groups) == 1 and None not in groups:
+                found[name] = groups.pop()
         if not found:
             break
         tag.update(found)
-    return {name: lane for name, lane in tag.items() if lane >= 0}
+    return {name: group for name, group in tag.items() if group is not None}
 
 
 def snap(value, origin, step):
     return origin + round((value - origin) / step) * step
 
 
-def side_boxes(inner, outer, middle, sign, limit, corner, centre, row):
+def side_boxes(inner, outer, middle, sign, limit, centre, row):
     """Regions of the two lanes on one side of the middle line, as (x0, y0, x1, y1) boxes. The
-    inner lane fills the span between the columns from the middle line outwards, and the outer
-    lane the span beyond it up to the limit. What the outer lane still lacks is taken from the
-    corners over or under both columns, next to the span."""
+    inner lane lies next to the middle line and the outer one beyond it up to the limit, each
+    with its share of the span in proportion to its cells."""
     west, east = centre
-    width = east - west
-    inner_height = math.ceil(inner / width / row) * row
+    height = abs(limit - middle)
+    inner_height = round(height * inner / (inner + outer) / row) * row
     inner_end = middle + sign * inner_height
-    if sign * (limit - inner_end) < 2 * row:
-        sys.exit("lane regions: the inner lane needs %.0f um of %.0f" % (inner_height, abs(limit - middle)))
-    outer_height = min(math.ceil(outer / width / row) * row, abs(limit - inner_end))
-    outer_end = inner_end + sign * outer_height
-    boxes_inner = [(west, min(middle, inner_end), east, max(middle, inner_end))]
-    boxes_outer = [(west, min(inner_end, outer_end), east, max(inner_end, outer_end))]
-    missing = outer - width * outer_height
-    if missing > 0:
-        low, high = corner
-        wing = missing / 2 / (high - low)
-        if wing > west - 2 * row:
-            sys.exit("lane regions: %.0f um2 of the outer lane find no room" % missing)
-        boxes_outer.append((west - wing, low, west, high))
-        boxes_outer.append((east, low, east + wing, high))
-    return boxes_inner, boxes_outer
+    return ([(west, min(middle, inner_end), east, max(middle, inner_end))],
+            [(west, min(inner_end, limit), east, max(inner_end, limit))])
+
+
+def minus(box, hole):
+    """The parts of a box outside a hole, as up to four boxes."""
+    x0, y0, x1, y1 = box
+    h0, h1 = (max(hole[0], x0), max(hole[1], y0)), (min(hole[2], x1), min(hole[3], y1))
+    if h0[0] >= h1[0] or h0[1] >= h1[1]:
+        return [box]
+    parts = [(x0, y0, x1, h0[1]), (x0, h1[1], x1, y1), (x0, h0[1], h0[0], h1[1]), (h1[0], h0[1], x1, h1[1])]
+    return [part for part in parts if part[2] - part[0] > 1 and part[3] - part[1] > 1]
 
 
 def main():
@@ -135,12 +134,24 @@ def main():
     halo_pin = number(settings, "halo_pin_edge")
 
     # MEMBERS AND AREAS
-    lanes = lane_members(layout, read_connections(args.def_file), settings["lane_instances"])
+    # Every unit outside the lanes has a home by the data flow: the north corners hold the
+    # sequencer with the schedule table, the register port, the sample input, the divide unit
+    # and the estimate output, and the south corners the interpolator beside its maps with the
+    # sensor and grid registers that it reads.
+    # A unit inside another (u_seq.u_registers in u_seq) is matched first.
+    homes = [(unit, band) for band in ("north", "south") for unit in words(settings, band + "_units")]
+    patterns = [("lane_%d", settings["lane_instances"])]
+    for unit, band in sorted(homes, key=lambda home: -len(home[0])):
+        patterns.append((band, r"^%s\." % re.escape(unit)))
+    groups = unit_members(layout, read_connections(args.def_file), patterns)
+    for name in list(groups):
+        if cells[layout.components[name].master].width > 100:
+            del groups[name]
     area = collections.Counter()
-    for name, lane in lanes.items():
+    for name, group in groups.items():
         master = cells[layout.components[name].master]
-        area[lane] += master.width * master.height
-    if sorted(area) != list(range(4)):
+        area[group] += master.width * master.height
+    if sorted(group for group in area if group.startswith("lane_")) != ["lane_%d" % lane for lane in range(4)]:
         sys.exit("lanes found: %s, the regions are drawn for four" % sorted(area))
 
     # COLUMNS, MAPS AND TABLE
@@ -169,7 +180,8 @@ def main():
     field_y0 = min(b[1] for b in banks) - halo
     field_y1 = max(b[3] for b in banks) + halo
     middle = core_y0 + round(((field_y0 + field_y1) / 2 - core_y0) / row) * row
-    ceiling = table[1] - halo_pin
+    table_in_span = table[0] < east and table[2] > west
+    ceiling = table[1] - halo_pin if table_in_span else core_y1
     floor = max(b[3] for b in maps) + halo_pin
 
     # CROSSBAR BAND
@@ -179,11 +191,11 @@ def main():
     # half a cycle. Left free, it sat next to the sample input unit in the north-west corner.
     density = number(settings, "lane_density")
     crossbar = crossbar_cells(args.def_file, layout, settings["crossbar_start"])
-    crossbar.update(name for name in layout.components if re.match(settings["broadcast_register"], name))
+    crossbar.update(name for name in layout.components if re.match(settings["crossbar_registers"], name))
     for name in crossbar:
-        if name in lanes:
+        if name in groups:
             master = cells[layout.components[name].master]
-            area[lanes.pop(name)] -= master.width * master.height
+            area[groups.pop(name)] -= master.width * master.height
     crossbar_area = sum(cells[layout.components[name].master].width * cells[layout.components[name].master].height
                         for name in crossbar)
     half_band = math.ceil(crossbar_area / density / (east - west) / 2 / row) * row
@@ -192,14 +204,19 @@ def main():
 
     # LANE REGIONS
     # Lane l lies level with bank row l, between its two home banks l and l + 4. Lanes 1 and
-    # 2 lie on both sides of the crossbar band, lanes 0 and 3 beyond them, and these reach
-    # round the ends of the columns where the span between them is used up.
-    north = side_boxes(area[1] / density, area[0] / density, middle + half_band, +1, ceiling,
-                       (field_y1, core_y1), (west, east), row)
-    south = side_boxes(area[2] / density, area[3] / density, middle - half_band, -1, floor,
-                       (floor, field_y0), (west, east), row)
+    # 2 lie on both sides of the crossbar band and lanes 0 and 3 beyond them, all four in the
+    # span between the columns.
+    north = side_boxes(area["lane_1"], area["lane_0"], middle + half_band, +1, ceiling, (west, east), row)
+    south = side_boxes(area["lane_2"], area["lane_3"], middle - half_band, -1, floor, (west, east), row)
     shapes.update({"lane_1": north[0], "lane_0": north[1], "lane_2": south[0], "lane_3": south[1]})
-    areas.update({"lane_%d" % lane: area[lane] for lane in range(4)})
+    areas.update({"lane_%d" % lane: area["lane_%d" % lane] for lane in range(4)})
+
+    # CORNER REGIONS
+    table_keepout = (table[0] - halo, table[1] - halo_pin, table[2] + halo, table[3] + halo)
+    shapes["north"] = [part for box in ((core_x0, field_y1, west, core_y1), (east, field_y1, core_x1, core_y1))
+                       for part in minus(box, table_keepout)]
+    shapes["south"] = [(core_x0, floor, west, field_y0), (east, floor, core_x1, field_y0)]
+    areas.update({band: area[band] for band in ("north", "south")})
     lines = ["set block [ord::get_db_block]", "set dbu [$block getDbUnitsPerMicron]"]
     for name, boxes in sorted(shapes.items()):
         lines.append("set region [odb::dbRegion_create $block %s]" % name)
@@ -220,7 +237,7 @@ def main():
     # Each pin channel is fenced for the port cells of its two banks during global placement.
     # Left open, it fills with sequencer and broadcast logic whose wires then cross the
     # column over the macros.
-    members = {name: "lane_%d" % lane for name, lane in lanes.items()}
+    members = dict(groups)
     members.update((name, "crossbar") for name in crossbar)
     faces = collections.defaultdict(list)
     for component in layout.components.values():

@@ -80,9 +80,13 @@ lassign $place_padding pad_left pad_right
 keep_padding
 global_placement {*}$place_options -density $place_density -pad_left $pad_left -pad_right $pad_right
 
-# The legalizer treats a region as a fence and pushes other cells out of it, so the groups
-# are dissolved once global placement has used them. The outlines stay for the reports.
+# The legalizer treats a region as a fence and pushes other cells out of it, so the suggested
+# groups are dissolved once global placement has used them. The outlines stay for the reports.
+# The channel fences stay to the end, so that no other cell takes a channel's rows.
 foreach group [$block getGroups] {
+  if {[[$group getRegion] getRegionType] ne "SUGGESTED"} {
+    continue
+  }
   foreach inst [$group getInsts] {
     $group removeInst $inst
   }

@@ -105,9 +105,11 @@ def main():
     placements.extend(map_places)
 
     # SCHEDULE TABLE
+    # The table stands against the north edge over the east column, so that the lanes have
+    # the whole span and the sequencer the north corners round it.
     field_top = upper_channel + channel + height + halo
-    table_y = snap_down((field_top + core_y1) / 2 - table.height / 2, core_y0, row)
-    table_x = snap_down(centre_x - table.width / 2, core_x0, site)
+    table_y = snap_down(core_y1 - halo - table.height, core_y0, row)
+    table_x = snap_down(east_x + (bank.width - table.width) / 2, core_x0, site)
     placements.append((tables[0], table, table_x, table_y, orientation(table, "south"), "south"))
 
     # HALOS

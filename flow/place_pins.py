@@ -24,14 +24,14 @@ def side_pins(ports, patterns, taken):
     return ordered
 
 
-def bank_field_top(path, pattern):
-    """Top of the bank halos, from the blockage lines of the macro placement."""
-    tops = [float(match.group(2)) for match in re.finditer(
-        r"^create_blockage -inst \{(\S+)\} -region \{\S+ \S+ \S+ (\S+)\}", open(path).read(), re.M)
+def bank_field(path, pattern):
+    """Top and bottom of the bank halos, from the blockage lines of the macro placement."""
+    boxes = [(float(match.group(2)), float(match.group(3))) for match in re.finditer(
+        r"^create_blockage -inst \{(\S+)\} -region \{\S+ (\S+) \S+ (\S+)\}", open(path).read(), re.M)
         if re.match(pattern, match.group(1))]
-    if not tops:
+    if not boxes:
         sys.exit("%s: no bank blockages" % path)
-    return max(tops)
+    return max(top for _, top in boxes), min(bottom for bottom, _ in boxes)
 
 
 def main():
@@ -70,16 +70,18 @@ def main():
 
     # WEST AND EAST EDGES
     # The bank columns fill the middle of both side edges, so the pins run from north to
-    # south in list order, centred between the bank halos and the north end of the edge.
+    # south in list order, centred in the band above or below the bank halos.
     step = number(settings, "pin_pitch_side")
     layer = settings["pin_layer_side"]
-    field_top = bank_field_top(args.macros, settings["bank_instances"])
+    field_top, field_bottom = bank_field(args.macros, settings["bank_instances"])
     for side, x in (("west", die_x0 + 0.5), ("east", die_x1 - 0.5)):
         names = plan[side]
         span = (len(names) - 1) * step
-        if span > die_y1 - field_top - 2 * step:
-            sys.exit("%d %s pins do not fit above the bank field" % (len(names), side))
-        start = (field_top + die_y1) / 2 + span / 2
+        band = settings.get("pins_%s_band" % side, "north")
+        low, high = (field_top, die_y1) if band == "north" else (die_y0, field_bottom)
+        if span > high - low - 2 * step:
+            sys.exit("%d %s pins do not fit %s of the bank field" % (len(names), side, band))
+        start = (low + high) / 2 + span / 2
         start = die_y0 + math.floor((start - die_y0) / pitch_y) * pitch_y
         for index, name in enumerate(names):
             y = start - index * step

@@ -156,6 +156,49 @@ foreach {upper lower name} {0 1 west_upper 2 3 west_lower 4 5 east_upper 6 7 eas
   lappend channels $box
 }
 
+# COLUMN CROSSINGS
+# Over a bank only TopMetal1 runs north-south, so every signal net with pins both north and
+# south of a bank within its x range must cross it there or go round the column.
+set pin_places {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set places {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $places] > 1} {
+    lappend pin_places $places
+  }
+}
+foreach index [lsort -integer [dict keys $banks]] {
+  set box [[dict get $banks $index] getBBox]
+  set crossing 0
+  foreach places $pin_places {
+    set north 0
+    set south 0
+    foreach place $places {
+      lassign $place x y
+      if {$x < [$box xMin] || $x > [$box xMax]} {
+        continue
+      }
+      if {$y > [$box yMax]} {
+        set north 1
+      } elseif {$y < [$box yMin]} {
+        set south 1
+      }
+    }
+    incr crossing [expr {$north && $south}]
+  }
+  puts "crossing bank $index: $crossing signal nets with pins north and south of it"
+}
+
 # SRAM OUTPUTS TO CAPTURE FLIP-FLOPS
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

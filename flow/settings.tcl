@@ -67,7 +67,9 @@ set sync_first_stage {_sync\.stage0}
 set lane_instances {^gen_lane\[(\d+)\]\.u_lane\.}
 set lane_density 0.62
 set bank_ports {^gen_bank\[(\d+)\]\.}
-set broadcast_register {^u_xbar\.bwrite_value}
+set crossbar_registers {^(u_xbar|u_seq\.u_address_gen)\.}  ;# BWRITE value, bus and lane selects
+set north_units {u_seq u_sample_in u_divsqrt u_ahb u_est_out}
+set south_units {u_interp u_seq.u_registers}
 
 # PLACEMENT
 # Wire values per um for estimates before routing, from the correlation of OpenROAD-flow-scripts
