@@ -80,15 +80,27 @@ lassign $place_padding pad_left pad_right
 keep_padding
 global_placement {*}$place_options -density $place_density -pad_left $pad_left -pad_right $pad_right
 
-# The legalizer treats a region as a fence and pushes other cells out of it, so the suggested
-# groups are dissolved once global placement has used them. The outlines stay for the reports.
-# The channel fences stay to the end, so that no other cell takes a channel's rows.
+# The legalizer treats a region as a fence and pushes other cells out of it, the buffers that
+# repair adds later among them, so every group is dissolved once global placement has used
+# it. The outlines stay for the reports. The channel cells are held where they stand, and soft
+# blockages keep other cells out of the channels in the second global placement.
+set held {}
+set channel_blockages {}
 foreach group [$block getGroups] {
-  if {[[$group getRegion] getRegionType] ne "SUGGESTED"} {
-    continue
-  }
+  set region [$group getRegion]
   foreach inst [$group getInsts] {
+    if {[$region getRegionType] eq "EXCLUSIVE" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
     $group removeInst $inst
+  }
+  if {[$region getRegionType] eq "EXCLUSIVE"} {
+    foreach box [$region getBoundaries] {
+      set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $blockage setSoft
+      lappend channel_blockages $blockage
+    }
   }
   odb::dbGroup_destroy $group
 }
@@ -96,6 +108,12 @@ foreach group [$block getGroups] {
 # The regions have drawn the lanes together; a second global placement from where the cells
 # stand, without them, shortens the wires that the regions stretched.
 global_placement -incremental {*}$place_options -density $place_density -pad_left $pad_left -pad_right $pad_right
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
