@@ -356,28 +356,160 @@ spelled out as shapes (``flow/fixed_vias.py``).
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the north edge. Above the tree builder's own trees, the
-flow draws the top of the tree itself (``flow/clock_tree.tcl``):
+``core_clk`` enters at the middle of the north edge, over the span between the bank columns.
+The flow draws the top of the tree after the floorplan (``flow/clock_tree.tcl``) and leaves
+the levels below it to the tree builder:
 
-* a trunk inverter at the pin and a root inverter at the centre of the core
-* an H-tree of two levels of ``sg13g2_inv_4``, east-west and then north-south
-* two ``sg13g2_buf_4`` taps in each of 4 x 4 tiles of 687 x 430 um: one for the tile's
-  registers and one for its clock gates and clock inverters
+* a trunk inverter at the pin, and a centre inverter in the span level with the gap between
+  the bank pairs (y = 929.88 um), 797 um further south
+* a spine inverter 390 um north and one 390 um south of the centre, each feeding two ribs
+* four ribs across the core: one through each pair of pin channels (y = 738.99 and
+  1,120.77 um) and one through each band (y = 340.74 and 1,519.02 um), as far from the centre
+  as the north band allows below the schedule table
+* on each rib, an inverter at the middle of the core and one at the middle of each half, and
+  16 rib ends at the middles of the quarters, each for the sinks of two of eight columns of
+  343.74 um
 
-The four inverter levels keep the clock's sense, and an inverter is faster than a buffer of the
-same drive. A clock gate or inverter whose registers lie in several tiles is copied into each
-of them and stands at the middle of its registers, so no gated tree spans the die. The tree
-builder then builds one tree below each tap and each gate, with at most eight loads a buffer,
-since Liberty's fanout limit of 8 holds on clocks too.
+All of them are ``sg13g2_inv_4``, six levels, so the clock keeps its sense at the rib ends.
+Every way from the pin to a rib end has the same cells and 2.42 mm of wire, and no tree wire
+runs along a bank column: the ribs cross the columns only in the channels and the bands, where
+the rows are free, and the spine stays in the span. The rib heights are found from the macro
+blockages, so they follow the floorplan. Each sink listens on the rib end of its tile (the rib
+nearest in height, the column it stands in), and a clock gate or clock inverter whose registers
+lie in several tiles is copied into each of them and stands at the middle of its registers.
 
-Gated trees are deeper than a tap's plain tree, and the builder does not balance separate trees
-against each other. ``flow/clock_balance.tcl`` therefore takes each register tap and each clock
-gate or inverter as a unit, and puts ``sg13g2_buf_1`` cells (about 0.1 ns each at the slow
-corner) in front of early units until they reach the latest one. The SRAM clock gates are
-brought 0.25 ns ahead of the register mean, so that the macros' read path gains that time.
-Clock wires are estimated as Metal4 per length, which is near what global routes gave.
+The tree builder then builds the whole clock below the rib ends in one pass, with the spine and
+ribs held fixed, from ``sg13g2_buf_4`` alone and with at most eight loads a buffer, since
+Liberty's fanout limit of 8 holds on clocks too. Built in one pass, it balances the gated
+branches against the plain ones and the rib ends against each other, so the registers need no
+delay buffers. The SRAM clock gates listen on an inverting tap of their tile, driven from the
+level above the rib end, so that the builder does not balance them with the registers.
+``flow/clock_balance.tcl`` then puts ``sg13g2_buf_1`` cells (about 0.1 ns each at the slow
+corner) in front of each SRAM gate until the macro leads the register mean by the SRAM lead.
+The stage aims at 0.17 ns, because global routes added 0.05 to 0.13 ns to the lead that it set
+on placement estimates.
+
+Spine and rib nets have a routing rule of their own, ``clock_trunk``: twice the spacing on
+Metal4 to TopMetal1, and a width of eight tracks on Metal3, which steers the ribs to Metal5.
+Global routing takes no layer range for single nets. With the ribs on Metal3, a rib level took
+0.43 to 0.45 ns at global route, and on Metal5 0.19 to 0.33 ns. The builder's own nets keep its
+default rule.
 
 ``fabric_clk`` gets a small tree of its own from the tree builder.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The budget is set at the slow corner, from the pin to the clock pin of a register, at the clock
+report's aim of 2.6 ns, which leaves 0.4 ns of the 3.0 ns limit to detailed routing. The top of
+the tree has six levels over 2.42 mm. The largest rib end takes about 2,400 registers, so the
+fanout limit of 8 asks for four buffer levels below it (8^3 = 512 < 2,400 <= 8^4), and a gated
+branch has its clock gate as a fifth. A stage of ``sg13g2_inv_4`` or ``sg13g2_buf_4`` with a
+clean input edge takes about 0.1 ns at this corner, and the wire it drives adds the rest. Each
+row below counts the wire into the cells named and their own delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - wire into them
+     - budget (ns)
+     - estimate (ns)
+   * - pin to trunk inverter
+     - 1 ``sg13g2_inv_4``
+     - at the pin
+     - 0.10
+     - 0.13 to 0.15
+   * - centre
+     - 1 ``sg13g2_inv_4``
+     - 797 um
+     - 0.30
+     - 0.44 to 0.51
+   * - spine halves
+     - 2 ``sg13g2_inv_4``
+     - 390 um
+     - 0.25
+     - 0.26 to 0.31
+   * - rib middles
+     - 4 ``sg13g2_inv_4``
+     - 199 um
+     - 0.25
+     - 0.27 to 0.33
+   * - rib halves
+     - 8 ``sg13g2_inv_4``
+     - 687 um, Metal5
+     - 0.25
+     - 0.19 to 0.25
+   * - rib ends
+     - 16 ``sg13g2_inv_4``
+     - 344 um
+     - 0.30
+     - 0.26 to 0.40
+   * - top of the tree
+     - six levels
+     - 2.42 mm
+     - 1.45
+     - 1.74 to 1.93
+   * - clock gate or first buffer
+     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_4``
+     - up to 350 um
+     - 0.25
+     - 0.22 to 0.36
+   * - region levels
+     - 2 or 3 ``sg13g2_buf_4``
+     - under 250 um
+     - 0.70
+     - 0.21 to 0.36 each
+   * - leaf level
+     - ``sg13g2_buf_4``, 8 registers
+     - under 40 um
+     - 0.20
+     - 0.23 to 0.24
+   * - register clock pin
+     - up to 11 levels
+     -
+     - 2.60
+     - 2.83 and 2.94 on the two paths read, 3.13 at most
+
+The estimates are read at the slow corner on the global routes of the clock tree trial on the
+floorplan of commit a7dd2d8, with wires priced by their layers and with the constraints'
+derates, on the latest register of a plain branch and of a lane's gated branch. They are
+estimates. Placement estimates put the register mean at 2.19 ns, and global routes at 2.88 ns.
+The top of the tree misses its budget by 0.3 to 0.5 ns, most of it at the centre level, which
+drives the trunk down the span on Metal4, and at rib ends that carry seven or eight of the
+builder's buffers. A buffer halfway down the trunk gave no gain at global route.
+
+The table compares the uniform H-tree of 4 x 4 tiles with the spine and ribs, both built from
+the same placement and measured in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, slow corner
+     - uniform H-tree
+     - spine and ribs
+   * - insertion delay, registers (min to max)
+     - 3.35 to 4.17 ns
+     - 2.44 to 3.13 ns
+   * - spread over every sink
+     - 1.01 ns
+     - 0.68 ns
+   * - SRAM lead
+     - 0.31 ns
+     - 0.30 ns
+   * - delay buffers
+     - 890
+     - 83, all in front of SRAM gates
+   * - clock slew, slow and typical corner
+     - 0.60 and 0.40 ns
+     - 0.40 and 0.31 ns
+   * - gcells over capacity after repair
+     - 0
+     - 0
+   * - setup and hold slack after the global-route repair
+     - -0.50 and +0.06 ns
+     - -0.48 and +0.08 ns
 
 Results
 -------

@@ -1,12 +1,13 @@
-# CORE CLOCK TRUNK AND H-TREE
-# Sourced by the clock tree stage. The trunk runs from the clock pin at the middle of the north
-# edge to a root buffer at the centre of the core, and an H-tree of two levels takes it to one
-# tap buffer in each of 4 x 4 tiles. Every sink of the clock pin moves to the tap of its tile,
-# and the tree builder then builds each tile's tree below its tap.
+# CORE CLOCK SPINE AND RIBS
+# Sourced by the clock tree stage. A trunk runs down the middle of the span from the clock pin to
+# a centre inverter level with the gap between the bank pairs. From there the spine splits north
+# and south, and each half feeds two ribs: one through the pin channels of both columns and one
+# through the north or south band. Each rib splits twice more across the core, and its 16 ends
+# each take the sinks of two of the core's eight columns. Every way from the pin to a rib end has
+# the same length and the same cells, and no tree wire runs along a bank column.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set buffer_master [[ord::get_db] findMaster $clock_tree_buffer]
 set inverter_master [[ord::get_db] findMaster $clock_tree_inverter]
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
@@ -35,15 +36,20 @@ proc free_place {x y} {
   return [list $x $y]
 }
 
-proc tree_cell {name x y {kind inverter}} {
-  global block buffer_master inverter_master core site_width row_height row_bottom row_last rows
+proc place_on_row {inst x y} {
+  global core site_width row_height row_bottom row_last rows
   lassign [free_place $x $y] x y
-  set inst [odb::dbInst_create $block [set ${kind}_master] $name]
   set row [expr {max(0, min($row_last, round(double($y - $row_bottom) / $row_height)))}]
-  set column [expr {round(double($x - [$core xMin]) / $site_width)}]
   $inst setOrient [[lindex $rows $row] getOrient]
-  $inst setLocation [expr {[$core xMin] + $column * $site_width}] [expr {$row_bottom + $row * $row_height}]
+  $inst setLocation [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}] \
+    [expr {$row_bottom + $row * $row_height}]
   $inst setPlacementStatus PLACED
+}
+
+proc tree_cell {name x y} {
+  global block inverter_master
+  set inst [odb::dbInst_create $block $inverter_master $name]
+  place_on_row $inst $x $y
   return $inst
 }
 
@@ -63,84 +69,131 @@ proc listen {inst net} {
   [$inst findITerm A] connect $net
 }
 
-# TRUNK
+set tree_cells {}
+set tree_nets {}
+set leaf_nets {}
+
+# One tree inverter at (x, y) listening on a net, with a net of its own that it drives.
+proc branch {name x y input} {
+  global tree_cells tree_nets
+  set inst [tree_cell $name $x $y]
+  listen $inst $input
+  set net [tree_net ${name}_net]
+  drive $inst $net
+  lappend tree_cells $inst
+  lappend tree_nets $net
+  return $net
+}
+
+# RIB HEIGHTS
+# The channel ribs run through the middle of the two pin channels of the west column. The band
+# ribs lie as far north and south of their midpoint as the north band allows below the macro in
+# it, so both halves of the spine are alike.
+set west_x [expr {[$core xMin] + 100 * $dbu}]
+set column_boxes {}
+foreach box $blocked {
+  lassign $box x0 y0 x1 y1
+  if {$x0 <= $west_x && $x1 >= $west_x && $y0 > [$core yMin] + 200 * $dbu} {
+    lappend column_boxes $box
+  }
+}
+set column_boxes [lsort -integer -index 1 $column_boxes]
+set gaps {}
+for {set index 1} {$index < [llength $column_boxes]} {incr index} {
+  set below [lindex $column_boxes [expr {$index - 1}] 3]
+  set above [lindex $column_boxes $index 1]
+  lappend gaps [list [expr {$above - $below}] [expr {($above + $below) / 2}]]
+}
+set channels [lsort -integer [lmap gap [lrange [lsort -integer -decreasing -index 0 $gaps] 0 1] {lindex $gap 1}]]
+if {[llength $channels] != 2} {
+  error "clock tree: found [llength $channels] pin channels in the west column, expected 2"
+}
+lassign $channels channel_south channel_north
+set centre_y [expr {($channel_south + $channel_north) / 2}]
+set column_top [lindex $column_boxes end 3]
+
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set band_north [expr {([$core yMax] + $column_top) / 2}]
+foreach box $blocked {
+  lassign $box x0 y0 x1 y1
+  if {$x0 < $centre_x + $clock_rib_span * $dbu && $x1 > $centre_x - $clock_rib_span * $dbu && $y0 > $column_top} {
+    set band_north [expr {min($band_north, $y0 - $clock_rib_clearance * $dbu)}]
+  }
+}
+set rib_offset [expr {$band_north - $centre_y}]
+set ribs [list [expr {$centre_y - $rib_offset}] $channel_south $channel_north $band_north]
+puts [format "clock tree: ribs at %s um, centre at %.2f um" \
+  [join [lmap y $ribs {format %.2f [expr {double($y) / $dbu}]}] ", "] [expr {double($centre_y) / $dbu}]]
+
+# TRUNK AND SPINE
+# Six inverter levels from the pin to the rib ends keep the clock's sense.
 set clock_net [$block findNet $clock_tree_port]
 set pin_box [[$block findBTerm $clock_tree_port] getBBox]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set quarter_x [expr {([$core xMax] - [$core xMin]) / 4}]
-set quarter_y [expr {([$core yMax] - [$core yMin]) / 4}]
-set eighth_x [expr {$quarter_x / 2}]
-set eighth_y [expr {$quarter_y / 2}]
 set sinks [$clock_net getITerms]
-
 set trunk [tree_cell clock_trunk [$pin_box xMin] [expr {[$core yMax] - $row_height}]]
 listen $trunk $clock_net
 set trunk_net [tree_net clock_trunk_net]
 drive $trunk $trunk_net
+lappend tree_cells $trunk
+lappend tree_nets $trunk_net
+set centre_net [branch clock_centre $centre_x $centre_y $trunk_net]
 
-set root [tree_cell clock_root $centre_x $centre_y]
-listen $root $trunk_net
-set root_net [tree_net clock_root_net]
-drive $root $root_net
-set tree_cells [list $trunk $root]
-set tree_nets [list $trunk_net $root_net]
-
-# H-TREE
-# The first level splits east and west, the second north and south, and each second-level
-# buffer drives the four taps of its quadrant.
-set taps {}
-foreach side {-1 1} side_name {west east} {
-  set level1 [tree_cell clock_h1_$side_name [expr {$centre_x + $side * $quarter_x}] $centre_y]
-  listen $level1 $root_net
-  set level1_net [tree_net clock_h1_${side_name}_net]
-  drive $level1 $level1_net
-  lappend tree_cells $level1
-  lappend tree_nets $level1_net
-  foreach half {-1 1} half_name {south north} {
-    set x [expr {$centre_x + $side * $quarter_x}]
-    set y [expr {$centre_y + $half * $quarter_y}]
-    set level2 [tree_cell clock_h2_${side_name}_$half_name $x $y]
-    listen $level2 $level1_net
-    set level2_net [tree_net clock_h2_${side_name}_${half_name}_net]
-    drive $level2 $level2_net
-    lappend tree_cells $level2
-    lappend tree_nets $level2_net
-    foreach dx {-1 1} {
-      foreach dy {-1 1} {
-        set tap_x [expr {$x + $dx * $eighth_x}]
-        set tap_y [expr {$y + $dy * $eighth_y}]
-        set column [expr {int(double($tap_x - [$core xMin]) / $quarter_x)}]
-        set row [expr {int(double($tap_y - [$core yMin]) / $quarter_y)}]
-        set tile_taps {}
-        foreach kind {register gate} offset {-1 1} {
-          set tap [tree_cell clock_tap_${kind}_${row}_$column [expr {$tap_x + $offset * 20 * $site_width}] $tap_y buffer]
-          listen $tap $level2_net
-          set tap_net [tree_net clock_tap_${kind}_${row}_${column}_net]
-          drive $tap $tap_net
-          lappend tree_cells $tap
-          lappend tile_taps $tap_net
+# RIBS
+# Each rib splits at the middle of the core and again at the middle of each half. The last
+# level drives the registers and clock gates of two of the core's eight columns, through a tree
+# that the tree builder makes below it. The SRAM clock gates of a tile listen on a tap of their
+# own from the level above, so that they are not balanced against the registers and keep their
+# lead.
+set column_width [expr {double([$core xMax] - [$core xMin]) / 8}]
+proc column_x {index width} {
+  global core
+  return [expr {round([$core xMin] + ($index + 0.5) * $width)}]
+}
+set tile_nets {}
+set sram_taps {}
+foreach half {south north} pair {{0 1} {2 3}} {
+  set junction_y [expr {([lindex $ribs [lindex $pair 0]] + [lindex $ribs [lindex $pair 1]]) / 2}]
+  set junction_net [branch clock_spine_$half $centre_x $junction_y $centre_net]
+  foreach rib $pair {
+    set rib_y [lindex $ribs $rib]
+    set rib_net [branch clock_rib_$rib $centre_x $rib_y $junction_net]
+    foreach side {0 1} {
+      set quarter_x [column_x [expr {$side * 4 + 1.5}] $column_width]
+      set quarter_net [branch clock_rib_${rib}_$side $quarter_x $rib_y $rib_net]
+      foreach pair_index {0 1} {
+        set column [expr {$side * 4 + $pair_index * 2}]
+        set leaf_x [column_x [expr {$column + 0.5}] $column_width]
+        set leaf_net [branch clock_rib_${rib}_${side}_$pair_index $leaf_x $rib_y $quarter_net]
+        foreach tile_column [list $column [expr {$column + 1}]] {
+          dict set tile_nets $rib,$tile_column [list $leaf_net $quarter_net [column_x $tile_column $column_width] $rib_y]
         }
-        dict set taps $row,$column $tile_taps
+        lappend leaf_nets $leaf_net
       }
     }
   }
 }
 
+# Each sink belongs to the rib nearest in height and to the column it stands in.
 proc tile_of {object} {
-  global core quarter_x quarter_y
+  global core ribs column_width
   set box [$object getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set column [expr {min(3, max(0, int(double($x - [$core xMin]) / $quarter_x)))}]
-  set row [expr {min(3, max(0, int(double($y - [$core yMin]) / $quarter_y)))}]
-  return $row,$column
+  set column [expr {min(7, max(0, int(double($x - [$core xMin]) / $column_width)))}]
+  set rib 0
+  set nearest Inf
+  foreach index {0 1 2 3} height $ribs {
+    if {abs($y - $height) < $nearest} {
+      set nearest [expr {abs($y - $height)}]
+      set rib $index
+    }
+  }
+  return $rib,$column
 }
 
 # CLOCK CELL COPIES
 # A clock gate or inverter whose registers lie in several tiles is copied, one copy in each
 # tile, so that no gated tree has to span the die. Each copy takes the inputs of the original.
-set gated_nets {}
 set copies 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -165,7 +218,6 @@ foreach iterm $sinks {
   foreach entry [lsort -integer -decreasing -index 1 $counts] {
     lappend tiles [lindex $entry 0]
   }
-  lappend gated_nets $gated_net
   foreach tile $tiles {
     set loads [dict get $by_tile $tile]
     if {$tile eq [lindex $tiles 0]} {
@@ -186,7 +238,6 @@ foreach iterm $sinks {
         $load disconnect
         $load connect $copy_net
       }
-      lappend gated_nets $copy_net
       lappend sinks [$copy findITerm [expr {$output eq "GCLK" ? "CLK" : "A"}]]
       incr copies
     }
@@ -200,38 +251,51 @@ foreach iterm $sinks {
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set count [llength $loads]
-    lassign [free_place [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
-    set row [expr {max(0, min($row_last, round(double($y - $row_bottom) / $row_height)))}]
-    $copy setOrient [[lindex $rows $row] getOrient]
-    $copy setLocation [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}] \
-      [expr {$row_bottom + $row * $row_height}]
-    $copy setPlacementStatus PLACED
+    place_on_row $copy [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   }
 }
 puts "clock tree: $copies copies of clock gates and inverters"
 
-# SINKS TO TAPS
+# SINKS TO TILES
+# Registers, clock gates and clock inverters listen on the last rib level of their tile. An SRAM
+# clock gate listens on the inverting SRAM tap of its tile, which the level above drives.
+proc sram_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] eq "NULL"} {
+    return 0
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved 0
+set sram_gates 0
 foreach iterm $sinks {
-  lassign [dict get $taps [tile_of [$iterm getInst]]] register_tap gate_tap
-  set tap_net [expr {[[$iterm getMTerm] getName] in {CLK GATE_N} && [[[$iterm getInst] getMaster] findMTerm GCLK] eq "NULL" ? $register_tap : $gate_tap}]
+  set inst [$iterm getInst]
+  set tile [tile_of $inst]
+  lassign [dict get $tile_nets $tile] leaf_net quarter_net tap_x tap_y
   $iterm disconnect
-  $iterm connect $tap_net
+  if {[sram_gate $inst]} {
+    if {![dict exists $sram_taps $tile]} {
+      dict set sram_taps $tile [branch clock_tap_sram_[string map {, _} $tile] $tap_x $tap_y $quarter_net]
+    }
+    $iterm connect [dict get $sram_taps $tile]
+    incr sram_gates
+  } else {
+    $iterm connect $leaf_net
+  }
   incr moved
 }
-puts "clock tree: [llength $tree_cells] trunk and H-tree buffers, $moved sinks on [dict size $taps] taps"
+puts "clock tree: [llength $tree_cells] spine, rib and tap cells, $moved sinks on [llength $leaf_nets] rib ends,\
+  $sram_gates SRAM clock gates on [dict size $sram_taps] SRAM taps"
 
-set tap_nets {}
-dict for {tile tile_taps} $taps {
-  foreach net $tile_taps {
-    lappend tap_nets [$net getName]
-  }
-}
 set tree_net_names {}
 foreach net $tree_nets {
-  lappend tree_net_names [$net getName]
-}
-set gated_net_names {}
-foreach net $gated_nets {
-  lappend gated_net_names [$net getName]
+  if {$net ni $leaf_nets} {
+    lappend tree_net_names [$net getName]
+  }
 }

@@ -7,20 +7,26 @@ set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal $signal_layers
 
-# TRUNK, H-TREE AND TILE TREES
+# SPINE, RIBS AND THE TREES BELOW
 source [file join [file dirname [info script]] clock_tree.tcl]
 detailed_placement
-set tree_cells [get_cells [concat clock_trunk clock_root clock_h1_* clock_h2_* clock_tap_*]]
+set tree_cells [get_cells {clock_trunk clock_centre clock_spine_* clock_rib_* clock_tap_*}]
 set_dont_touch $tree_cells
 set_dont_touch [get_nets $tree_net_names]
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_net_names fabric_clk] -buf_list $clock_buffers \
+clock_tree_synthesis -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 unset_dont_touch $tree_cells
 unset_dont_touch [get_nets $tree_net_names]
 source [file join [file dirname [info script]] clock_balance.tcl]
-set_dont_touch [get_cells [concat clock_trunk clock_root clock_h1_* clock_h2_* clock_tap_* clock_balance*]]
+set_dont_touch [get_cells {clock_trunk clock_centre clock_spine_* clock_rib_* clock_tap_* clock_balance*}]
 set_dont_touch [get_nets $tree_net_names]
+
+# TRUNK ROUTING RULE
+create_ndr -name $clock_trunk_ndr -width $clock_trunk_ndr_width -spacing $clock_trunk_ndr_spacing
+foreach net $tree_net_names {
+  assign_ndr -ndr $clock_trunk_ndr -net $net
+}
 
 # Port budgets count from the mean arrival at the registers, which the tree has just moved,
 # so the constraints are read again with the tree in place.

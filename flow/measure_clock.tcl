@@ -5,12 +5,8 @@ read_sdc $::env(SDC)
 
 # PARASITICS
 # The SPEF is read after the constraints, since a load set later is timed wrongly until the
-# SPEF is read again.
-set spef $::env(LAYOUT_DIR)/final_slow.spef
-if {![file exists $spef]} {
-  error "measure_clock: no parasitics at $spef"
-}
-
+# SPEF is read again. With CLOCK_PARASITICS=global_route the wires are estimated from the
+# global routes stored in the database instead, for a tree judged before detailed routing.
 proc unannotated_drivers {} {
   sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
@@ -26,8 +22,32 @@ proc unannotated_drivers {} {
   list $count $pins
 }
 
+set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "spef"}]
 lassign [unannotated_drivers] before
-read_spef $spef
+if {$parasitics eq "global_route"} {
+  set spef global_route
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      incr routed
+    }
+  }
+  if {$routed == 0} {
+    error "measure_clock: $::env(FINAL_DB) holds no global routes"
+  }
+  source $::env(LAYER_RC)
+  set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+  estimate_parasitics -global_routing
+} elseif {$parasitics eq "spef"} {
+  set spef $::env(LAYOUT_DIR)/final_slow.spef
+  if {![file exists $spef]} {
+    error "measure_clock: no parasitics at $spef"
+  }
+  read_spef $spef
+} else {
+  error "measure_clock: unknown parasitics '$parasitics'"
+}
 lassign [unannotated_drivers] after pins
 
 # Every driver in the clock network must carry parasitics from the file. The report lists
@@ -59,7 +79,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set sink_file $::env(LAYOUT_DIR)/clock_sinks.txt
+set sink_file [expr {[info exists ::env(CLOCK_SINKS)] ? $::env(CLOCK_SINKS) : "$::env(LAYOUT_DIR)/clock_sinks.txt"}]
 set table [open $sink_file.new w]
 puts $table "parasitics $spef unannotated_before $before unannotated_after $after clock_drivers_unannotated $clock_drivers"
 foreach clock {core_clk fabric_clk} {
@@ -93,3 +113,25 @@ foreach clock {core_clk fabric_clk} {
 }
 close $table
 file rename -force $sink_file.new $sink_file
+
+# CLOCK SLEW
+# The worst transition on any pin of a clock net, for the slew limit of sign-off.
+set worst 0.0
+set worst_pin none
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "measure_clock: clock slew max %.4f ns at %s" $worst $worst_pin]

@@ -93,24 +93,29 @@ set lane_operand {^gen_lane\[\d+\]\.u_lane\.operand}
 set fma_instances {^gen_lane\[\d+\]\.u_lane\.u_fma\.}
 
 # CLOCK TREE
-# Clock wires are estimated as Metal4 per length, which is near what global routes gave. Their
-# layers are left to the router: held to Metal5 and TopMetal1, the short nets between balance
-# buffers stacked vias through the lower layers and overflowed global routing.
 set clock_estimate_layer Metal4         ;# global routes came out near Metal4 per length
 set clock_tree_port core_clk
-set clock_tree_buffer sg13g2_buf_4
 set clock_tree_inverter sg13g2_inv_4
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_2}
-set clock_root_buffer sg13g2_buf_4
+set clock_buffers {sg13g2_buf_4}
+set clock_rib_span 700.0                ;# band rib cells within this of the middle clear the macro there
+set clock_rib_clearance 14.0            ;# band rib below that macro's blockage
+# Spine and rib nets keep twice the spacing on Metal4 to TopMetal1. Global routing takes no
+# layer range for single nets, so a width of eight tracks on Metal3 steers the ribs to Metal5.
+set clock_trunk_ndr clock_trunk
+set clock_trunk_ndr_width {Metal1:Metal2 *1 Metal3 *8 Metal4:TopMetal1 *1}
+set clock_trunk_ndr_spacing {Metal1:Metal3 *1 Metal4:TopMetal1 *2}
 set clock_cluster_size 8                ;# the Liberty fanout limit binds the leaves
 set clock_max_skew 0.30
-set clock_max_slew 0.30
+set clock_max_slew 0.15                ;# spread 0.63 ns on global routes, 0.74 ns with 0.20
 
 set clock_balance_buffer sg13g2_buf_1
 set clock_balance_delay 0.10            ;# one balance buffer, slow corner
 set clock_balance_step 0.06
 set clock_balance_rounds 6
 set sram_clock_lead 0.25                ;# SRAM clock pins lead the register mean
+# The clock tree stage sets the lead on placement estimates, and global routes added 0.05 to
+# 0.13 ns to it in the trials of the spine and rib tree.
+set clock_sram_lead_aim 0.17
 
 # HOLD
 set hold_margin 0.10                    ;# SRAM inputs need it at the fast corner
