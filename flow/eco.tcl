@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
-read_db $::env(LAYOUT_DIR)/6_1_route.odb
+read_db $::env(LAYOUT_DIR)/$::env(ECO_FROM).odb
 set_dont_use [split [string trim [read [open $::env(DONT_USE)]]] \n]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $::env(ECO_SDC)
 source $::env(LAYER_RC)
 set_routing_layers -signal $signal_layers
 set_thread_count $route_threads
@@ -17,9 +17,9 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 } else {
   puts "eco: no ECO stage for this router, the route is passed on as it is"
 }
-puts "eco: [record_new_cells $before 6_1_eco_hold_buffers.txt] cells added"
+puts "eco: [record_new_cells $before $::env(ECO_TO)_hold_buffers.txt] cells added"
 check_placement -verbose
 global_connect
 check_antennas
 
-write_stage 6_1_eco
+write_stage $::env(ECO_TO)

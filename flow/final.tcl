@@ -14,7 +14,11 @@ set antenna_violations [check_antennas]
 puts "final: $antenna_violations antenna violations"
 
 # TIMING ON EXTRACTED WIRES
+# The extraction reaches the timer only through a SPEF file. Without it the stage timed the
+# routed design with no wire load and read +0.031 ns where sign-off read -1.040 ns (R13 trials).
 extract_parasitics -ext_model_file $::env(RC_RULES) {*}$::env(EXTRACT_ARGS)
+write_spef $::env(LAYOUT_DIR)/6_2_final.spef
+read_spef $::env(LAYOUT_DIR)/6_2_final.spef
 puts [format "final: setup slack %.3f ns" [sta::worst_slack -max]]
 puts [format "final: hold slack %.3f ns" [sta::worst_slack -min]]
 report_tns

@@ -186,13 +186,22 @@ $(LAYOUT_DIR)/6_1_route.odb: $(LAYOUT_DIR)/6_1_route.sha
 	$(call layout_stage,6_1_route,route.tcl)
 
 # ECO
-# Timing repair on extracted wires and the last router violations, on the routed database.
-$(LAYOUT_DIR)/6_1_eco.sha: $(LAYOUT_DIR)/6_1_route.odb FORCE
+# Timing repair on extracted wires and the last router violations, on the routed database,
+# first in shift mode and then in functional mode, each in a session of its own. The tree's
+# routed skew between neighbouring scan flip-flops shows only here.
+$(LAYOUT_DIR)/6_1_shift.sha: $(LAYOUT_DIR)/6_1_route.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl $(ECO_HOOK) $(LAYOUT_DONT_USE) $(SHIFT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) \
+	    $(LAYOUT_COMMON),shift eco $(ECO_ROUTE_ARGS))
+
+$(LAYOUT_DIR)/6_1_shift.odb: $(LAYOUT_DIR)/6_1_shift.sha
+	$(call layout_stage,6_1_shift,eco.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)" ECO_FROM=6_1_route ECO_TO=6_1_shift ECO_SDC=$(SHIFT_SDC))
+
+$(LAYOUT_DIR)/6_1_eco.sha: $(LAYOUT_DIR)/6_1_shift.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl $(ECO_HOOK) $(LAYOUT_DONT_USE) $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) \
 	    $(LAYOUT_COMMON),eco $(ECO_ROUTE_ARGS))
 
 $(LAYOUT_DIR)/6_1_eco.odb: $(LAYOUT_DIR)/6_1_eco.sha
-	$(call layout_stage,6_1_eco,eco.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)")
+	$(call layout_stage,6_1_eco,eco.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)" ECO_FROM=6_1_shift ECO_TO=6_1_eco ECO_SDC=$(LAYOUT_SDC))
 
 # FINAL DATABASE, DEF, NETLIST AND GDS
 $(LAYOUT_DIR)/6_2_final.sha: $(LAYOUT_DIR)/6_1_eco.odb FORCE

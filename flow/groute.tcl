@@ -26,11 +26,22 @@ detailed_placement
 global_connect
 
 # The repaired design is routed again from scratch. Overflow left here is counted in the
-# congestion report and left to detailed routing.
-global_route -allow_congestion -congestion_report_file $::env(LAYOUT_DIR)/5_4_congestion.rpt
-set report [open $::env(LAYOUT_DIR)/5_4_congestion.rpt]
-set overflow [regexp -all -line {^violation type:} [read $report]]
-close $report
+# congestion report and left to detailed routing. The router writes that report only when it
+# overflows, and without -allow_congestion it stops on overflow, so a clean return is the proof
+# of none.
+set congestion_file $::env(LAYOUT_DIR)/5_4_congestion.rpt
+file delete $congestion_file
+if {![catch {global_route -congestion_report_file $congestion_file}]} {
+  set overflow 0
+} else {
+  global_route -allow_congestion -congestion_report_file $congestion_file
+  if {![file exists $congestion_file]} {
+    error "global routing overflowed but wrote no congestion report"
+  }
+  set report [open $congestion_file]
+  set overflow [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
 puts "groute: $overflow gcells over capacity after repair"
 estimate_parasitics -global_routing
 

@@ -122,6 +122,37 @@ foreach flop $captures {
   $flop setPlacementStatus PLACED
 }
 
+# PORT BUFFERS
+# Sign-off asks for a buffer at every port that switches. Repair would remove them again, so
+# they are kept from it.
+set before [cell_names]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+# Ports held constant in functional mode (scan ports, test_mode) get theirs by hand.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk fabric_clk}} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] in $port_buffers} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    lappend port_buffers [get_full_name $buffer]
+  }
+}
+puts "placed: [llength $port_buffers] port buffers"
+set_dont_touch [get_cells $port_buffers]
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

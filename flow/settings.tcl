@@ -86,6 +86,7 @@ set place_options {-timing_driven -skip_io}
 # Two free sites right of every cell give the router ways into the pins; with none, the first
 # detailed route left 354,000 violations, with these 252,000 (R11).
 set place_padding {0 2}
+set port_buffer sg13g2_buf_2
 
 # PLACED REPORTS
 set crossbar_start {^gen_bank\[(\d+)\]\.u_bank\.capture}
@@ -120,6 +121,11 @@ set clock_sram_lead_aim 0.17
 # HOLD
 set hold_margin 0.10                    ;# SRAM inputs need it at the fast corner
 set hold_buffer sg13g2_buf_1
+
+# ECO
+# Sign-off's slow corner takes the extraction rules' maximum, about 11 % over the nominal set
+# that the flow extracts with; on the R13 trial layout it read 0.35 ns worse on the worst path.
+set eco_setup_margin 0.35
 
 # ROUTING
 # No layer keeps a share free for detailed routing: shares of 0.30 on Metal2 and 0.25 on
