@@ -1,10 +1,13 @@
 # ROUTED TIMING REPAIR
 # laypnr's own loop: extract, repair setup, hold and limits, route the touched nets again and
-# keep a round only where it gains. Hold keeps the margin of the hold stages.
-repair_routed_timing -hold_margin $::hold_margin \
+# keep a round only where it gains. Hold keeps the margin of the hold stages, setup the ECO's
+# margin, and the limits 15 % for the maximum-RC corner. Rounds go on for any gain: without
+# -all_gains the first round was undone for too little gain at -0.686 ns (R13 trials).
+repair_routed_timing -hold_margin $::hold_margin -setup_margin $::eco_setup_margin -all_gains -more_rounds \
+  -design_args [list -cap_margin 15 -slew_margin 15] \
   -extract_args [list -ext_model_file $::env(RC_RULES) -allow_connection_faults] \
   -route_args $::env(ECO_ROUTE_ARGS)
 
 # LAST MARKERS
 puts "eco: [finish_route] router violations left after finish_route"
-detailed_route -check_only -output_drc $::env(LAYOUT_DIR)/6_1_eco_drc.rpt
+detailed_route -check_only -output_drc $::env(LAYOUT_DIR)/$::env(ECO_TO)_drc.rpt
