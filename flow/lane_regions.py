@@ -89,6 +89,46 @@ def unit_members(layout, nets, patterns):
     return {name: group for name, group in tag.items() if group is not None}
 
 
+def single_bank_registers(path, layout, pattern, bank_pattern):
+    """Registers of the pattern whose logic ends only in one bank's port cells, by bank."""
+    text = open(path).read()
+    body = re.search(r"^NETS\b[^;]*;(.*?)^END NETS", text, re.M | re.S).group(1)
+    outputs = {"X", "Y", "Q", "Q_N", "GCLK"}
+    driven = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
+    for statement in body.split(";"):
+        head = re.match(r"\s*-\s*(\S+)", statement)
+        if not head:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            inst = plain_name(inst)
+            if pin in outputs:
+                driven[inst].append(head.group(1))
+            elif inst != "PIN":
+                loads[head.group(1)].append(inst)
+    found = {}
+    for name in layout.components:
+        if not re.match(pattern, name):
+            continue
+        banks = set()
+        front = list(driven[name])
+        seen = set(front)
+        while front and len(seen) < 5000 and None not in banks:
+            net = front.pop()
+            for inst in loads[net]:
+                if re.match(r"^[A-Za-z]\w*(\[\d+\])?\.", inst):
+                    match = re.match(bank_pattern, inst)
+                    banks.add(int(match.group(1)) if match else None)
+                    continue
+                for following in driven[inst]:
+                    if following not in seen:
+                        seen.add(following)
+                        front.append(following)
+        if len(banks) == 1 and None not in banks and not front:
+            found[name] = banks.pop()
+    return found
+
+
 def snap(value, origin, step):
     return origin + round((value - origin) / step) * step
 
@@ -192,6 +232,11 @@ def main():
     density = number(settings, "lane_density")
     crossbar = crossbar_cells(args.def_file, layout, settings["crossbar_start"])
     crossbar.update(name for name in layout.components if re.match(settings["crossbar_registers"], name))
+    # Registers that feed only one bank, such as its write select, stand in that bank's channel,
+    # since their paths into the falling-edge write registers have half a cycle.
+    bank_registers = single_bank_registers(args.def_file, layout, settings["crossbar_registers"],
+                                           settings["bank_ports"])
+    crossbar.difference_update(bank_registers)
     for name in crossbar:
         if name in groups:
             master = cells[layout.components[name].master]
@@ -261,6 +306,10 @@ def main():
                 match = re.match(port_pattern, component.name)
                 if match and int(match.group(1)) in pair and component.name not in bank_names:
                     members[component.name] = group
+                    count += 1
+            for cell, bank in bank_registers.items():
+                if bank in pair:
+                    members[cell] = group
                     count += 1
             print("%s: %d port cells of banks %d and %d" % (group, count, pair[0], pair[1]))
 

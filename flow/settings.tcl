@@ -67,8 +67,8 @@ set sync_first_stage {_sync\.stage0}
 set lane_instances {^gen_lane\[(\d+)\]\.u_lane\.}
 set lane_density 0.62
 set bank_ports {^gen_bank\[(\d+)\]\.}
-set crossbar_registers {^(u_xbar|u_seq\.u_address_gen|u_core_reset_sync)\.}  ;# selects, and the reset at the centre
-set north_units {u_seq u_sample_in u_divsqrt u_ahb u_est_out}
+set crossbar_registers {^(u_xbar\.|u_seq\.u_address_gen\.|u_core_reset_sync\.|u_ahb\.|u_seq\.host_rdata)}  ;# at the centre
+set north_units {u_seq u_sample_in u_divsqrt u_est_out}
 set south_units {u_interp u_seq.u_registers}
 
 # PLACEMENT
