@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 set before [cell_names]
 repair_timing -hold -hold_margin $hold_margin
 puts "groute: [record_new_cells $before 5_4_groute_hold_buffers.txt] cells added by hold repair"

@@ -125,6 +125,7 @@ set hold_buffer sg13g2_buf_1
 # ECO
 # Sign-off's slow corner takes the extraction rules' maximum, about 11 % over the nominal set
 # that the flow extracts with; on the R13 trial layout it read 0.35 ns worse on the worst path.
+# The repairs after global routing keep the same margin.
 set eco_setup_margin 0.35
 
 # ROUTING

@@ -66,7 +66,9 @@ UTILIZATION_DEF ?= $(LAYOUT_DIR)/4_place.def
 
 utilization: $(UTILIZATION_DEF)
 	$(PYTHON) scripts/utilization.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	    --out $(LAYOUT_DIR)/$(basename $(notdir $<))_# EXIT CRITERION
+	    --out $(LAYOUT_DIR)/$(basename $(notdir $<))_utilization.txt
+
+# EXIT CRITERION
 # No instance outside the approved list in the routed layout or the final netlist, and hold
 # buffers under 2 % of the standard-cell area, in one report.
 exit-criterion: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(APPROVED)
