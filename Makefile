@@ -151,12 +151,13 @@ equiv-final: $(LAYOUT_DIR)/6_2_final.odb
 SIGNOFF_OWN = audit-synth audit-layout check-floorplan check-route equiv-final scan-sim reset-sim \
               exit-criterion clock-report utilization
 SIGNOFF_WHOLE_DIR = $(BUILD)/signoff/whole
+SIGNOFF_RUN_ARGS ?=                     # --record writes the run's figures to runs/signoff.csv
 
 signoff: final views
 	@failed=""; \
 	for target in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_WHOLE_DIR) || failed="$$failed signoff-run"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_WHOLE_DIR) || failed="$$failed signoff-run"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

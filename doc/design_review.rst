@@ -270,3 +270,66 @@ reciprocal or a square root. Run after the change: lint of the unit, the divide 
 bench on the regenerated vectors (2,000 reciprocals and square roots, all passed), the
 model tests, and the block bench, with its figures unchanged (update 7,126 cycles, sample
 7,382, latency 266).
+
+Review of the laid-out block
+----------------------------
+
+The R12 layout, its records and the flow scripts were read once the block was laid out at full
+size. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - Only the lanes had a home. Lanes 0 and 3, the interpolator and the sequencer filled the
+       corners over and under both columns and the channels, so 238 to 458 signal nets had
+       to cross a bank where TopMetal1 is the only upright layer; the router's shorts, the
+       detoured tree nets and most timing misses of R12 followed.
+     - serious
+     - Every unit has a home by the data flow (north corners, south corners, crossbar band,
+       channels), the table stands on the north edge so the lanes fill the span, and the
+       channel fences give way to soft blockages after the first placement pass. The place
+       report counts the nets crossing each bank; global routing counts detoured nets.
+     - R13: 0 gcells over capacity, 0 router violations, routing and antenna pass
+   * - L-2
+     - The uniform H-tree ran its branches over the bank columns, so even its earliest
+       register sat at 3.74 ns, and 819 balance buffers added insertion.
+     - serious
+     - A spine down the span with ribs through the channels and bands, equal paths to 16 rib
+       ends, one build below them; the insertion budget is derived in the floorplan note.
+     - R13 clock report (insertion and spread still over their limits, listed)
+   * - L-3
+     - Global routing ran with no layer adjustment, so detailed routing started with no
+       spare tracks.
+     - minor
+     - None needed: with the crossings gone, global routing ends with no overflow and
+       detailed routing converges to 0 violations in about a minute without adjustments;
+       the congestion map's only hot spot was a channel mouth, where an adjustment would
+       take the capacity that it needs.
+     - R13 global and detailed route
+   * - L-4
+     - The flow's final extraction read -0.033 ns where sign-off read -8.88 ns.
+     - serious
+     - The final stage never gave its extraction to the timer (the router takes it only by
+       a SPEF file), so it timed the routed design with no wire load. It now writes and
+       reads the SPEF; the remaining 0.35 ns (sign-off's maximum-RC slow corner) is kept as
+       margin by the global-route and ECO repairs.
+     - R13 record, flow against sign-off at each corner
+   * - L-5
+     - CI linked build/ to a fixed folder that an earlier run may have filled.
+     - minor
+     - Each CI run makes an empty folder of its own and prints the time of the test command.
+     - CI on the final commit
+   * - L-6
+     - Operand source 7 read as 0 in the instruction set, gave the lane's last bank capture
+       in the RTL and was refused by the model.
+     - serious
+     - The instruction set says the operand reads as +0.0; the RTL takes the broadcast bus
+       with no source selected and the model returns +0.0 (a change after freeze).
+     - model test of operand sources, the reserved-source case of the bench's ahb run
