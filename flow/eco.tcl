@@ -17,7 +17,21 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 } else {
   puts "eco: no ECO stage for this router, the route is passed on as it is"
 }
-puts "eco: [record_new_cells $before $::env(ECO_TO)_hold_buffers.txt] cells added"
+# Fill and decap cells that the repair lays again, and antenna diodes, are new cells too, but
+# no hold buffers.
+set added {}
+foreach name [dict keys [cell_names]] {
+  if {![dict exists $before $name]} {
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {![string match *_fill_* $master] && ![string match *_decap_* $master] && $master ne $antenna_diode} {
+      lappend added $name
+    }
+  }
+}
+set list [open $::env(LAYOUT_DIR)/$::env(ECO_TO)_hold_buffers.txt w]
+puts $list [join [lsort $added] \n]
+close $list
+puts "eco: [llength $added] cells added"
 check_placement -verbose
 global_connect
 check_antennas
