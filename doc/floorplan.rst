@@ -3,8 +3,8 @@ Floorplan and placement
 
 ``kf_observer`` is laid out as one flat level. The eight covariance banks stand in two
 columns against the west and east edges of the core, the four FMA lanes lie between the
-columns, the three map macros run along the south edge and the schedule table sits in the
-north band under the register port. The flow's settings are in ``flow/settings.tcl``, and
+columns, the three map macros run along the south edge and the schedule table stands on the
+north edge over the east column. The flow's settings are in ``flow/settings.tcl``, and
 ``make floorplan``, ``make power-grid``, ``make scan-swap`` and ``make place`` build the
 stages in ``build/layout``. ``make place-report`` writes the placed figures below,
 ``make check-floorplan`` holds the placed layout to the targets of this note, and
@@ -121,7 +121,7 @@ orientation from the pin edge and writes the placement.
      - centred on the south edge, pin edges on a row boundary, MX
    * - schedule table (``RM_IHPSG13_1P_256x48_c2_bm_bist``)
      - 596.48 x 118.78 um
-     - centred in the north band, R0
+     - one halo under the north edge, centred over the east column, R0
 
 Bank ``b`` sits in column ``b // 4`` (0 west) and row ``b % 4`` from the north. Rows 0 and
 2 are R0 and rows 1 and 3 MX, so each pair faces one channel, and the two home banks of
@@ -251,42 +251,50 @@ The four-lane netlist gives five chains of 2,229 and three of 2,228 flip-flops.
 Placement regions
 -----------------
 
-``flow/lane_regions.py`` draws three kinds of region from the placed macros and the
-netlist. The global placer uses them, and the groups are dissolved before legalization,
-because the legalizer treats any region as a fence and drove other cells up to 900 um out
-of them on the eight-lane runs. The outlines stay in the database for the reports.
+Every unit has a home from the data flow, and ``flow/lane_regions.py`` draws it as a region
+from the placed macros and the netlist. A unit's members are its registers by name and the
+cells whose named neighbours all belong to it, since synthesis names only the registers.
 
-Once the groups are dissolved, a second global placement goes on from where the cells stand,
-without the regions, and the scan chains are stitched after it. In the R12 trials it took the
-placed wire length from 9.75 to 7.36 m by the placer's count, with the crossbar's longest
-route, the crossbar slack and the lanes' and channels' fill unchanged (place report), and the
-router's estimate of a first detailed route of the placed design from 195,432 violations to
-17,306. The regions keep the lanes where they are drawn; the second pass shortens what they
-stretched. Before it, the post-tree repair's own re-placement had given the same kind of gain
-in R11 (wire −12.1 %) and was put back for setup on the R12 grid, so that the route after
-the tree started from 319,529 violations in place of 117,200.
+.. list-table::
+   :header-rows: 1
 
-Crossbar band. The AND-OR selects of the lane operands and of the broadcast bus are the
-cells that capture registers of two or more banks reach without passing a register (3,819
-cells, 36,705 um² in this netlist). They get a suggested region across the span between
-the columns, centred on the middle line of the columns, sized at 62 %. Left free, the
-placer drew them towards the interpolator at the south edge, and the route from a bank in
-the north-east to lane 0 ran through them, 4.6 mm long.
+   * - region
+     - units
+     - reason
+   * - lane ``l``, one box across the span
+     - ``gen_lane[l]``
+     - level with its home banks; lanes 1 and 2 next to the crossbar band, 0 and 3 beyond
+       them, each with its share of the span
+   * - crossbar band, on the middle line of the columns
+     - the AND-OR selects that captures of two or more banks reach, the crossbar's and the
+       address generator's registers, the reset synchronizer, the register port and the host
+       read register
+     - every bit ``i`` of every bank is equally far; every bank channel and read source is
+       within reach of the centre
+   * - north corners, over both columns round the table
+     - sequencer, sample input, divide unit, estimate output
+     - partners in the north band and the span, next to the sample and estimate pins
+   * - south corners, over the maps
+     - interpolator, the sensor and grid registers (``u_seq.u_registers``)
+     - the interpolator reads the maps and these registers; no unit is split between a north
+       and a south corner
+   * - pin channels (fences)
+     - each bank's named port cells, and request registers whose logic ends in that bank
+     - next to the pins; the write paths have half a cycle
 
-The BWRITE value register of the crossbar (``u_xbar.bwrite_value``, 32 flip-flops) is placed
-in the band as well. It drives the write data of all eight banks, and the banks' falling-edge
-input registers take it half a cycle later. Left free, it was placed next to the sample input
-unit in the north-west corner, and its repeater chain to the east column ran round the south
-of the core (about 4 mm along the path, -0.494 ns). From the band every bank channel is
-within 1.4 mm. The banks' own copies of the host word need no region, because the channel
-fences already hold them next to their banks.
+Over a bank only TopMetal1 runs north-south, so the place report counts, for each bank, the
+signal nets with pins both north and south of it within its x range. In R12 these were 238 to
+458 a bank, more than the roughly 200 TopMetal1 tracks left over a bank by the straps, and the
+global router sent 571 nets round the east column. With the homes above they are 117 to 204
+(R13 place report), and global routing ends with no overflow. The global-route stage also
+counts nets whose route is over twice their pins' half perimeter and 200 um longer.
 
-Lanes. A lane's members are its registers by name and the cells whose named neighbours
-all belong to that lane, since synthesis names only the registers. Lane ``l`` lies level
-with bank row ``l``, between its two home banks. Lanes 1 and 2 fill the span above and below
-the crossbar band at 62 %. Lanes 0 and 3 fill the span beyond them, up to the schedule
-table's halo in the north and the maps' halo in the south, and take what they still lack
-from the corners over and under both columns, next to the span. All are suggested regions.
+The global placer uses the regions once. The legalizer treats any region as a fence, so the
+groups are dissolved after the first pass; the channel cells are then held, soft blockages
+over the channels keep other cells out of them, and a second global placement goes on from
+where the cells stand without the regions. Kept to the end, the fences made the legalizer push
+the buffers that repair puts on the capture nets out of the channels onto the rows over the
+banks (a capture net of bank 0 ran 2,146 um to a buffer 153 um away).
 
 .. list-table::
    :header-rows: 1
@@ -294,42 +302,46 @@ from the corners over and under both columns, next to the span. All are suggeste
    * - region
      - cells
      - region
-     - boxes
+     - fill after placement
      - y range
-   * - crossbar
-     - 36,705 um²
-     - 65,986 um²
-     - 1
-     - 896 to 956 um
+   * - crossbar band
+     - 66,821 um²
+     - 108,171 um²
+     - 66.0 %
+     - 881 to 979 um
    * - lane 0
-     - 257,420 um²
-     - 415,619 um²
-     - 3
-     - 1,307 to 1,720 um
+     - 258,692 um²
+     - 411,882 um²
+     - 66.6 %
+     - 1,353 to 1,727 um
    * - lane 1
-     - 305,148 um²
-     - 494,896 um²
-     - 1
-     - 956 to 1,410 um
+     - 257,244 um²
+     - 411,882 um²
+     - 67.6 %
+     - 979 to 1,353 um
    * - lane 2
-     - 258,597 um²
-     - 420,661 um²
-     - 1
-     - 510 to 896 um
+     - 257,429 um²
+     - 411,882 um²
+     - 67.6 %
+     - 507 to 881 um
    * - lane 3
-     - 257,570 um²
-     - 416,764 um²
-     - 3
-     - 134 to 545 um
+     - 258,752 um²
+     - 411,882 um²
+     - 65.9 %
+     - 134 to 507 um
+   * - north corners
+     - 310,743 um²
+     - 594,347 um²
+     - 69.2 %
+     - 1,311 to 1,727 um
+   * - south corners
+     - 474,602 um²
+     - 685,771 um²
+     - 69.0 %
+     - 134 to 549 um
 
-Lane 1 comes out larger, probably because the member search gives it more of the logic that
-the lanes share. That was not traced.
-
-Channel fences. Each pin channel is an exclusive region for the registered cells of its
-two banks (286 cells a channel, captures, input registers and clock gates). Left open, the
-channels filled to 91 % with sequencer, sample-input and broadcast logic, whose wires then
-crossed the column over the macros, and the capture flip-flops were pushed up to 95 um
-from their pins.
+The cell areas are those of the member search on the scan-swapped netlist, the fills those of
+the R13 place report. The channels end 40 to 44 % full.
 
 Placement
 ---------
@@ -340,10 +352,13 @@ The placement stage runs:
 2. the SRAM capture flip-flops (the one that each ``A_DOUT`` drives) put at their pins, in
    the two rows next to the pin-edge halo, alternately by bit, and held through global
    placement
-3. timing-driven global placement at a density of 0.66
+3. global placement for wire length at a density of 0.60 with the regions, then the channel
+   cells held, soft blockages over the channels and a second pass without the regions
 4. the scan chains
-5. ``repair_design``, then ``repair_timing`` for setup, with the placement wire estimate
-6. detailed placement, ``check_placement`` and the grid check
+5. a ``sg13g2_buf_2`` on every switching port, kept from repair, since sign-off wants a
+   buffer at each port
+6. ``repair_design``, then ``repair_timing`` for setup, with the placement wire estimate
+7. detailed placement, ``check_placement`` and the grid check
 
 Timing uses ``constraints/func.sdc`` (5 % derates, setup uncertainty 0.194 ns) at the
 slow corner with estimated parasitics.
@@ -638,20 +653,12 @@ into wider corners over the columns, and global routing overflowed. That is why 
 Open items
 ----------
 
-* Without a region the sequencer's issue state (``head``, ``queue``, ``loop_body``) is placed
-  in the south-east corner with its host registers, about 1.9 mm in x and y from the table in
-  the north band. In the run before the BWRITE change the same state was split between the north-east
-  corner and the south edge, and ``u_seq.head`` to ``u_seq.head`` failed by 0.912 ns through
-  chains of repeaters. Timing now closes by 62 ps, so a small change of the netlist can split
-  it again. A region that fits the whole sequencer has not been found.
-
-* The longest crossbar route is 2,654 um against 2,000 um. The longest routes all end in
-  lane 0, whose region has to reach round the ends of the columns and starts 350 um north
-  of the band.
-* Global routing overflows almost only over the west column (vertical), and hardly over the
-  east one. The cause is not found yet. In the first four-lane run, with open channels, the
-  nets seen there came from the sequencer, the sample input unit and the interpolator.
-* 179 of the 512 bank capture flip-flops end more than 20 um from their pins after
-  legalization, though none is beyond 35 um. Their SRAM read paths still pass.
+* The longest crossbar route is 2,108 um against 2,000 um (R13 place report), from the
+  captures at the east end of bank 7 to lanes 0 and 3 at the top and bottom of the span,
+  with 2.46 ns of setup slack.
+* Bank 1 and 2 still have about 200 signal nets crossing them, near the TopMetal1 tracks left
+  over a bank; detailed routing closes on R13, but a larger netlist change may not.
+* The global-route count of detoured nets (about 21,000, 2,800 of them clock nets) uses a
+  loose criterion and has not been broken down by cause.
 * The floorplan and scan check (``scripts/check_floorplan.py``) does not check the
   lockup latch's clock pin or chain wire length.

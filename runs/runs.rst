@@ -120,6 +120,18 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 63 after repair
      - 253 router violations
      - 1,828,266
+   * - R13, unit homes, spine tree, routed ECO
+     - 063672b (layout files of 999de01), RTL of 5235f05
+     - whole sign-off on the routed, filled GDS
+     - +0.135 (routed, with wire load); sign-off −0.123
+     - 0.00 (routed)
+     - +0.104 (routed); sign-off met in both modes
+     - 0, proved by a route without overflow allowed
+     - 0 router violations, 0 DRC markers
+     - 1,823,120
+
+Routed figures up to R12 came from a final stage that timed the design without its wire load
+(see the R13 record); they read far better than sign-off did.
 
 Synthesis cell areas come from the synthesis report; placement rows give the synthesized
 standard-cell area the placement started from (R02 and R03 rounded, from their reports).
@@ -132,3 +144,6 @@ Records:
 * R11: ``r11_routability.rst``, placement trials, cell padding, narrower straps, the ECO stage
 * R12: ``r12_route.rst``, Metal5 straps of the SRAMs' own, the second placement pass, the
   route that nearly closes, and the whole sign-off run on it
+* R13: ``r13_closure.rst``, a home for every unit, the spine and rib clock tree, the flow
+  faults that hid the wire load and the overflow, and the whole sign-off run of the closing
+  layout
