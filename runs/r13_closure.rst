@@ -291,3 +291,10 @@ stands over bank 0, the ``core_clk`` insertion and spread with the SRAM lead jus
 window, and the crossbar's longest route. The clock report counts registers and SRAM pins; the
 clock gates and the lockup latch that the issue names are not yet among its sinks. None of
 these was attempted three times with a different remedy, so none is closed as missed.
+
+A last trial raised the repairs' setup margin from 0.35 to 0.50 ns: the flow's final stage read
+-0.096 ns in place of +0.135 ns, so the margin stays at 0.35 ns. ``make test`` passed on the
+clone of commit adb2169 with the closing build (pytest 237 passed and 6 listed misses, unit
+benches, design, bench, mutants and coverage, early sign-off, route check, audits, both
+equivalence proofs, scan shift and reset simulations).
+
