@@ -287,9 +287,10 @@ list mended (commit ff117b1) it passes on the same layout at 1.237 %.
 
 What stays open, each in ``signoff/pending``: setup at the slow corner on three half-cycle
 paths, clock slew on four capture clock pins of bank 1 (the capture clock gates of banks 0 and 1
-and one copy of each stand on the rows over bank 0, y 1,311 to 1,319 um, after the tree stage
-placed the copies at the middle of their tiles' registers, so their leaf nets cross the bank;
-found after the closing run, not yet mended), the ``core_clk`` insertion and spread with the SRAM lead just under its
+and one copy of each stand on the rows over bank 0, y 1,311 to 1,319 um, so their leaf nets
+cross the bank; a trial after the closing run that kept registers over a bank out of the
+channel rib's tiles left the gates where they were, with insertion 3.31 ns and spread
+0.77 ns, so the cause, the tree stage's placement or the legalizer, is not settled), the ``core_clk`` insertion and spread with the SRAM lead just under its
 window, and the crossbar's longest route. The clock report counts registers and SRAM pins; the
 clock gates and the lockup latch that the issue names are not yet among its sinks. None of
 these was attempted three times with a different remedy, so none is closed as missed.
