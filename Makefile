@@ -159,5 +159,6 @@ signoff: final views
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_WHOLE_DIR) || failed="$$failed signoff-run"; \
+	$(MAKE) --no-print-directory model-comparison || failed="$$failed model-comparison"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

@@ -29,7 +29,7 @@ define view_session
 	test $$status -eq 0
 endef
 
-.PHONY: spef clock-report hold-share utilization views exit-criterion
+.PHONY: spef clock-report hold-share utilization views exit-criterion model-comparison
 
 # PARASITICS
 spef: $(SPEF_FILES)
@@ -176,3 +176,12 @@ $(VIEW_LIST): $(VIEW_FILES)
 	   done; } > $@.new
 	@mv -f $@.new $@
 	@cat $@
+
+# MODEL AGAINST SIGN-OFF
+# After the whole sign-off run: each timing model's arcs and insertion delay against sign-off's
+# slacks and mean clock arrival of the same layout, at every corner.
+model-comparison: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kf_observer_$(LIBERTY_$(corner))_summary.txt)
+	$(PYTHON) flow/compare_model.py --signoff $(SIGNOFF_WHOLE_DIR) \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(LIBERTY_$(corner))=$(VIEWS_DIR)/kf_observer_$(LIBERTY_$(corner))_summary.txt) \
+	    --out $(LAYOUT_DIR)/model_comparison.txt > /dev/null
+	@echo "model comparison: $(LAYOUT_DIR)/model_comparison.txt"
