@@ -108,7 +108,7 @@ include tools/netsim.mk
 SIGNOFF_CONFIG = signoff/kf_observer.toml
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-python test-unit signoff-function signoff-early audit-place audit-layout equiv-final signoff
+.PHONY: test test-python test-unit signoff-function signoff-early audit-place audit-layout equiv-final signoff drc-extra-rules
 
 # The flow runs at full size through detailed routing. The route check fails on a router
 # violation or negative slack that signoff/pending does not list, and the last netlist of the
@@ -152,6 +152,11 @@ SIGNOFF_OWN = audit-synth audit-layout check-floorplan check-route equiv-final s
               exit-criterion clock-report utilization
 SIGNOFF_WHOLE_DIR = $(BUILD)/signoff/whole
 SIGNOFF_RUN_ARGS ?=                     # --record writes the run's figures to runs/signoff.csv
+
+# The DRC with the kit's extra rules, which everyday runs leave out for its time (over an hour),
+# once on a release's layout.
+drc-extra-rules: final
+	signoff run signoff/kf_observer_extra_rules.toml --only drc --out $(BUILD)/signoff/extra_rules
 
 signoff: final views
 	@failed=""; \
