@@ -3,6 +3,10 @@
 # keep a round only where it gains. Hold keeps the margin of the hold stages, setup the ECO's
 # margin, and the limits 15 % for the maximum-RC corner. Rounds go on for any gain: without
 # -all_gains the first round was undone for too little gain at -0.686 ns (R13 trials).
+# The repair weighs area against slack. The R13 ECO stopped at +0.103 ns of its 0.35 ns aim with
+# 40 % of the core free, its rounds marked as gaining less than their area: area counts for
+# little here, so it may spend 20 % of area per period, in more rounds.
+set_opt_config -area_per_period 20 -effort high
 repair_routed_timing -hold_margin $::hold_margin -setup_margin $::eco_setup_margin -all_gains -more_rounds \
   -design_args [list -cap_margin 15 -slew_margin 15] \
   -extract_args [list -ext_model_file $::env(RC_RULES) -allow_connection_faults] \
