@@ -1,8 +1,13 @@
 # CLOCK BALANCE
 # Sourced by the clock tree stage after the tree builder has made the trees below the rib ends.
-# Each rib end and each SRAM clock gate is a unit, with the mean clock arrival of the registers and
-# macros that it reaches. The SRAM clock gates are brought to lead the register mean by the SRAM
-# lead.
+# Each rib end, each SRAM clock gate and each clock inverter of the design is a unit, with the mean
+# clock arrival of the registers and macros that it reaches. The SRAM clock gates are brought to
+# lead the register mean by the SRAM lead. The clock inverters feed the falling-edge registers,
+# most of them the SRAM write registers, whose half-cycle paths from the crossbar and the host
+# registers missed setup by up to 0.10 ns at the end of the flow (R14 trials), while the registers
+# behind them came 0.3 to 0.4 ns before the register mean, the early end of the spread (R13
+# pending). They are brought to the register mean; the paths from them to the SRAMs had 2.8 ns
+# and more to spare.
 proc clock_cell_output {inst} {
   set master [$inst getMaster]
   if {[$master findMTerm GCLK] ne "NULL"} {
@@ -50,6 +55,42 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# A clock inverter of the design (one of the copies of the inverter that gives the falling-edge
+# registers their clock), told from logic inverters by a tree cell driving its input.
+proc clock_inverter {inst} {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {![string match *_inv_* [$master getName]] || [string match clock_* $name] || [string match clkbuf_* $name]} {
+    return 0
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+      return [expr {[string match clkbuf_* $driver] || [string match clock_* $driver]}]
+    }
+  }
+  return 0
+}
+
+# The design's clock inverters, and the builder's clones of them, come at the smallest drive and
+# drive the builder's tree of their tile: they take the tree's inverter, and are kept from repair
+# (R14 trials: 0.53 ns of slew behind an sg13g2_inv_1 copy on the routed tree).
+set clock_inverters {}
+set tree_inverter_master [[ord::get_db] findMaster $clock_tree_inverter]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[clock_inverter $inst]} {
+    if {[[$inst getMaster] getName] ne $clock_tree_inverter} {
+      $inst swapMaster $tree_inverter_master
+    }
+    lappend clock_inverters [$inst getName]
+  }
+}
+puts "clock balance: [llength $clock_inverters] clock inverters take $clock_tree_inverter"
+
 # UNITS
 set block [ord::get_db_block]
 set half_period [expr {[get_property [get_clocks $clock_tree_port] period] / 2.0}]
@@ -58,6 +99,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^clock_rib_\d+_\d+_\d+$} $name]} {
     dict set units $name [list $name/A [unit_sinks [[$inst findITerm Y] getNet]] register]
+  } elseif {[clock_inverter $inst]} {
+    dict set units $name [list $name/A [unit_sinks [[$inst findITerm Y] getNet] 1] falling]
   } elseif {[string match clock_tap_sram_* $name]} {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {![$iterm isOutputSignal]} {
@@ -94,13 +137,19 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   }
   set inserted 0
   set sram_means {}
+  set falling_means {}
   dict for {name unit} $units {
     lassign $unit input pins kind
-    if {$kind ne "sram"} {
+    if {$kind eq "register"} {
       continue
     }
-    lappend sram_means [dict get $means $name]
-    set deficit [expr {$register_mean - $clock_sram_lead_aim - [dict get $means $name]}]
+    if {$kind eq "sram"} {
+      lappend sram_means [dict get $means $name]
+      set deficit [expr {$register_mean - $clock_sram_lead_aim - [dict get $means $name]}]
+    } else {
+      lappend falling_means [dict get $means $name]
+      set deficit [expr {$register_mean - [dict get $means $name]}]
+    }
     if {$deficit < $clock_balance_step} {
       continue
     }
@@ -113,8 +162,13 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       incr inserted
     }
   }
-  puts [format "clock balance: round %d, SRAM gates from %.3f to %.3f ns, register mean %.3f ns, %d buffers" \
-    $round [tcl::mathfunc::min {*}$sram_means] [tcl::mathfunc::max {*}$sram_means] $register_mean $inserted]
+  if {[llength $sram_means] == 0 || [llength $falling_means] == 0} {
+    error "clock balance: [llength $sram_means] SRAM gates and [llength $falling_means] falling-edge units found"
+  }
+  puts [format "clock balance: round %d, SRAM gates from %.3f to %.3f ns, %d falling-edge units from %.3f to %.3f ns,\
+    register mean %.3f ns, %d buffers" $round [tcl::mathfunc::min {*}$sram_means] [tcl::mathfunc::max {*}$sram_means] \
+    [llength $falling_means] [tcl::mathfunc::min {*}$falling_means] [tcl::mathfunc::max {*}$falling_means] \
+    $register_mean $inserted]
   incr added $inserted
   if {$inserted == 0} {
     break

@@ -108,6 +108,8 @@ set clock_trunk_ndr_spacing {Metal1:Metal3 *1 Metal4:TopMetal1 *2}
 set clock_cluster_size 8                ;# the Liberty fanout limit binds the leaves
 set clock_max_skew 0.30
 set clock_max_slew 0.15                ;# spread 0.63 ns on global routes, 0.74 ns with 0.20
+set clock_leaf_home_distance 30.0      ;# a leaf buffer farther than this from its sinks' centre goes there
+set fabric_clock_root_cell sg13g2_buf_4 ;# the one cell on the fabric_clk port
 
 set clock_balance_buffer sg13g2_buf_1
 set clock_balance_delay 0.10            ;# one balance buffer, slow corner
