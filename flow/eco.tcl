@@ -18,20 +18,33 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   puts "eco: no ECO stage for this router, the route is passed on as it is"
 }
 # Fill and decap cells that the repair lays again, and antenna diodes, are new cells too, but
-# no hold buffers.
+# no hold buffers. The routed repair mends setup, hold and limits in one command, so the new
+# cells are told apart by the names that the repair gives them: hold repair names its buffers
+# hold*, while setup repair's rebuffer*, split* and the like go to a list of their own. Up to
+# R14 both went to the hold list, which put 4,012 setup buffers into the hold-buffer share.
 set added {}
+set repaired {}
 foreach name [dict keys [cell_names]] {
   if {![dict exists $before $name]} {
     set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
-    if {![string match *_fill_* $master] && ![string match *_decap_* $master] && $master ne $antenna_diode} {
+    if {[string match *_fill_* $master] || [string match *_decap_* $master] || $master eq $antenna_diode} {
+      continue
+    }
+    if {[string match hold* $name]} {
       lappend added $name
+    } else {
+      lappend repaired $name
     }
   }
 }
 set list [open $::env(LAYOUT_DIR)/$::env(ECO_TO)_hold_buffers.txt w]
 puts $list [join [lsort $added] \n]
 close $list
-puts "eco: [llength $added] cells added"
+set list [open $::env(LAYOUT_DIR)/$::env(ECO_TO)_repair_cells.txt w]
+puts $list [join [lsort $repaired] \n]
+close $list
+puts "eco: [llength $repaired] cells added by setup and limit repair"
+puts "eco: [llength $added] cells added by hold repair"
 check_placement -verbose
 global_connect
 check_antennas
