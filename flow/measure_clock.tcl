@@ -68,7 +68,7 @@ foreach name $pins {
 }
 
 # SINKS
-# A sink is a register or macro clock pin. Its arrival is the late one, with the constraints'
+# A sink is a register, macro or clock gate clock pin. Its arrival is the late one, with the constraints'
 # derates, of the transition that the triggering source edge gives at the pin, counted from that
 # edge. Both clocks are created without a waveform, so they fall at half period.
 set block [ord::get_db_block]
@@ -108,6 +108,35 @@ foreach clock {core_clk fabric_clk} {
       set arrival [expr {[lindex $arrivals 0] - $time}]
       puts $table [format "sink %s %s %s %.4f %s" $clock $kind $edge $arrival $name]
     }
+  }
+  # Clock gates are sinks too: the clock pin of each integrated gate, with the arrival of the
+  # source edge that makes it rise.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+      continue
+    }
+    set name "[string map {\\ {}} [$inst getName]]/CLK"
+    set pin [get_pins $name]
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
+    if {[dict exists $seen $name]} {
+      error "measure_clock: $name is listed twice"
+    }
+    dict set seen $name 1
+    sta::with_output_to_variable text { report_arrival -digits 4 $pin }
+    set found {}
+    foreach symbol {{\^} v} edge {rise fall} time [list 0.0 [expr {$period / 2.0}]] {
+      if {[regexp -line [format {\(%s %s\) r (\S+):(\S+) f} $clock $symbol] $text -> rise_min rise_max] \
+          && $rise_max ne "---"} {
+        lappend found [list $edge [expr {$rise_max - $time}]]
+      }
+    }
+    if {[llength $found] != 1} {
+      error "measure_clock: $name has [llength $found] source edges that make it rise"
+    }
+    lassign [lindex $found 0] edge arrival
+    puts $table [format "sink %s gate %s %.4f %s" $clock $edge $arrival $name]
   }
   puts "measure_clock: $clock has [dict size $seen] sinks"
 }

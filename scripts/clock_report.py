@@ -4,8 +4,8 @@ import math
 import sys
 
 # LIMITS
-# The insertion delay and spread limits of core_clk are the specification's, over every register
-# and SRAM clock pin. The SRAM read budget assumes that the SRAM clock pins lead the register
+# The insertion delay and spread limits of core_clk are the specification's, over every register,
+# SRAM and clock gate clock pin (the lockup latch is among the registers). The SRAM read budget assumes that the SRAM clock pins lead the register
 # mean by 0.2 to 0.3 ns, so a lead outside that window fails too.
 INSERTION_LIMIT = 3.0
 INSERTION_AIM = 2.6
@@ -37,7 +37,7 @@ def read_sinks(path):
                     raise ReportError("%s: unreadable parasitics line" % where)
             elif words[0] == "clock" and len(words) == 4 and words[2] == "period":
                 periods[words[1]] = float(words[3])
-            elif words[0] == "sink" and len(words) == 6 and words[2] in ("register", "sram") \
+            elif words[0] == "sink" and len(words) == 6 and words[2] in ("register", "sram", "gate") \
                     and words[3] in ("rise", "fall"):
                 clock, kind, edge, arrival, pin = words[1:]
                 if clock not in periods:
@@ -94,26 +94,30 @@ def judge(parasitics, periods, sinks, args):
         members = sinks.get(clock, {})
         registers = [value for kind, _, value in members.values() if kind == "register"]
         srams = [value for kind, _, value in members.values() if kind == "sram"]
+        gates = [value for kind, _, value in members.values() if kind == "gate"]
         falling = sum(1 for _, edge, _ in members.values() if edge == "fall")
-        lines.append("%s sinks %d registers %d srams %d falling_edge %d"
-                     % (clock, len(members), len(registers), len(srams), falling))
+        lines.append("%s sinks %d registers %d srams %d gates %d falling_edge %d"
+                     % (clock, len(members), len(registers), len(srams), len(gates), falling))
         if not registers:
             misses.append("%s: no register sinks" % clock)
         if len(srams) != srams_expected:
             misses.append("%s: %d SRAM clock pins, expected %d" % (clock, len(srams), srams_expected))
-        for label, values in (("registers", registers), ("srams", srams)):
+        for label, values in (("registers", registers), ("srams", srams), ("gates", gates)):
             if values:
                 lines.append("%s %s_ns min %.3f mean %.3f max %.3f" % ((clock, label) + spread_of(values)))
         if not members:
             continue
 
-        every = registers + srams
+        every = registers + srams + gates
         insertion = max(every)
         spread = insertion - min(every)
         if clock == "core_clk":
             lines.append("%s insertion_ns %.3f limit %.3f aim %.1f" % (clock, insertion, args.insertion_limit,
                                                                        INSERTION_AIM))
             lines.append("%s spread_ns %.3f limit %.3f aim %.1f" % (clock, spread, args.spread_limit, SPREAD_AIM))
+            if gates and registers + srams:
+                # for reading only: the spread at the registers and SRAMs, without the gates
+                lines.append("%s spread_without_gates_ns %.3f" % (clock, max(registers + srams) - min(registers + srams)))
             if insertion > args.insertion_limit:
                 misses.append("%s: insertion delay %.3f ns over %.3f ns" % (clock, insertion, args.insertion_limit))
             if spread > args.spread_limit:

@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "scripts" / "clock_report.py"
 
 
-def table(registers=(2.50, 2.60, 2.70, 2.64), srams=(2.36,) * 12, fabric=(1.00, 1.10),
+def table(registers=(2.50, 2.60, 2.70, 2.64), srams=(2.36,) * 12, fabric=(1.00, 1.10), gates=(2.40,),
           parasitics="parasitics final_slow.spef unannotated_before 900 unannotated_after 12 clock_drivers_unannotated 0"):
     """A sink table as measure_clock.tcl writes it: register mean 2.61 ns, SRAM lead 0.25 ns."""
     lines = [parasitics] if parasitics else []
@@ -18,6 +18,8 @@ def table(registers=(2.50, 2.60, 2.70, 2.64), srams=(2.36,) * 12, fabric=(1.00, 
         lines.append("sink core_clk register %s %.4f gen_lane[0].u_lane.operand[%d]$_DFF_P_/CLK" % (edge, arrival, index))
     for index, arrival in enumerate(srams):
         lines.append("sink core_clk sram rise %.4f gen_bank[%d].u_bank.u_sram.u_macro/A_CLK" % (arrival, index))
+    for index, arrival in enumerate(gates):
+        lines.append("sink core_clk gate rise %.4f gen_lane[%d].u_lane.u_clock_gate.u_cell/CLK" % (arrival, index))
     lines.append("clock fabric_clk period 10.000000")
     for index, arrival in enumerate(fabric):
         lines.append("sink fabric_clk register rise %.4f u_ahb.held_wdata[%d]$_DFFE_PP_/CLK" % (arrival, index))
@@ -44,7 +46,7 @@ def figure(stdout, clock, name):
 def test_tree_within_limits_passes(tmp_path):
     result = run(tmp_path, table())
     assert result.returncode == 0, result.stdout
-    assert figure(result.stdout, "core_clk", "sinks") == ["16", "registers", "4", "srams", "12", "falling_edge", "1"]
+    assert figure(result.stdout, "core_clk", "sinks") == ["17", "registers", "4", "srams", "12", "gates", "1", "falling_edge", "1"]
     assert figure(result.stdout, "core_clk", "insertion_ns")[0] == "2.700"
     assert figure(result.stdout, "core_clk", "spread_ns")[0] == "0.340"
     assert figure(result.stdout, "core_clk", "sram_lead_ns")[0] == "0.250"
@@ -148,3 +150,16 @@ def test_limit_looser_than_the_specification_is_refused(tmp_path, options):
     result = run(tmp_path, table(), *options)
     assert result.returncode == 2
     assert "specification" in result.stderr or "not inside" in result.stderr
+
+
+def test_early_clock_gate_widens_the_spread(tmp_path):
+    result = run(tmp_path, table(gates=(2.05,)))
+    assert result.returncode == 1
+    assert "miss core_clk: spread 0.650 ns over 0.600 ns" in result.stdout
+    assert figure(result.stdout, "core_clk", "gates_ns") == ["min", "2.050", "mean", "2.050", "max", "2.050"]
+
+
+def test_late_clock_gate_sets_the_insertion_delay(tmp_path):
+    result = run(tmp_path, table(gates=(3.05,)))
+    assert result.returncode == 1
+    assert "miss core_clk: insertion delay 3.050 ns over 3.000 ns" in result.stdout
