@@ -10,7 +10,10 @@ lines of its timing table), each arc gives the slack that the SoC would see at t
   output setup  period + reference latency - output delay max - setup uncertainty - arc max
   output hold   arc min - (reference latency - output delay min) - hold uncertainty
 
-and sign-off's own worst slack of the same group and check stands beside it. The insertion
+and sign-off's own worst slack of the same group and check stands beside it. Sign-off's table
+gives each endpoint its worst path only: an output group's figure is exact, while an input
+group's is the worst over the endpoints whose worst path starts in it, and a group that starts
+no endpoint's worst path has none. The insertion
 delay of each clock in the model stands beside sign-off's mean clock arrival. The models carry
 no timing derate and no reconvergence credit, so the differences are what the SoC's timing of
 the model leaves out. A file, table or line that cannot be read stops the script.
@@ -145,7 +148,7 @@ def compare_corner(corner, summary_path, table_path, mean_arrival):
         slacks = table["slack"].get((direction, check, group))
         if not slacks:
             rows.append((corner, group, "%s %s (%s)" % (direction, check, clock), "%.3f" % value, min(implied), None,
-                         "sign-off times no path of this group"))
+                         "no endpoint's worst path in sign-off's table starts or ends in this group"))
             continue
         rows.append((corner, group, "%s %s (%s)" % (direction, check, clock), "%.3f" % value, min(implied),
                      min(slacks), None))

@@ -75,7 +75,7 @@ def test_implied_slacks(tmp_path):
 def test_group_without_signoff_path_is_listed(tmp_path):
     result = run(tmp_path, table=[line for line in TABLE if "output hold" not in line])
     assert result.returncode == 0, result.stderr
-    assert "sign-off times no path of this group" in " ".join(rows(tmp_path)[("dout", "output_hold_(clk)")])
+    assert "no endpoint's worst path in sign-off's table starts or ends in this group" in " ".join(rows(tmp_path)[("dout", "output_hold_(clk)")])
 
 
 def test_unreadable_summary_line_fails(tmp_path):
