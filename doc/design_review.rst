@@ -303,7 +303,8 @@ size. The findings and what became of them:
      - serious
      - A spine down the span with ribs through the channels and bands, equal paths to 16 rib
        ends, one build below them; the insertion budget is derived in the floorplan note.
-     - R13 clock report (insertion and spread still over their limits, listed)
+     - R13 and R14 clock reports (insertion 3.30 ns and spread over their limits, listed;
+       R14 counts the clock gates among the sinks)
    * - L-3
      - Global routing ran with no layer adjustment, so detailed routing started with no
        spare tracks.
@@ -318,14 +319,16 @@ size. The findings and what became of them:
      - serious
      - The final stage never gave its extraction to the timer (the router takes it only by
        a SPEF file), so it timed the routed design with no wire load. It now writes and
-       reads the SPEF; the remaining 0.35 ns (sign-off's maximum-RC slow corner) is kept as
-       margin by the global-route and ECO repairs.
-     - R13 record, flow against sign-off at each corner
+       reads the SPEF; the difference to sign-off's maximum-RC slow corner is kept as a
+       0.35 ns margin by the global-route and ECO repairs. In R14 the flow reads +0.145 ns
+       and sign-off +0.058 ns at the slow corner.
+     - R13 and R14 records, flow against sign-off
    * - L-5
      - CI linked build/ to a fixed folder that an earlier run may have filled.
      - minor
      - Each CI run makes an empty folder of its own and prints the time of the test command.
-     - CI on the final commit
+     - ``.ci/run`` on a clone of commit 5a18bb3 on this machine: ``make test`` passed in 777 s
+       from an empty folder; CI of the final commit not yet seen
    * - L-6
      - Operand source 7 read as 0 in the instruction set, gave the lane's last bank capture
        in the RTL and was refused by the model.
@@ -333,3 +336,24 @@ size. The findings and what became of them:
      - The instruction set says the operand reads as +0.0; the RTL takes the broadcast bus
        with no source selected and the model returns +0.0 (a change after freeze).
      - model test of operand sources, the reserved-source case of the bench's ahb run
+   * - L-7
+     - The tree builder left leaf buffers up to 280 um from their registers, some across a
+       bank (clock slew 161 ps at typical), and the falling-edge SRAM write registers 0.3 to
+       0.4 ns before the register mean (setup -0.123 ns on their half-cycle paths).
+     - serious
+     - Leaf buffers go to their registers after the builder; the clock inverters take
+       ``sg13g2_inv_4`` and are balanced to the register mean by the balance stage.
+     - R14: sign-off's slack and clocks checks pass (setup +0.058 ns, clock slew 79 ps)
+   * - L-8
+     - The ECO wrote every cell of the routed repair to its hold-buffer list, so setup
+       rebuffers counted as hold buffers (2.191 % on the R14 layout).
+     - minor
+     - Only the buffers that hold repair names go to the hold list; the others to a list of
+       their own.
+     - R14: the same layout reads 0.740 %
+   * - L-9
+     - The clock report left the clock gates out of its sinks, which the specification's
+       skew limit names.
+     - minor
+     - The gates' clock pins are sinks; the spread without them is printed for reading.
+     - clock report tests with an early and a late gate; R14 clock report

@@ -396,13 +396,25 @@ lie in several tiles is copied into each of them and stands at the middle of its
 The tree builder then builds the whole clock below the rib ends in one pass, with the spine and
 ribs held fixed, from ``sg13g2_buf_4`` alone and with at most eight loads a buffer, since
 Liberty's fanout limit of 8 holds on clocks too. Built in one pass, it balances the gated
-branches against the plain ones and the rib ends against each other, so the registers need no
-delay buffers. The SRAM clock gates listen on an inverting tap of their tile, driven from the
-level above the rib end, so that the builder does not balance them with the registers.
-``flow/clock_balance.tcl`` then puts ``sg13g2_buf_1`` cells (about 0.1 ns each at the slow
-corner) in front of each SRAM gate until the macro leads the register mean by the SRAM lead.
-The stage aims at 0.17 ns, because global routes added 0.05 to 0.13 ns to the lead that it set
-on placement estimates.
+branches against the plain ones and the rib ends against each other. The SRAM clock gates
+listen on an inverting tap of their tile, driven from the level above the rib end, so that the
+builder does not balance them with the registers.
+
+Three steps follow the builder (run R14):
+
+* Each leaf buffer that stands more than 30 um from the centre of its registers goes there.
+  The builder had left some across a bank from their registers (377 moved, 164 um on average),
+  which gave the clock slew miss of R13.
+* The design's clock inverter, which gives the falling-edge registers their clock, and every
+  copy of it take ``sg13g2_inv_4`` and are kept from repair.
+* ``flow/clock_balance.tcl`` puts ``sg13g2_buf_1`` cells (about 0.1 ns each at the slow
+  corner) in front of each SRAM gate until the macro leads the register mean by the SRAM lead,
+  and in front of each clock inverter until its falling-edge registers reach the register
+  mean. The falling-edge registers are the SRAM write registers, whose half-cycle paths from
+  the crossbar band and the host registers set the slow corner's setup slack, while their
+  paths to the SRAM pins have 2.8 ns and more to spare. The stage aims the SRAM lead at
+  0.17 ns, because global routes added 0.05 to 0.13 ns to the lead that it set on placement
+  estimates. In R14 it placed 218 such delay buffers.
 
 Spine and rib nets have a routing rule of their own, ``clock_trunk``: twice the spacing on
 Metal4 to TopMetal1, and a width of eight tracks on Metal3, which steers the ribs to Metal5.
@@ -410,7 +422,9 @@ Global routing takes no layer range for single nets. With the ribs on Metal3, a 
 0.43 to 0.45 ns at global route, and on Metal5 0.19 to 0.33 ns. The builder's own nets keep its
 default rule.
 
-``fabric_clk`` gets a small tree of its own from the tree builder.
+``fabric_clk`` gets a small tree of its own from the tree builder, behind one
+``sg13g2_buf_4`` at the pin, so that the port drives one input and not the 0.26 pF of the
+builder's first level.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

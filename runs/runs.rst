@@ -129,6 +129,15 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 0, proved by a route without overflow allowed
      - 0 router violations, 0 DRC markers
      - 1,823,120
+   * - R14, leaf buffers home, falling-edge balance, release 1.0
+     - 6578949 (layout files of 1a9a4d1, list of e2f32e4), RTL of 5235f05
+     - whole sign-off on the routed, filled GDS: SIGNOFF PASS
+     - +0.145 (routed, with wire load); sign-off +0.058
+     - 0.00 (routed)
+     - +0.115 (routed); sign-off +0.104 worst (scan_shift, fast)
+     - 0, proved by a route without overflow allowed
+     - 0 router violations, 0 DRC markers
+     - 1,823,120
 
 Routed figures up to R12 came from a final stage that timed the design without its wire load
 (see the R13 record); they read far better than sign-off did.
@@ -147,3 +156,5 @@ Records:
 * R13: ``r13_closure.rst``, a home for every unit, the spine and rib clock tree, the flow
   faults that hid the wire load and the overflow, and the whole sign-off run of the closing
   layout
+* R14: ``r14_clock_leaves.rst``, leaf buffers at their registers, the falling-edge registers
+  balanced, two faults of the project's own measures, and the release run
