@@ -327,8 +327,8 @@ size. The findings and what became of them:
      - CI linked build/ to a fixed folder that an earlier run may have filled.
      - minor
      - Each CI run makes an empty folder of its own and prints the time of the test command.
-     - ``.ci/run`` on a clone of commit 5a18bb3 on this machine: ``make test`` passed in 777 s
-       from an empty folder; CI of the final commit not yet seen
+     - ``.ci/run`` on clones of commits 5a18bb3 and ab26cb6 on this machine: ``make test``
+       passed in 777 s and 906 s from an empty folder; CI of the release commit not yet seen
    * - L-6
      - Operand source 7 read as 0 in the instruction set, gave the lane's last bank capture
        in the RTL and was refused by the model.

@@ -267,6 +267,8 @@ sit behind clock gates with the builder's levels below them, and the tree's top 
 1.7 to 1.9 ns at the slow corner.
 
 ``.ci/run`` passed on a clone of commit 5a18bb3 on this machine in 777 s from an empty build
-folder (``make test``); that commit comes before this run's changes to the flow, the ECO
-lists and the clock report. CI of the release commit had not been seen when this record was
-written.
+folder (``make test``), and on a clone of commit ab26cb6, which holds every build input of the
+release, in 906 s (pytest 246 passed and 6 listed misses, the unit benches, the function
+checks, the flow through detailed routing, the route check, audits, both equivalence proofs,
+scan shift and reset simulations), beside the extra-rules DRC run. CI of the release commit
+had not been seen when this record was written.
