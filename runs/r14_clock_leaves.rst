@@ -247,13 +247,60 @@ against 1.268 ns, slow) where R13's lay 0.4 ns under it.
 DRC with the kit's extra rules
 ------------------------------
 
-``signoff run signoff/kf_observer_extra_rules.toml --only drc -j 2`` ran on the GDS of the
-first whole run (commit 9bebf7c), whose DEF is that of the release run; the two GDS files
-differ only in the time stamps of their library and cell records (read record by record).
-The run had not ended when this was written.
+The run of record is the one on the replaced machine (section below): ``make
+drc-extra-rules`` in a fresh clone of commit 56f4306 built the release layout again into an
+empty build folder (final DEF of the same SHA-256 as R14's) and ran ``signoff run
+signoff/kf_observer_extra_rules.toml --only drc`` on its GDS, with the default job count and
+nothing else beside it for its first hour. It passed, with no marker, in 10,350 s (2 h 53 min):
+
+::
+
+    PASS  drc          3 of 3 items passed, 10350 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    deck: ran 862 KLayout rules; markers in .../signoff/extra_rules/drc
+
+The 862 rules are the 590 everyday ones and 272 extra ones in six parts. The front-end part
+(``extra0``, 179 rules, run flat) took nearly all of the time; the other five ended within
+85 minutes. The SRAM macros are the kit's black boxes and are not checked inside; density
+rules were not run, as in every run of the project.
+
+Two earlier starts did not finish. On the GDS of the first whole run (commit 9bebf7c), with
+two jobs, the front-end part was ended by the kernel's out-of-memory killer after 2,470 s,
+beside the closing runs; a later start on the release run's GDS was cut off when the machine
+was replaced, with five of its six parts finished and clean.
 
 An earlier start of the same run on the R13 GDS was stopped after 43 minutes, to free memory
 for the closing runs; its four finished parts of six had no marker.
+
+Repeat on a replaced machine
+----------------------------
+
+The machine was replaced after R14, with an empty ``/var/cache``. A fresh clone of commit
+56f4306, which holds every build input of R14, was built into an empty build folder with
+``make drc-extra-rules`` (the flow to the GDS, about 10 minutes, then the extra-rules DRC
+above), and then ``make signoff SIGNOFF_RUN_ARGS=--record`` in the same clone, beside the DRC,
+in 50 minutes
+(07:36 to 08:26 UTC on 2026-12-24). The final DEF has the same SHA-256 as R14's
+(``81731137586f2d45...``), and every figure that the run printed equals R14's:
+
+::
+
+    1026 checks passed, 0 missed
+    route check: 0 router violations, setup slack 0.145 ns, hold slack 0.115 ns
+    equivalence pass: build/layout/final.v against build/synth/kf_observer.v, EQUIVALENT (exit 0), ... 59449 points
+    scan shift: pass, 8 chains
+    hold_share_pct 0.740 limit 2.000
+    exit criterion: PASS
+    core_clk insertion_ns 3.297 limit 3.000 aim 2.6
+    core_clk spread_ns 1.626 limit 0.600 aim 0.5
+    fabric_clk insertion_ns 1.361
+    SIGNOFF PASS kf_observer: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    make signoff: failed: clock-report
+
+``--record`` left ``runs/signoff.csv`` unchanged, and the model comparison gave the same
+differences (for example +0.245 ns on the ``est_data`` setup arc, slow). This run includes the
+model comparison's wording of commit ab26cb6, which R14 predates.
 
 What stays open
 ---------------
