@@ -317,5 +317,9 @@ sit behind clock gates with the builder's levels below them, and the tree's top 
 folder (``make test``), and on a clone of commit ab26cb6, which holds every build input of the
 release, in 906 s (pytest 246 passed and 6 listed misses, the unit benches, the function
 checks, the flow through detailed routing, the route check, audits, both equivalence proofs,
-scan shift and reset simulations), beside the extra-rules DRC run. CI of the release commit
-had not been seen when this record was written.
+scan shift and reset simulations), beside the extra-rules DRC run. On the replaced machine
+it passed on a clone of commit 5c579ef in 1,385 s from an empty build folder, with ``HOME``
+unset and nothing else running (pytest 246 passed and 6 listed misses; ``ci: make test passed
+in 1385 s from an empty build folder``); the commits after 5c579ef change only this record
+and the README. The project's CI of the release commit had not been seen when this record was
+written.
