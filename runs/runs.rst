@@ -138,6 +138,15 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 0, proved by a route without overflow allowed
      - 0 router violations, 0 DRC markers
      - 1,823,120
+   * - R15, crossbar bit order (not taken)
+     - ffabc16 on branch r15-operand-order, RTL of 5235f05
+     - whole sign-off on the routed, filled GDS: SIGNOFF PASS
+     - +0.180 (routed, with wire load); sign-off +0.016
+     - 0.00 (routed)
+     - +0.103 (routed); sign-off +0.107 worst (scan_shift, fast)
+     - 0, proved by a route without overflow allowed
+     - 0 router violations, 0 DRC markers
+     - 1,823,120
 
 Routed figures up to R12 came from a final stage that timed the design without its wire load
 (see the R13 record); they read far better than sign-off did.
@@ -158,3 +167,5 @@ Records:
   layout
 * R14: ``r14_clock_leaves.rst``, leaf buffers at their registers, the falling-edge registers
   balanced, two faults of the project's own measures, and the release run
+* R15: ``r15_crossbar_order.rst``, the operand registers and selects placed for the crossbar,
+  which met its budget but not the clock tree's, and was not taken
