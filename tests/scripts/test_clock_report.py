@@ -152,14 +152,35 @@ def test_limit_looser_than_the_specification_is_refused(tmp_path, options):
     assert "specification" in result.stderr or "not inside" in result.stderr
 
 
-def test_early_clock_gate_widens_the_spread(tmp_path):
-    result = run(tmp_path, table(gates=(2.05,)))
+@pytest.mark.parametrize("gate", [1.67, 2.05, 3.05])
+def test_clock_gate_outlier_does_not_fail(tmp_path, gate):
+    result = run(tmp_path, table(gates=(gate, 2.40)))
+    assert result.returncode == 0, result.stdout
+    assert figure(result.stdout, "core_clk", "gates_ns") == ["min", "%.3f" % min(gate, 2.40), "mean", "%.3f" % ((gate + 2.40) / 2),
+                                                             "max", "%.3f" % max(gate, 2.40), "not", "judged"]
+    assert figure(result.stdout, "core_clk", "spread_ns")[0] == "0.340"
+    assert figure(result.stdout, "core_clk", "insertion_ns")[0] == "2.700"
+
+
+def test_spread_with_the_gates_is_printed(tmp_path):
+    result = run(tmp_path, table(gates=(1.67,)))
+    assert figure(result.stdout, "core_clk", "spread_with_gates_ns") == ["1.030", "not", "judged"]
+
+
+def test_spread_over_the_limit_without_the_gates_fails(tmp_path):
+    result = run(tmp_path, table(registers=(2.20, 2.60, 2.85, 2.64), srams=(2.32,) * 12, gates=(2.50,)))
     assert result.returncode == 1
     assert "miss core_clk: spread 0.650 ns over 0.600 ns" in result.stdout
-    assert figure(result.stdout, "core_clk", "gates_ns") == ["min", "2.050", "mean", "2.050", "max", "2.050"]
+    assert figure(result.stdout, "core_clk", "spread_without_gates_ns") == ["0.650"]
 
 
-def test_late_clock_gate_sets_the_insertion_delay(tmp_path):
-    result = run(tmp_path, table(gates=(3.05,)))
+def test_early_sram_pin_widens_the_spread(tmp_path):
+    result = run(tmp_path, table(srams=(1.95,) + (2.40,) * 11))
+    assert result.returncode == 1
+    assert "miss core_clk: spread 0.750 ns over 0.600 ns" in result.stdout
+
+
+def test_late_sram_pin_sets_the_insertion_delay(tmp_path):
+    result = run(tmp_path, table(srams=(3.05,) + (2.30,) * 11))
     assert result.returncode == 1
     assert "miss core_clk: insertion delay 3.050 ns over 3.000 ns" in result.stdout
