@@ -3,6 +3,18 @@ read_db $::env(FINAL_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# CORNER
+# The session holds one corner, whose Liberty comes in SLOW_LIBS. The table names the loaded
+# libraries, so that a session with another corner's cells is caught by the report.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+if {$corner ni {slow typ fast}} {
+  error "measure_clock: unknown corner '$corner'"
+}
+set libraries {}
+foreach library [get_libs *] {
+  lappend libraries [get_name $library]
+}
+
 # PARASITICS
 # The SPEF is read after the constraints, since a load set later is timed wrongly until the
 # SPEF is read again. With CLOCK_PARASITICS=global_route the wires are estimated from the
@@ -40,7 +52,7 @@ if {$parasitics eq "global_route"} {
   set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
   estimate_parasitics -global_routing
 } elseif {$parasitics eq "spef"} {
-  set spef $::env(LAYOUT_DIR)/final_slow.spef
+  set spef $::env(LAYOUT_DIR)/final_$corner.spef
   if {![file exists $spef]} {
     error "measure_clock: no parasitics at $spef"
   }
@@ -68,9 +80,10 @@ foreach name $pins {
 }
 
 # SINKS
-# A sink is a register, macro or clock gate clock pin. Its arrival is the late one, with the constraints'
-# derates, of the transition that the triggering source edge gives at the pin, counted from that
-# edge. Both clocks are created without a waveform, so they fall at half period.
+# A sink is a register or macro clock pin, and the clock gates' clock pins are listed beside
+# them for reading. A pin's arrival is the late one, with the constraints' derates, of the
+# transition that the triggering source edge gives at the pin, counted from that edge. Both
+# clocks are created without a waveform, so they fall at half period.
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -81,6 +94,7 @@ foreach inst [$block getInsts] {
 
 set sink_file [expr {[info exists ::env(CLOCK_SINKS)] ? $::env(CLOCK_SINKS) : "$::env(LAYOUT_DIR)/clock_sinks.txt"}]
 set table [open $sink_file.new w]
+puts $table "corner $corner libraries [join $libraries]"
 puts $table "parasitics $spef unannotated_before $before unannotated_after $after clock_drivers_unannotated $clock_drivers"
 foreach clock {core_clk fabric_clk} {
   set period [get_property [get_clocks $clock] period]
@@ -109,8 +123,8 @@ foreach clock {core_clk fabric_clk} {
       puts $table [format "sink %s %s %s %.4f %s" $clock $kind $edge $arrival $name]
     }
   }
-  # Clock gates are sinks too: the clock pin of each integrated gate, with the arrival of the
-  # source edge that makes it rise.
+  # Clock gates, by the clock pin of each integrated gate, with the arrival of the source edge
+  # that makes it rise
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
       continue
@@ -140,27 +154,63 @@ foreach clock {core_clk fabric_clk} {
   }
   puts "measure_clock: $clock has [dict size $seen] sinks"
 }
-close $table
-file rename -force $sink_file.new $sink_file
 
 # CLOCK SLEW
-# The worst transition on any pin of a clock net, for the slew limit of sign-off.
-set worst 0.0
-set worst_pin none
+# The worst transition on any pin of each clock's network, found from the clocks that reach
+# the driver of every net.
+set slews [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins [string map {\\ {}} [$iterm getName]]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [get_ports [$bterm getName]]
+    }
+  }
+  if {$driver eq ""} {
     continue
   }
+  set clocks [get_property $driver clocks]
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  set pins [list $driver]
   foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
-    if {$pin eq ""} {
-      continue
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [string map {\\ {}} [$iterm getName]]]
     }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend pins [get_ports [$bterm getName]]
+    }
+  }
+  foreach pin $pins {
     set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+    if {![string is double -strict $slew]} {
+      error "measure_clock: no slew at [get_full_name $pin]"
+    }
+    foreach clock $clocks {
+      set name [get_name $clock]
+      if {![dict exists $slews $name] || $slew > [lindex [dict get $slews $name] 0]} {
+        dict set slews $name [list $slew [get_full_name $pin]]
+      }
     }
   }
 }
-puts [format "measure_clock: clock slew max %.4f ns at %s" $worst $worst_pin]
+foreach clock {core_clk fabric_clk} {
+  if {![dict exists $slews $clock]} {
+    error "measure_clock: no clock network pin of $clock"
+  }
+  lassign [dict get $slews $clock] slew pin
+  puts $table [format "slew %s %.4f %s" $clock $slew $pin]
+  puts [format "measure_clock: %s slew max %.4f ns at %s" $clock $slew $pin]
+}
+
+close $table
+file rename -force $sink_file.new $sink_file
+

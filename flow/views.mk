@@ -41,15 +41,26 @@ $(SPEF_FILES) &: $(LAYOUT_DIR)/final_spef.sha
 	$(call view_session,final_spef,extract.tcl,RC_RULES=$(RC_RULES))
 
 # INSERTION DELAY AND SPREAD
-# The judgement runs on every call, so that a failing table keeps failing.
-clock-report: $(LAYOUT_DIR)/clock_sinks.txt
-	$(PYTHON) scripts/clock_report.py $< --out $(LAYOUT_DIR)/clock_report.txt
+# One sink table for each corner, each from a session with that corner's Liberty and SPEF. The
+# slow table keeps the name it had before the other corners were added. The judgement runs on
+# every call, so that a failing table keeps failing.
+CLOCK_TABLE_slow = $(LAYOUT_DIR)/clock_sinks.txt
+CLOCK_TABLE_typ = $(LAYOUT_DIR)/clock_sinks_typ.txt
+CLOCK_TABLE_fast = $(LAYOUT_DIR)/clock_sinks_fast.txt
+CLOCK_TABLES = $(foreach corner,$(VIEW_CORNERS),$(CLOCK_TABLE_$(corner)))
+
+clock-report: $(CLOCK_TABLES)
+	$(PYTHON) scripts/clock_report.py $^ --out $(LAYOUT_DIR)/clock_report.txt
 
 $(LAYOUT_DIR)/clock_sinks.sha: $(FINAL_DB) $(LAYOUT_DIR)/final_spef.sha FORCE
 	$(call content_stamp,$(FINAL_DB) $(LAYOUT_DIR)/final_spef.sha flow/measure_clock.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON),clock sinks)
 
-$(LAYOUT_DIR)/clock_sinks.txt: $(LAYOUT_DIR)/clock_sinks.sha $(LAYOUT_DIR)/final_slow.spef
-	$(call view_session,clock_sinks,measure_clock.tcl,)
+define clock_table
+$(CLOCK_TABLE_$(1)): $(LAYOUT_DIR)/clock_sinks.sha $(LAYOUT_DIR)/final_$(1).spef
+	$$(call view_session,$(basename $(notdir $(CLOCK_TABLE_$(1)))),measure_clock.tcl,CLOCK_CORNER=$(1) CLOCK_SINKS=$$@ SLOW_LIBS="$(CORNER_LIBS_$(1))")
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call clock_table,$(corner))))
 
 # HOLD BUFFERS
 # The list of the hold stage must be there, and lists of later stages are found when the
