@@ -1,22 +1,28 @@
 #!/usr/bin/env python3
-"""Compare the block's Liberty timing models with sign-off timing of the same layout.
+"""Compare the block's Liberty timing models with sign-off timing of the same layout, port by port.
 
-For each corner the model summary (flow/model_summary.py) gives the worst arc of each port
-group at the constraints' output load. Under the constraints that sign-off read (the 'sdc'
-lines of its timing table), each arc gives the slack that the SoC would see at the boundary:
+For each corner three tables meet, each of lines 'port PORT DIRECTION SETUP HOLD':
 
-  input setup   period - setup - (reference latency + input delay max) - setup uncertainty
-  input hold    (reference latency + input delay min) - hold - hold uncertainty
-  output setup  period + reference latency - output delay max - setup uncertainty - arc max
-  output hold   arc min - (reference latency - output delay min) - hold uncertainty
+  model     each port's slack when the model alone is timed in the bench of flow/model_ports.py
+            (flow/model_slack.tcl): sign-off's clocks, drivers, loads and port delays, each
+            delay counted from sign-off's early or late clock arrival at its reference pin;
+  ports     each port's slack on the layout, timed as sign-off times it in a session of its own
+            (flow/port_slack.tcl: the same SDC read from the project's root, sign-off's
+            parasitics and libraries, one corner, clocks propagated);
+  sign-off  sign-off's own table (timing/MODE/CORNER/sta.tsv), which keeps each endpoint's worst
+            path only: it gives every output's slack, and no input's.
 
-and sign-off's own worst slack of the same group and check stands beside it. Sign-off's table
-gives each endpoint its worst path only: an output group's figure is exact, while an input
-group's is the worst over the endpoints whose worst path starts in it, and a group that starts
-no endpoint's worst path has none. The insertion
-delay of each clock in the model stands beside sign-off's mean clock arrival. The models carry
-no timing derate and no reconvergence credit, so the differences are what the SoC's timing of
-the model leaves out. A file, table or line that cannot be read stops the script.
+An output's sign-off figure is sign-off's own; an input's is the session's, which must agree with
+sign-off's table wherever that table holds the port's slack (every output, and no input above the
+worst path that the table starts there). Every input and output with a port delay is compared for
+setup and hold. A port that no path reaches in the layout and that has no arc in the model is
+listed as such. A port whose slack is missing on one side only fails the comparison, as does an arc
+whose model slack lies more than the limit above sign-off's (optimistic). A port bounded only by a
+max delay that ignores clock latency is listed with both figures but cannot be compared: a Liberty
+check counts from the clock port and holds the block's clock latency.
+
+The model summary of each corner (flow/model_summary.py) gives the insertion delay of each clock,
+which stands beside sign-off's mean clock arrival.
 """
 import argparse
 import json
@@ -25,154 +31,212 @@ import sys
 from pathlib import Path
 
 GENERATOR = "flow/compare_model.py"
-BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
-CHECKS = {"setup": ("input", "setup"), "hold": ("input", "hold"),
-          "clock_to_output_max": ("output", "setup"), "clock_to_output_min": ("output", "hold")}
+CHECKS = ("setup", "hold")
+AGREE = 0.001
 
 
 class CompareError(Exception):
     pass
 
 
-def group_of(port):
-    match = BUS_BIT.match(port)
-    return match.group(1) if match else port
+def read_ports(path, what):
+    """{port: (direction, {'setup': ns or None, 'hold': ns or None})} and the other lines by kind."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise CompareError("%s: not a complete %s table" % (path, what))
+    ports, other = {}, {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] == "port":
+            try:
+                _, name, direction, setup, hold = fields
+                ports[name] = (direction, {check: None if value == "-" else float(value)
+                                           for check, value in zip(CHECKS, (setup, hold))})
+            except ValueError:
+                raise CompareError("%s:%d: cannot read '%s'" % (path, number, line))
+        else:
+            other.setdefault(fields[0], []).append(fields[1:])
+    if not ports:
+        raise CompareError("%s: no port lines" % path)
+    return ports, other
+
+
+def read_signoff_table(path):
+    """Sign-off's worst slack of each output port, and of the worst paths that start at each port."""
+    outputs, starts, references = {}, {}, {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "slack":
+                    check, value, endpoint, start = fields[2], float(fields[4]), fields[5], fields[6]
+                    if check in ("output setup", "output hold"):
+                        key = (endpoint, check.split()[1])
+                        outputs[key] = min(value, outputs.get(key, value))
+                    elif check in CHECKS:
+                        key = (start, check)
+                        starts[key] = min(value, starts.get(key, value))
+                elif fields[0] == "reference":
+                    references[fields[1]] = (fields[2], float(fields[3]))
+            except (IndexError, ValueError):
+                raise CompareError("%s:%d: cannot read '%s'" % (path, number, line.rstrip()[:80]))
+    if not outputs:
+        raise CompareError("%s: no output slack lines" % path)
+    return outputs, starts, references
 
 
 def read_summary(path):
-    """(insertion {clock: {min, max}}, arcs {(group, figure, clock): ns})"""
-    insertion, arcs = {}, {}
+    insertion = {}
     lines = Path(path).read_text().splitlines()
     if not lines or "generated by flow/model_summary.py" not in lines[0]:
         raise CompareError("%s: not a model summary" % path)
     for number, line in enumerate(lines, 1):
-        if not line.strip() or line.startswith("#"):
-            continue
         fields = line.split()
-        try:
-            if len(fields) == 3 and fields[1] in ("insertion_min", "insertion_max"):
-                insertion.setdefault(fields[0], {})[fields[1][len("insertion_"):]] = float(fields[2])
-            elif len(fields) == 4:
-                arcs[(fields[0], fields[1], fields[2])] = float(fields[3])
-            else:
-                raise ValueError
-        except ValueError:
-            raise CompareError("%s:%d: cannot read '%s'" % (path, number, line))
-    if not insertion or not arcs:
-        raise CompareError("%s: no insertion delay or no arcs" % path)
-    return insertion, arcs
-
-
-def read_table(path):
-    """Clocks, uncertainties, port delays, reference latencies and slacks of one sign-off table."""
-    table = {"period": {}, "uncertainty": {}, "delay": {}, "reference": {}, "slack": {}}
-    with open(path) as source:
-        for number, line in enumerate(source, 1):
-            fields = line.rstrip("\n").split("\t")
-            kind = fields[0]
+        if len(fields) == 3 and fields[1] in ("insertion_min", "insertion_max"):
             try:
-                if kind == "sdc" and fields[1] == "create_clock":
-                    table["period"][fields[3]] = float(fields[5])
-                elif kind == "sdc" and fields[1] == "set_clock_uncertainty":
-                    table["uncertainty"][(fields[4], fields[2].lstrip("-"))] = float(fields[3])
-                elif kind == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
-                    value = float(fields[2])
-                    clock = fields[fields.index("-clock") + 1].split(":", 1)[1]
-                    bound = "max" if "-max" in fields else "min" if "-min" in fields else None
-                    reference = None
-                    if "-reference_pin" in fields:
-                        reference = fields[fields.index("-reference_pin") + 1].split(":", 1)[1]
-                    port = fields[-1].split(":", 1)[1]
-                    bounds = [bound] if bound else ["max", "min"]
-                    for each in bounds:
-                        table["delay"][(port, clock, each)] = (value, reference)
-                elif kind == "reference":
-                    table["reference"][fields[2]] = float(fields[3])
-                elif kind == "slack":
-                    bound, check, value, endpoint, start = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
-                    if check in ("setup", "hold"):
-                        table["slack"].setdefault(("input", check, group_of(start)), []).append(value)
-                    elif check in ("output setup", "output hold"):
-                        table["slack"].setdefault(("output", check.split()[1], group_of(endpoint)), []).append(value)
-            except (IndexError, ValueError):
-                raise CompareError("%s:%d: cannot read '%s'" % (path, number, line.rstrip()[:80]))
-    for key in ("period", "uncertainty", "reference", "slack"):
-        if not table[key]:
-            raise CompareError("%s: no %s lines" % (path, key))
-    return table
+                insertion.setdefault(fields[0], {})[fields[1][len("insertion_"):]] = float(fields[2])
+            except ValueError:
+                raise CompareError("%s:%d: cannot read '%s'" % (path, number, line))
+    if not insertion:
+        raise CompareError("%s: no insertion delay" % path)
+    return insertion
 
 
-def reference_latency(table, reference, path):
-    if reference is None:
-        return 0.0
-    if reference not in table["reference"]:
-        raise CompareError("%s: no reference latency for %s" % (path, reference))
-    return table["reference"][reference]
+def compare_corner(corner, model_path, ports_path, table_path, summary_path, mean_arrival, limit):
+    model, _ = read_ports(model_path, "model slack")
+    layout, boundary = read_ports(ports_path, "port slack")
+    outputs, starts, references = read_signoff_table(table_path)
+    insertion = read_summary(summary_path)
+    rows, failures = [], []
 
+    # The session must be sign-off's setup: the same reference pins, and every output's slack.
+    for clock, pin, early, late in boundary.get("reference", []):
+        if clock not in references or references[clock][0] != pin:
+            failures.append("%s: the session's reference pin of %s is %s, sign-off's %s"
+                            % (corner, clock, pin, references.get(clock, ("none",))[0]))
+        elif abs((float(early) + float(late)) / 2 - references[clock][1]) > AGREE:
+            failures.append("%s: the session's arrival at %s differs from sign-off's" % (corner, pin))
+    for (port, check), value in outputs.items():
+        if port not in layout or layout[port][1][check] is None or abs(layout[port][1][check] - value) > AGREE:
+            failures.append("%s: %s %s: the session's slack differs from sign-off's %.3f" % (corner, port, check, value))
+    for (port, check), value in starts.items():
+        if port in layout and layout[port][1][check] is not None and layout[port][1][check] > value + AGREE:
+            failures.append("%s: %s %s: the session's slack %.3f is above a path of sign-off's table at %.3f"
+                            % (corner, port, check, layout[port][1][check], value))
 
-def compare_corner(corner, summary_path, table_path, mean_arrival):
-    insertion, arcs = read_summary(summary_path)
-    table = read_table(table_path)
-    rows = []
     for clock, values in sorted(insertion.items()):
         if clock not in mean_arrival:
             raise CompareError("sign-off report: no mean arrival of %s at %s" % (clock, corner))
-        rows.append((corner, clock, "insertion", "min %.3f max %.3f" % (values["min"], values["max"]),
-                     None, mean_arrival[clock], None))
-    for (group, figure, clock), value in sorted(arcs.items()):
-        if figure not in CHECKS:
+        rows.append("%s %s insertion model_min %.3f model_max %.3f signoff_mean_arrival %.3f"
+                    % (corner, clock, values["min"], values["max"], mean_arrival[clock]))
+
+    delayed = {fields[1] for fields in boundary.get("delay", [])}
+    latency_free = {fields[1] for fields in boundary.get("exception", [])
+                    if fields[0] == "set_max_delay" and "ignore_clock_latency" in fields[2]}
+    for port in sorted(set(delayed) | latency_free):
+        if port not in layout:
+            failures.append("%s: %s has a constraint but no line in the session's table" % (corner, port))
             continue
-        direction, check = CHECKS[figure]
-        bound = "max" if check == "setup" else "min"
-        delays = [(port, entry) for (port, each_clock, each_bound), entry in table["delay"].items()
-                  if group_of(port) == group and each_clock == clock and each_bound == bound]
-        if not delays:
-            rows.append((corner, group, "%s %s (%s)" % (direction, check, clock), "%.3f" % value, None, None,
-                         "no %s delay on this clock in the constraints" % ("input" if direction == "input" else "output")))
-            continue
-        period = table["period"][clock]
-        uncertainty = table["uncertainty"].get((clock, check))
-        if uncertainty is None:
-            raise CompareError("%s: no %s uncertainty of %s" % (table_path, check, clock))
-        implied = []
-        for port, (delay, reference) in delays:
-            latency = reference_latency(table, reference, table_path)
-            if direction == "input" and check == "setup":
-                implied.append(period - value - (latency + delay) - uncertainty)
-            elif direction == "input":
-                implied.append((latency + delay) - value - uncertainty)
-            elif check == "setup":
-                implied.append(period + latency - delay - uncertainty - value)
+        direction = layout[port][0]
+        for check in CHECKS:
+            if port in delayed:
+                signoff = outputs.get((port, check)) if direction == "output" else layout[port][1][check]
+                source = "signoff_table" if direction == "output" else "own_session"
             else:
-                implied.append(value - (latency - delay) - uncertainty)
-        slacks = table["slack"].get((direction, check, group))
-        if not slacks:
-            rows.append((corner, group, "%s %s (%s)" % (direction, check, clock), "%.3f" % value, min(implied), None,
-                         "no endpoint's worst path in sign-off's table starts or ends in this group"))
+                signoff, source = layout[port][1][check], "own_session"
+            found = model.get(port, (None, {}))[1].get(check)
+            head = "%s %s %s_%s" % (corner, port, direction, check)
+            if port not in delayed:
+                rows.append("%s model_slack %s signoff_slack %s source %s difference - note: bounded by a max "
+                            "delay that ignores clock latency, which a Liberty check cannot hold; not compared"
+                            % (head, "-" if found is None else "%.3f" % found,
+                               "-" if signoff is None else "%.3f" % signoff, source))
+                continue
+            if signoff is None and found is None:
+                rows.append("%s model_slack - signoff_slack - source %s difference - note: no path through "
+                            "the port in the layout and no arc in the model" % (head, source))
+                continue
+            if signoff is None or found is None:
+                failures.append("%s: %s %s: slack found only in %s" % (corner, port, check,
+                                                                     "the model" if signoff is None else "sign-off"))
+                rows.append("%s model_slack %s signoff_slack %s source %s difference - FAIL" % (
+                    head, "-" if found is None else "%.3f" % found, "-" if signoff is None else "%.3f" % signoff, source))
+                continue
+            difference = found - signoff
+            verdict = ""
+            if difference > limit:
+                verdict = " FAIL"
+                failures.append("%s: %s %s: the model is %.3f ns optimistic" % (corner, port, check, difference))
+            rows.append("%s model_slack %.3f signoff_slack %.3f source %s difference %+.3f%s"
+                        % (head, found, signoff, source, difference, verdict))
+    return rows, failures
+
+
+def worst_by_corner(rows):
+    worst = {}
+    for row in rows:
+        fields = row.split()
+        if "difference" not in fields or fields[fields.index("difference") + 1] == "-":
             continue
-        rows.append((corner, group, "%s %s (%s)" % (direction, check, clock), "%.3f" % value, min(implied),
-                     min(slacks), None))
-    return rows
+        value = float(fields[fields.index("difference") + 1])
+        if fields[0] not in worst or value > worst[fields[0]][0]:
+            worst[fields[0]] = (value, fields[1], fields[2])
+    return worst
 
 
-def main():
+def notes(rows, worst, args, failures):
+    """The integration notes' table: each corner's insertion delays and the worst difference."""
+    insertion = {}
+    for row in rows:
+        fields = row.split()
+        if fields[2] == "insertion":
+            insertion[(fields[0], fields[1])] = (fields[4], fields[6], fields[8])
+    corners = list(dict.fromkeys(corner for corner, _ in insertion))
+    clocks = sorted({clock for _, clock in insertion})
+    out = [".. generated by %s (make model-comparison, then make model-notes) from %s%s; do not edit"
+           % (GENERATOR, args.signoff, ", %s" % args.run if args.run else ""), "",
+           ".. list-table::", "   :header-rows: 1", "", "   * - corner"]
+    for clock in clocks:
+        out += ["     - ``%s`` model, min to max" % clock, "     - ``%s`` sign-off mean" % clock]
+    out += ["     - worst difference (model less sign-off)"]
+    for corner in corners:
+        out.append("   * - %s" % corner)
+        for clock in clocks:
+            low, high, mean = insertion[(corner, clock)]
+            out += ["     - %s to %s ns" % (low, high), "     - %s ns" % mean]
+        if corner in worst:
+            value, port, check = worst[corner]
+            out.append("     - %+.3f ns (``%s``, %s)" % (value, port, check.replace("_", " ")))
+        else:
+            out.append("     - none")
+    out += ["", "Comparison verdict: %s." % ("FAIL, %d arcs" % len(failures) if failures else
+                                             "PASS, no arc more than %.0f ps optimistic" % (args.limit * 1000)), ""]
+    return "\n".join(out)
+
+
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--corner", action="append", required=True, metavar="NAME=SUMMARY",
-                        help="a corner's Liberty name and its model summary")
+    parser.add_argument("--corner", action="append", required=True, help="a corner's Liberty name")
+    parser.add_argument("--model", action="append", required=True, help="the model slack table, one a corner")
+    parser.add_argument("--ports", action="append", required=True, help="the port slack table, one a corner")
+    parser.add_argument("--summary", action="append", required=True, help="the model summary, one a corner")
     parser.add_argument("--signoff", required=True, help="folder of a whole sign-off run")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--limit", type=float, default=0.020, help="largest optimism allowed, ns")
+    parser.add_argument("--run", default="", help="the run whose layout and sign-off these are")
     parser.add_argument("--out", required=True)
-    args = parser.parse_args()
+    parser.add_argument("--rst", help="also write the figures of the integration notes here")
+    args = parser.parse_args(argv)
+    if not len(args.corner) == len(args.model) == len(args.ports) == len(args.summary):
+        print("compare_model: give --model, --ports and --summary once for each --corner", file=sys.stderr)
+        return 1
+    rows, failures = [], []
     try:
         report_path = Path(args.signoff) / "report.json"
         if not report_path.is_file():
             raise CompareError("%s: missing" % report_path)
         figures = json.loads(report_path.read_text()).get("figures", {})
-        rows = []
-        for entry in args.corner:
-            if "=" not in entry:
-                raise CompareError("--corner %s: give NAME=SUMMARY" % entry)
-            corner, summary = entry.split("=", 1)
+        for corner, model, ports, summary in zip(args.corner, args.model, args.ports, args.summary):
             table = Path(args.signoff) / "timing" / args.mode / corner / "sta.tsv"
             if not table.is_file():
                 raise CompareError("%s: missing" % table)
@@ -181,24 +245,35 @@ def main():
                 match = re.match(r"^clock_arrival_(\w+?)_%s_%s_ns$" % (args.mode, re.escape(corner)), name)
                 if match:
                     mean[match.group(1)] = figure["value"] if isinstance(figure, dict) else figure
-            rows.extend(compare_corner(corner, summary, table, mean))
+            corner_rows, corner_failures = compare_corner(corner, model, ports, table, summary, mean, args.limit)
+            rows.extend(corner_rows)
+            failures.extend(corner_failures)
     except (CompareError, OSError, json.JSONDecodeError) as error:
         print("compare_model: %s" % error, file=sys.stderr)
         return 1
-    lines = ["# generated by %s from the model summaries and %s; do not edit" % (GENERATOR, args.signoff),
-             "# corner group check model_ns model_slack_ns signoff_ns difference_ns note"]
-    for corner, group, check, model, implied, signoff, note in rows:
-        if check == "insertion":
-            lines.append("%s %s insertion %s mean_arrival %.3f" % (corner, group, model.replace(" ", "_"), signoff))
-            continue
-        difference = "%.3f" % (implied - signoff) if implied is not None and signoff is not None else "-"
-        lines.append("%s %s %s model %s model_slack %s signoff_slack %s difference %s%s" % (
-            corner, group, check.replace(" ", "_"), model,
-            "%.3f" % implied if implied is not None else "-", "%.3f" % signoff if signoff is not None else "-",
-            difference, " note: " + note if note else ""))
+    lines = [
+        "# generated by %s from the model and port slack tables and %s%s; do not edit"
+        % (GENERATOR, args.signoff, " (%s)" % args.run if args.run else ""),
+        "# model_slack: the port's slack when the Liberty model is timed at sign-off's boundary (flow/model_ports.py)",
+        "# signoff_slack, source signoff_table: sign-off's own table (timing/%s/CORNER/sta.tsv), each output's worst path"
+        % args.mode,
+        "# signoff_slack, source own_session: flow/port_slack.tcl, sign-off's SDC, parasitics and libraries in a session"
+        " of its own; its outputs equal sign-off's table",
+        "# difference: model minus sign-off, ns; above +%.3f (optimistic) fails" % args.limit,
+        "# corner port check model_slack ns signoff_slack ns source S difference ns",
+    ]
+    worst = worst_by_corner(rows)
+    for corner, (value, port, check) in sorted(worst.items()):
+        lines.append("# worst %s %+.3f %s %s" % (corner, value, port, check))
+    lines += rows
+    lines.append("verdict %s" % ("FAIL %d" % len(failures) if failures else "PASS"))
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 0
+    if args.rst:
+        Path(args.rst).write_text(notes(rows, worst, args, failures))
+    for failure in failures:
+        print("compare_model: %s" % failure, file=sys.stderr)
+    print("\n".join(line for line in lines if line.startswith(("# worst", "verdict"))))
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

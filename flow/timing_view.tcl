@@ -3,7 +3,9 @@ read_db $::env(FINAL_DB)
 
 # CONSTRAINTS
 # The driving cells are left out, because the model would count the slow library's driver of the
-# clock port into every arc at every corner.
+# clock port into every arc at every corner; the SoC drives the ports with its own cells. The
+# derates stay: the model writer times the port checks with them (flow/derate_model.py then
+# gives them to the clock-to-output arcs).
 set corner $::env(VIEW_CORNER)
 set source [open $::env(SDC)]
 set constraints $::env(LAYOUT_DIR)/timing_view_$corner.sdc
@@ -25,6 +27,7 @@ set ::clock_tree_built 1
 read_sdc $constraints
 
 # PARASITICS
+# The SPEF view, extracted as sign-off extracts (flow/view_spef.tcl)
 read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL

@@ -29,7 +29,7 @@ define view_session
 	test $$status -eq 0
 endef
 
-.PHONY: spef clock-report hold-share utilization views exit-criterion model-comparison
+.PHONY: spef clock-report hold-share utilization views exit-criterion model-comparison model-notes
 
 # PARASITICS
 spef: $(SPEF_FILES)
@@ -112,8 +112,8 @@ $(VIEWS_DIR)/kf_observer.gds: $(LAYOUT_DIR)/final.gds
 $(VIEWS_DIR)/kf_observer.v: $(LAYOUT_DIR)/final.v
 	$(call stamp_view,//,,flow/final.tcl,$<,$(FINAL_DB))
 
-$(VIEWS_DIR)/kf_observer_%.spef: $(LAYOUT_DIR)/final_%.spef
-	$(call stamp_view,//,,flow/extract.tcl,$<,$(FINAL_DB) at the $* corner)
+$(VIEWS_DIR)/kf_observer_%.spef: $(LAYOUT_DIR)/view_%.spef
+	$(call stamp_view,//,,flow/view_spef.tcl,$<,$(LAYOUT_DIR)/final.def at the $* corner)
 
 $(VIEWS_DIR)/kf_observer_approved_cells.txt: $(APPROVED)
 	$(call stamp_view,#,,scripts/cell_list.py,$<,$(STDCELL_SLOW_LIB))
@@ -141,24 +141,56 @@ endef
 
 $(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(mode))))
 
+# SIGN-OFF'S TIMING SET-UP FOR THE VIEWS
+# The timing views are written with what sign-off times the layout with, so that the SoC reads
+# from them the slacks that sign-off reads: sign-off's libraries, which for this kit are the flow
+# platform's standard cells (an older release of the kit's, whose delays differ by up to 0.05 ns
+# on a port path) and the kit's SRAM views, and sign-off's parasitics. Sign-off extracts with its
+# own timer from the final DEF, with each cut layer's resistance from the technology LEF, and
+# scales one extraction to its corners through the capacitance unit.
+SIGNOFF_TIMER ?= openroad
+MODEL_TIMER ?= sta
+SIGNOFF_STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
+VIEW_LIBS_slow = $(call SIGNOFF_STDCELL_LIB,$(LIBERTY_slow)) $(MACRO_SLOW_LIBS)
+VIEW_LIBS_typ = $(call SIGNOFF_STDCELL_LIB,$(LIBERTY_typ)) $(MACRO_TYP_LIBS)
+VIEW_LIBS_fast = $(call SIGNOFF_STDCELL_LIB,$(LIBERTY_fast)) $(MACRO_FAST_LIBS)
+VIEW_SPEF_SCALES = slow 1.12 typ 1 fast 0.88
+VIEW_SPEF_FILES = $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/view_$(corner).spef)
+
+$(LAYOUT_DIR)/view_spef.sha: $(LAYOUT_DIR)/final.def FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/final.def flow/view_spef.tcl $(RC_RULES) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),view spef $(VIEW_SPEF_SCALES))
+
+# One session of sign-off's timer, on one thread as sign-off runs it (about three minutes)
+$(VIEW_SPEF_FILES) &: $(LAYOUT_DIR)/view_spef.sha
+	@echo "view_spef: log in $(LAYOUT_DIR)/view_spef.log"
+	@start=$$(date +%s); \
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" RC_RULES=$(RC_RULES) \
+	    VIEW_DEF=$(LAYOUT_DIR)/final.def VIEW_SPEF_DIR=$(LAYOUT_DIR) VIEW_SPEF_SCALES="$(VIEW_SPEF_SCALES)" \
+	    $(SIGNOFF_TIMER) -no_init -no_splash -threads 1 -exit flow/view_spef.tcl > $(LAYOUT_DIR)/view_spef.log 2>&1; \
+	status=$$?; grep -E '^(view_spef|Error)' $(LAYOUT_DIR)/view_spef.log; \
+	echo "view_spef ended with $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
+
 # Each corner's timing model is written in a session of its own, because with several corners
 # loaded the fast model gets the slow corner's delays. The session reads the SPEF view, so that
-# the SoC's copy is the one that was timed.
-timing_view_env = VIEW_CORNER=$(1) VIEW_LIBRARY=kf_observer_$(LIBERTY_$(1)) SLOW_LIBS="$(CORNER_LIBS_$(1))" \
+# the SoC's copy is the one that was timed, and the constraints with their derates; the model
+# writer puts the derates into the port checks, and flow/derate_model.py then puts them into the
+# clock-to-output arcs, which the writer leaves at nominal delay.
+timing_view_env = VIEW_CORNER=$(1) VIEW_LIBRARY=kf_observer_$(LIBERTY_$(1)) SLOW_LIBS="$(VIEW_LIBS_$(1))" \
                   VIEW_SPEF=$(VIEWS_DIR)/kf_observer_$(1).spef VIEW_OUT=$(LAYOUT_DIR)/timing_view_$(1).lib
 
 define timing_view
 $(VIEWS_DIR)/kf_observer_$(LIBERTY_$(1)).lib: $(FINAL_DB) $(VIEWS_DIR)/kf_observer_$(1).spef flow/timing_view.tcl \
-                                             $(LAYOUT_SDC) $(LAYOUT_COMMON)
+                                             flow/derate_model.py $(LAYOUT_SDC) $(VIEW_LIBS_$(1)) $(LAYOUT_COMMON)
 	@mkdir -p $(VIEWS_DIR)
 	$$(call view_session,timing_view_$(1),timing_view.tcl,$$(call timing_view_env,$(1)))
-	$$(call stamp_view,/*,*/,flow/timing_view.tcl,$(LAYOUT_DIR)/timing_view_$(1).lib,$(FINAL_DB) and kf_observer_$(1).spef)
+	$(PYTHON) flow/derate_model.py $(LAYOUT_DIR)/timing_view_$(1).lib --sdc $(LAYOUT_DIR)/timing_view_$(1).sdc \
+	    --out $(LAYOUT_DIR)/timing_view_$(1)_derated.lib
+	$$(call stamp_view,/*,*/,flow/timing_view.tcl and flow/derate_model.py,$(LAYOUT_DIR)/timing_view_$(1)_derated.lib,$(FINAL_DB) and kf_observer_$(1).spef)
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
-# Insertion delay and the worst arc of each port of every model, at the constraints' output load,
-# for the comparison with sign-off timing
+# Insertion delay and the worst arc of each port of every model, at the constraints' output load
 $(VIEWS_DIR)/%_summary.txt: $(VIEWS_DIR)/%.lib flow/model_summary.py
 	$(PYTHON) flow/model_summary.py $< --load 0.020 --out $@ > /dev/null
 	@grep insertion $@
@@ -178,10 +210,53 @@ $(VIEW_LIST): $(VIEW_FILES)
 	@cat $@
 
 # MODEL AGAINST SIGN-OFF
-# After the whole sign-off run: each timing model's arcs and insertion delay against sign-off's
-# slacks and mean clock arrival of the same layout, at every corner.
-model-comparison: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kf_observer_$(LIBERTY_$(corner))_summary.txt)
-	$(PYTHON) flow/compare_model.py --signoff $(SIGNOFF_WHOLE_DIR) \
-	    $(foreach corner,$(VIEW_CORNERS),--corner $(LIBERTY_$(corner))=$(VIEWS_DIR)/kf_observer_$(LIBERTY_$(corner))_summary.txt) \
-	    --out $(LAYOUT_DIR)/model_comparison.txt > /dev/null
+# After the whole sign-off run, at every corner: each port's slack on the layout, timed as sign-off
+# times it in a session of its own (sign-off's table keeps each endpoint's worst path only, so it
+# holds no input's slack), and each port's slack when the timing model alone is timed at the same
+# boundary; then the comparison, which fails where a model is more than 20 ps optimistic.
+MODEL_RUN ?= $(shell git describe --tags --always 2>/dev/null)
+PORT_SLACK_FILES = $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/port_slack_$(LIBERTY_$(corner)).tsv)
+MODEL_SLACK_FILES = $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/model_slack_$(LIBERTY_$(corner)).tsv)
+
+# The three corners' sessions run side by side, each on one thread, in about four minutes.
+$(PORT_SLACK_FILES) &: $(SIGNOFF_WHOLE_DIR)/report.json $(LAYOUT_DIR)/final.def flow/port_slack.tcl $(LAYOUT_SDC)
+	@echo "port_slack: logs in $(LAYOUT_DIR)/port_slack_CORNER.log"
+	@start=$$(date +%s); \
+	for corner in $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_$(corner))); do \
+	    sram=$$(echo $$corner | sed 's/fast_1p32V_m40C/fast_1p32V_m55C/'); \
+	    env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	        PORT_LIBS="$(call SIGNOFF_STDCELL_LIB,$$corner) $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$$sram.lib)" \
+	        PORT_DEF=$(LAYOUT_DIR)/final.def PORT_SPEF=$(SIGNOFF_WHOLE_DIR)/parasitics/$$corner.spef \
+	        PORT_SDC="$(LAYOUT_SDC)" PORT_CORNER=$$corner PORT_MODE=func PORT_ROOT=$(CURDIR) \
+	        PORT_SLACK_OUT=$(LAYOUT_DIR)/port_slack_$$corner.tsv \
+	        $(SIGNOFF_TIMER) -no_init -no_splash -threads 1 -exit flow/port_slack.tcl \
+	        > $(LAYOUT_DIR)/port_slack_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -hE '^(port_slack|Error)' $(LAYOUT_DIR)/port_slack_*.log; \
+	echo "port_slack ended with $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
+
+define model_slack
+$(LAYOUT_DIR)/model_slack_$(LIBERTY_$(1)).tsv: $(VIEWS_DIR)/kf_observer_$(LIBERTY_$(1)).lib $(LAYOUT_DIR)/port_slack_$(LIBERTY_$(1)).tsv \
+                                             flow/model_ports.py flow/model_slack.tcl flow/model_summary.py
+	$(PYTHON) flow/model_ports.py $$< --boundary $(LAYOUT_DIR)/port_slack_$(LIBERTY_$(1)).tsv \
+	    --verilog $(LAYOUT_DIR)/model_bench_$(1).v --sdc $(LAYOUT_DIR)/model_bench_$(1).sdc
+	env MODEL_LIBS="$(call SIGNOFF_STDCELL_LIB,$(LIBERTY_$(1))) $$<" MODEL_VERILOG=$(LAYOUT_DIR)/model_bench_$(1).v \
+	    MODEL_SDC=$(LAYOUT_DIR)/model_bench_$(1).sdc MODEL_CELL=kf_observer_bench MODEL_SLACK_OUT=$$@ \
+	    $(MODEL_TIMER) -no_init -no_splash -exit flow/model_slack.tcl > $(LAYOUT_DIR)/model_slack_$(1).log 2>&1 \
+	    || { tail $(LAYOUT_DIR)/model_slack_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_slack,$(corner))))
+
+model-comparison: $(MODEL_SLACK_FILES) $(PORT_SLACK_FILES) \
+                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kf_observer_$(LIBERTY_$(corner))_summary.txt)
+	$(PYTHON) flow/compare_model.py --signoff $(SIGNOFF_WHOLE_DIR) --run "$(MODEL_RUN)" \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(LIBERTY_$(corner)) --model $(LAYOUT_DIR)/model_slack_$(LIBERTY_$(corner)).tsv \
+	        --ports $(LAYOUT_DIR)/port_slack_$(LIBERTY_$(corner)).tsv --summary $(VIEWS_DIR)/kf_observer_$(LIBERTY_$(corner))_summary.txt) \
+	    --out $(LAYOUT_DIR)/model_comparison.txt --rst $(LAYOUT_DIR)/model_figures.rst
 	@echo "model comparison: $(LAYOUT_DIR)/model_comparison.txt"
+
+# The figures of the integration notes (doc/model_figures.rst) from the last comparison
+model-notes: $(LAYOUT_DIR)/model_comparison.txt
+	cp $(LAYOUT_DIR)/model_figures.rst doc/model_figures.rst
