@@ -215,13 +215,15 @@ $(VIEW_LIST): $(VIEW_FILES)
 # holds no input's slack), and each port's slack when the timing model alone is timed at the same
 # boundary; then the comparison, which fails where a model is more than 20 ps optimistic.
 MODEL_RUN ?= $(shell git describe --tags --always 2>/dev/null)
+# The top Makefile sets the same folder after it includes the flow, too late for the rules below.
+SIGNOFF_WHOLE_DIR ?= $(BUILD)/signoff/whole
 PORT_SLACK_FILES = $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/port_slack_$(LIBERTY_$(corner)).tsv)
 MODEL_SLACK_FILES = $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/model_slack_$(LIBERTY_$(corner)).tsv)
 
 # The three corners' sessions run side by side, each on one thread, in about four minutes.
 $(PORT_SLACK_FILES) &: $(SIGNOFF_WHOLE_DIR)/report.json $(LAYOUT_DIR)/final.def flow/port_slack.tcl $(LAYOUT_SDC)
 	@echo "port_slack: logs in $(LAYOUT_DIR)/port_slack_CORNER.log"
-	@start=$$(date +%s); \
+	@start=$$(date +%s); sessions=""; \
 	for corner in $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_$(corner))); do \
 	    sram=$$(echo $$corner | sed 's/fast_1p32V_m40C/fast_1p32V_m55C/'); \
 	    env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
@@ -231,8 +233,9 @@ $(PORT_SLACK_FILES) &: $(SIGNOFF_WHOLE_DIR)/report.json $(LAYOUT_DIR)/final.def 
 	        PORT_SLACK_OUT=$(LAYOUT_DIR)/port_slack_$$corner.tsv \
 	        $(SIGNOFF_TIMER) -no_init -no_splash -threads 1 -exit flow/port_slack.tcl \
 	        > $(LAYOUT_DIR)/port_slack_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
 	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	status=0; for session in $$sessions; do wait $$session || status=1; done; \
 	grep -hE '^(port_slack|Error)' $(LAYOUT_DIR)/port_slack_*.log; \
 	echo "port_slack ended with $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
 
