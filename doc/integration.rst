@@ -35,19 +35,19 @@ its source, and ``kf_observer_views.txt`` lists every view with its checksum and
    * - abstract
      - ``kf_observer.lef``
      - ``flow/views.tcl``, held by ``flow/check_abstract.py``
-   * - timing models, one session a corner
+   * - timing models, one session a corner, with the constraints' derates
      - ``kf_observer_slow_1p08V_125C.lib``, ``kf_observer_typ_1p20V_25C.lib``,
        ``kf_observer_fast_1p32V_m40C.lib``
-     - ``flow/timing_view.tcl``
+     - ``flow/timing_view.tcl``, then ``flow/derate_model.py``
    * - insertion delay and worst arc of each port of each model, at a 20 fF load
      - ``kf_observer_slow_1p08V_125C_summary.txt`` and the same for ``typ`` and ``fast``
      - ``flow/model_summary.py``
    * - netlist
      - ``kf_observer.v``
      - ``flow/final.tcl``
-   * - parasitics
+   * - parasitics, extracted as sign-off extracts
      - ``kf_observer_slow.spef``, ``kf_observer_typ.spef``, ``kf_observer_fast.spef``
-     - ``flow/extract.tcl``
+     - ``flow/view_spef.tcl``
    * - constraints
      - ``kf_observer_func.sdc``, ``kf_observer_scan_shift.sdc``
      - ``flow/sdc_view.tcl``
@@ -350,39 +350,23 @@ R14 misses that cap. Its clock report at the slow corner reads a ``core_clk`` in
 3.30 ns (registers 2.62 to 3.30 ns, mean 2.89 ns; the latest are the bank capture registers
 behind their clock gates), and a spread of 1.63 ns over every sink, clock gates included (the
 107 gates arrive from 1.67 to 2.77 ns), or 0.73 ns over the registers and SRAM clock pins
-alone. ``fabric_clk`` reads 1.36 ns with a spread of 0.32 ns. Sign-off's mean arrival of
-``core_clk`` is 2.77 ns slow, 1.65 ns typical and 1.03 ns fast, its skew 0.654 ns. The timing
-models of the same layout carry these clock tree arcs, at an ideal edge at the pin:
+alone. ``fabric_clk`` reads 1.36 ns with a spread of 0.32 ns.
 
-.. list-table::
-   :header-rows: 1
+For balancing, each corner's insertion delay of both clocks as the timing models give it
+(their clock tree arcs, from an ideal edge at the pin, nominal: without the derates, which
+the timing arcs carry) stands below beside sign-off's mean clock arrival at the registers, the
+point that the port budgets count from (``-reference_pin``). The SoC should bring each clock to
+the block's pin that much ahead of its own registers of the same interface, and take the mean,
+not the minimum or the maximum, as the block's latency. The table is generated: ``make
+model-comparison`` writes it beside the comparison, and ``make model-notes`` copies it into
+``doc/model_figures.rst``, which this page includes; the figures below are those of run R14's
+layout and sign-off, and a release run refreshes them with the same two targets.
 
-   * - corner
-     - ``core_clk`` min to max
-     - sign-off mean
-     - ``fabric_clk`` min to max
-     - sign-off mean
-   * - slow (1.08 V, 125 °C)
-     - 2.216 to 3.094 ns
-     - 2.767 ns
-     - 0.963 to 1.267 ns
-     - 1.268 ns
-   * - typical (1.20 V, 25 °C)
-     - 1.299 to 1.836 ns
-     - 1.647 ns
-     - 0.581 to 0.761 ns
-     - 0.773 ns
-   * - fast (1.32 V, −40 °C)
-     - 0.800 to 1.143 ns
-     - 1.027 ns
-     - 0.378 to 0.483 ns
-     - 0.497 ns
+.. include:: model_figures.rst
 
-The models' slow maximum (3.094 ns) lies 0.20 ns under the clock report's 3.30 ns, which
-takes the 5 % late derate of the constraints; the models leave the derate out, so the SoC
-should add it when it balances. The SRAM clock pins are brought ahead of the register mean
-inside the block (the floorplan note, section Clock tree); R14 measured 0.21 ns, inside the
-window of 0.2 to 0.3 ns.
+The SRAM clock pins are brought ahead of the register mean inside the block (the floorplan
+note, section Clock tree), which is why each model's minimum lies well under the mean; R14
+measured a lead of 0.21 ns, inside the window of 0.2 to 0.3 ns.
 
 ``fabric_clk`` enters through one ``sg13g2_buf_4`` at its pin, so the port is one cell input
 (``core_clk`` likewise drives one ``sg13g2_inv_4``). Up to R13 the tree builder's first
@@ -392,71 +376,58 @@ which drives the pin through an ``sg13g2_buf_4``.
 Timing models against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` ends with ``flow/compare_model.py``, which puts each model's worst arc of
-every port group, at the constraints' 20 fF load and an ideal input edge, into the slack that
-the SoC would read at the boundary under the block's own port budgets, and sets sign-off's
-worst slack of the same group and check beside it (``build/layout/model_comparison.txt``).
-The table gives the largest difference of each interface (model slack less sign-off slack;
-positive where the model is optimistic) in R14:
+The models are written to give the SoC, at every port, the slack that sign-off reads on the
+same layout, or less. ``make views`` makes them, each corner in a router session of its own:
 
-.. list-table::
-   :header-rows: 1
+- Parasitics as sign-off extracts them (``flow/view_spef.tcl``): sign-off's timer on the final
+  DEF, the flow's extraction rules, every cut layer given the technology LEF's resistance, and
+  one extraction scaled to 1.12 (slow) and 0.88 (fast) of its capacitance. These are also the
+  SPEF views. The router's own extraction, which the layout flow keeps for its reports, gives
+  vias no resistance (sign-off's wires have 2 to 6 times its resistance) and moved port slacks
+  by up to 30 ps.
+- Sign-off's libraries: for this kit the flow platform's standard-cell views, an older release
+  than the kit's that the layout flow reads, whose delays moved the sample ports by up to 50 ps,
+  and the kit's SRAM views.
+- The constraints with their derates and without the driving cells (the SoC drives the ports
+  with its own cells). The model writer times the port checks (setup, hold, recovery, removal)
+  with the derates but writes the clock-to-output arcs at nominal delay, which left the outputs
+  up to 0.10 ns optimistic at the slow corner (0.245 ns in the old group comparison, which also
+  counted no driver and an ideal edge); ``flow/derate_model.py`` scales each late delay table by
+  the late derate (1.05) and each early one by the early derate (0.95). The clock tree arcs stay
+  nominal, for balancing.
 
-   * - interface, check
-     - slow
-     - typical
-     - fast
-   * - sample input, setup
-     - +0.022 ns
-     - −0.006 ns
-     - −0.016 ns
-   * - sample input, hold
-     - +0.180 ns
-     - +0.108 ns
-     - +0.071 ns
-   * - ``smp_ready``, setup
-     - +0.188 ns
-     - +0.135 ns
-     - +0.108 ns
-   * - ``smp_ready``, hold
-     - −0.157 ns
-     - −0.126 ns
-     - −0.106 ns
-   * - estimate stream, setup
-     - +0.245 ns
-     - +0.173 ns
-     - +0.133 ns
-   * - estimate stream, hold
-     - −0.119 ns
-     - −0.082 ns
-     - −0.063 ns
-   * - register port inputs, setup
-     - +0.090 ns
-     - +0.063 ns
-     - +0.046 ns
-   * - register port inputs, hold
-     - +0.073 ns
-     - +0.048 ns
-     - +0.036 ns
-   * - register port outputs, setup
-     - +0.193 ns
-     - +0.121 ns
-     - +0.087 ns
-   * - register port outputs, hold
-     - −0.059 ns
-     - −0.057 ns
-     - −0.049 ns
+``make model-comparison``, which ``make signoff`` runs after the whole sign-off run, then
+compares every port with a port delay, bit by bit, for setup and hold at each corner
+(``build/layout/model_comparison.txt``):
 
-The models are optimistic by up to 0.25 ns for setup at the outputs and 0.18 ns for hold at
-the sample inputs, at the slow corner, and less at the others. The differences grow with the
-arc's length and the corner's delay, about as the constraints' 5 % derates would (0.245 ns on
-the 4.63 ns ``est_data`` arc); this was read from the figures, not traced arc by arc. The SoC
-should time the block's models with its own derates and keep these differences as margin.
-Sign-off's timing table gives each endpoint its worst path only, so an output group's figure
-is exact, while an input group's is the worst over the endpoints whose worst path starts in
-it; groups that start no endpoint's worst path (for example ``ahb_hready`` and ``ahb_hsel``,
-and ``ahb_haddr`` for setup) carry the model's figure alone. The comparison is by port group,
-not path by path inside the block.
+- sign-off's slack of the port: an output's from sign-off's own table; an input's, which that
+  table does not hold (it keeps each endpoint's worst path only), from a session of sign-off's
+  timer set up as sign-off's (``flow/port_slack.tcl``: the SDC read from the project's root,
+  sign-off's parasitics and libraries, one corner a session, clocks propagated). The
+  comparison fails unless that session reproduces every output slack of sign-off's table and
+  the reference pins, and no input's slack lies above a path of the table;
+- the model's slack of the port: the model alone timed by the same timer in a bench of the
+  block's ports (``flow/model_ports.py``, ``flow/model_slack.tcl``) with sign-off's clocks,
+  uncertainties, driving cells and loads, and each port delay counted from sign-off's early
+  or late clock arrival at the reference pin; the constraints' derates act on the drivers and
+  not on the model, which carries its own.
+
+An arc whose model slack lies more than 20 ps above sign-off's fails the comparison, as does a
+port whose slack is found on one side only. The worst difference of each corner is in the
+table above (its last column). Setup and hold of the inputs agree with sign-off within a few
+picoseconds. The outputs read 0.1 to 0.3 ns less in the model than in sign-off: sign-off
+counts an output's launching register and the reference register on one clock tree and credits
+their common path (clock reconvergence), which a model, timed from its clock pin, cannot; in the
+SoC no register of the block shares that path with the SoC's registers, so the model's figure is
+the one to close on.
+
+Left out of the comparison, and listed in it with both figures: ``core_rst_n``, bounded only by
+a max delay that ignores clock latency (``set_max_delay -ignore_clock_latency``). A Liberty
+check counts from the clock pin and holds the block's clock latency, so the model reads that
+port about one clock latency above sign-off (1.15 ns at the slow corner); the SoC must carry the
+bound with the constraints view (``kf_observer_func.sdc``), not from the model. Unread inputs
+(``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``) have a port delay but no
+path, and have no arc in the model.
 
 ``fabric_clk`` needs balancing only against the AHB interconnect, because every transfer
 crosses into the core by a four-phase handshake (the interface specification,
