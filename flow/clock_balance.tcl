@@ -8,52 +8,7 @@
 # behind them came 0.3 to 0.4 ns before the register mean, the early end of the spread (R13
 # pending). They are brought to the register mean; the paths from them to the SRAMs had 2.8 ns
 # and more to spare.
-proc clock_cell_output {inst} {
-  set master [$inst getMaster]
-  if {[$master findMTerm GCLK] ne "NULL"} {
-    return GCLK
-  }
-  if {[$master findMTerm X] ne "NULL"} {
-    return X
-  }
-  return Y
-}
-
-# Clock pins behind a net, each with the number of clock inverters on its way.
-proc unit_sinks {net {inversions 0}} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[$master isBlock] || [$master findMTerm GCLK] eq "NULL" && $pin ne "A"} {
-      lappend pins [list "[$inst getName]/$pin" $inversions]
-      continue
-    }
-    set output [clock_cell_output $inst]
-    set next [expr {$output eq "Y" ? $inversions + 1 : $inversions}]
-    set pins [concat $pins [unit_sinks [[$inst findITerm $output] getNet] $next]]
-  }
-  return $pins
-}
-
-# Registers behind an odd number of clock inverters take the falling edge, half a period later.
-proc mean_arrival {pins} {
-  global half_period
-  set total 0.0
-  foreach entry $pins {
-    lassign $entry pin inversions
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      error "clock balance: no clock arrival at $pin ($arrival)"
-    }
-    set total [expr {$total + $arrival - ($inversions % 2) * $half_period}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+source [file join [file dirname [info script]] clock_units.tcl]
 
 # A clock inverter of the design (one of the copies of the inverter that gives the falling-edge
 # registers their clock), told from logic inverters by a tree cell driving its input.
@@ -111,25 +66,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Leaf cells with the clock pins behind them, the inverter copies' registers on the falling edge.
-proc leaf_units_of {names} {
-  global block
-  set found {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    set output [clock_cell_output $inst]
-    set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
-    set inversions [expr {$output eq "Y" ? 1 : 0}]
-    dict set found $name [list $name/$input [unit_sinks [[$inst findITerm $output] getNet] $inversions]]
-  }
-  return $found
-}
-
 # BUFFERS IN FRONT OF EARLY UNITS
 # Rib ends whose registers come early, because their trees are shallower or their rib end drives
 # less, get buffers in front of them up to the latest rib end as the builder left it. The register
 # mean is then taken again. An early SRAM gate gets as many buffers as its distance from that mean
-# less the SRAM lead needs, and a clock inverter as many as its distance from the mean needs.
+# less the SRAM lead needs, and a clock inverter as many as its distance from the mean less the
+# falling margin needs. The falling-edge registers in the SRAM pin channels came 0.3 to 0.4 ns
+# after the mean on the routed trial when they were balanced to the mean here (R16 trials), so
+# they are left a little early, for the trims of the later stages.
 # Counts are rounded down, since a buffer in front of an inverter takes a little more than its
 # nominal delay, and the next rounds correct them.
 set added 0
@@ -167,7 +111,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       set deficit [expr {$register_mean - $clock_sram_lead_aim - [dict get $means $name]}]
     } else {
       lappend falling_means [dict get $means $name]
-      set deficit [expr {$register_mean - [dict get $means $name]}]
+      set deficit [expr {$register_mean - $clock_falling_margin - [dict get $means $name]}]
     }
     if {$deficit < $clock_balance_step} {
       continue
@@ -189,6 +133,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     [tcl::mathfunc::min {*}$rib_means] $latest_rib [tcl::mathfunc::min {*}$sram_means] [tcl::mathfunc::max {*}$sram_means] \
     [llength $falling_means] [tcl::mathfunc::min {*}$falling_means] [tcl::mathfunc::max {*}$falling_means] \
     $register_mean $inserted]
+  clear_delay_rules clock_balance_net*
   global_route -end_incremental
   incr added $inserted
   if {$inserted == 0} {
@@ -234,6 +179,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       incr inserted
     }
   }
+  clear_delay_rules clock_balance_net*
   global_route -end_incremental
   puts [format "clock balance: leaf round %d, %d early leaf cells of %d, %d buffers" $round $early [dict size $leaf_units] $inserted]
   incr leaf_added $inserted

@@ -66,14 +66,17 @@ set_dont_touch [get_cells $leaf_cell_names]
 set_dont_touch [get_nets $tree_net_names]
 set_dont_touch [get_nets $leaf_cell_net_names]
 clock_tree_synthesis -clk_nets [concat $leaf_net_names $fabric_tree_net] -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
 # LEAF BUFFER HOMES
 # The builder leaves some leaf buffers far from the registers that they drive: on the R13 route
 # 288 of 2,790 stood over 100 um from their sinks, which lay within 100 um of each other, most of
 # them across a bank from their sinks (the clock slew miss at the bank 1 captures). Each leaf
-# buffer farther than the home distance from its sinks' centre goes there, off the macros.
+# buffer farther than the home distance from its sinks' centre goes there, off the macros. The
+# leaf cells count as its sinks: the builder had put such buffers in clumps up to 180 um from
+# the leaf cells that they drive, in the free rows of the bands (R16 trials).
 set leaf_moves 0
 set leaf_before 0.0
 set leaf_after 0.0
@@ -92,7 +95,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set load [$iterm getInst]
-    if {[string match clkbuf_* [$load getName]] || [string match clock_* [$load getName]]} {
+    if {[string match clkbuf_* [$load getName]]} {
       set leaf 0
       break
     }

@@ -14,28 +14,6 @@ set typical $::env(LAYOUT_DIR)/final_typ.spef
 write_spef $typical
 
 # CORNERS
-proc scale_capacitance {source target factor} {
-  set input [open $source]
-  set output [open $target.new w]
-  set scaled 0
-  while {!$scaled && [gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-      set line [format "*C_UNIT %.6g %s" [expr {$value * $factor}] $unit]
-      set scaled 1
-    } elseif {[string match {\*D_NET*} $line]} {
-      break
-    }
-    puts $output $line
-  }
-  if {!$scaled} {
-    error "extract: no capacitance unit in the header of $source"
-  }
-  fcopy $input $output
-  close $input
-  close $output
-  file rename -force $target.new $target
-}
-
 scale_capacitance $typical $::env(LAYOUT_DIR)/final_slow.spef 1.11
 scale_capacitance $typical $::env(LAYOUT_DIR)/final_fast.spef 0.89
 puts "extract: typical, slow and fast parasitics in $::env(LAYOUT_DIR)"

@@ -146,7 +146,7 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 
 # CLOCK TREE
 $(LAYOUT_DIR)/5_1_cts.sha: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_CELLS) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^) $(LAYOUT_DONT_USE) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON),clock tree)
+	$(call content_stamp,$(filter-out FORCE,$^) $(LAYOUT_DONT_USE) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_units.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON),clock tree)
 
 $(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/5_1_cts.sha
 	$(call layout_stage,5_1_cts,cts.tcl)
@@ -173,7 +173,7 @@ $(LAYOUT_DIR)/5_3_shift_hold.odb: $(LAYOUT_DIR)/5_3_shift_hold.sha
 
 # GLOBAL ROUTE
 $(LAYOUT_DIR)/5_4_groute.sha: $(LAYOUT_DIR)/5_3_shift_hold.odb FORCE
-	$(call content_stamp,$< $(LAYOUT_DONT_USE) flow/groute.tcl $(LAYOUT_SDC) $(LAYOUT_FAST_LIBS) $(LAYER_RC) $(LAYOUT_COMMON),global route)
+	$(call content_stamp,$< $(LAYOUT_DONT_USE) flow/groute.tcl flow/clock_trim.tcl flow/clock_units.tcl $(LAYOUT_SDC) $(LAYOUT_FAST_LIBS) $(LAYER_RC) $(LAYOUT_COMMON),global route)
 
 $(LAYOUT_DIR)/5_4_groute.odb: $(LAYOUT_DIR)/5_4_groute.sha
 	$(call layout_stage,5_4_groute,groute.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)")

@@ -55,3 +55,26 @@ proc keep_padding {} {
   lassign $::place_padding left right
   set_placement_padding -global -left $left -right $right
 }
+
+# A SPEF of another corner, with every capacitance scaled through the capacitance unit
+proc scale_capacitance {source target factor} {
+  set input [open $source]
+  set output [open $target.new w]
+  set scaled 0
+  while {!$scaled && [gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      set line [format "*C_UNIT %.6g %s" [expr {$value * $factor}] $unit]
+      set scaled 1
+    } elseif {[string match {\*D_NET*} $line]} {
+      break
+    }
+    puts $output $line
+  }
+  if {!$scaled} {
+    error "scale_capacitance: no capacitance unit in the header of $source"
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  file rename -force $target.new $target
+}
