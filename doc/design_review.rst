@@ -355,5 +355,100 @@ size. The findings and what became of them:
      - The clock report left the clock gates out of its sinks, which the specification's
        skew limit names.
      - minor
-     - The gates' clock pins are sinks; the spread without them is printed for reading.
-     - clock report tests with an early and a late gate; R14 clock report
+     - The gates' clock pins were made sinks in R14. That reading was wrong and was turned
+       back for release 1.1: a gate's clock pin is no skew sink, since the clock-gating checks
+       hold its enable, and the report prints the gates' arrivals beside the judged skew.
+     - clock report tests with an early and a late gate, and with a gate-only outlier that
+       must pass
+
+Review of the clock tree of release 1.1
+---------------------------------------
+
+The clock tree was rebuilt for release 1.1: one inverter for each branch of the spine and ribs,
+every register behind one leaf cell (leaf buffer, clock gate copy or clock inverter copy), busy
+rib ends split, and the balance read on global routes. A reviewer with only the specification,
+the floorplan note and the tree's plan worked cases through the plan before the first full run.
+The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The SRAM pins lead the register mean by 0.2 to 0.3 ns inside the 0.6 ns skew, so every
+       register must come within 0.3 to 0.4 ns after the mean. The plan only lifted sinks
+       more than 0.15 ns before the mean and left a late tail of registers in the SRAM pin
+       channels; its own trials read 0.66 to 0.73 ns.
+     - serious
+     - The builder's leaf buffers go to the leaf cells that they drive and its clusters are
+       held to 80 um, which pulled the channel tail in. The clock inverters are balanced
+       0.1 ns early. The global route stage trims the early end to 0.40 ns before the latest
+       register and sets each SRAM's lead. Not closed: see the runs table for the skew that
+       remains and ``signoff/pending``.
+     - clock report of each run after detailed routing
+   * - C-2
+     - The plan counted the scan lockup latch among the ``core_clk`` sinks, where its
+       transparent phase would race the fabric flip-flop in front of it.
+     - serious in the plan
+     - None needed in the design: the latch is clocked by ``fabric_clk``, as the floorplan
+       note says, and the clock report counts it with that clock's 103 sinks. The plan's text
+       and the specification's sentence on skew sinks were corrected.
+     - clock report sink counts, shift simulation through chain 7, crossings check
+   * - C-3
+     - One delay cell moves an SRAM by more than the 0.1 ns lead window is wide, and the
+       lead's target moves while the balance raises the register mean.
+     - moderate
+     - The tree stage leaves the SRAMs early; the global route stage gives each SRAM the count
+       that brings its lead nearest to the aim, with the register mean taken again each
+       round. The lead is judged on the SRAMs' mean.
+     - clock report's SRAM lead after detailed routing
+   * - C-4
+     - The plan's budget summed to 2.2 ns while its trials read 2.73 to 2.87 ns, with no
+       reserve for detailed routing.
+     - moderate
+     - The floorplan note gives the budget level by level with the routed figures beside it.
+     - clock report insertion delay, floorplan note's budget table
+   * - C-5
+     - A gate copy drives like a ``buf_1``; six registers and 80 to 150 um of wire take its
+       output slew over 150 ps at typical.
+     - serious
+     - Found by sign-off too (R16: 200.6 ps at 384 register pins). Gate copies take at most
+       four registers within 30 um.
+     - sign-off's clocks check at typical
+   * - C-6
+     - 95 gate latches in the synthesized netlist against 2,500 and more copies in the final
+       one: matching by name could leave them unmatched or let a wrong copy pass.
+     - moderate
+     - None needed: the equivalence check proves the final netlist against the synthesized
+       one with the copies (registers are the compared points, the gates fold into their
+       enables) and the test pins held off.
+     - sign-off's equiv check on R16 and the release run
+   * - C-7
+     - Port budgets counted from a fixed mean would turn optimistic when the tree moves the
+       mean 0.3 to 0.5 ns earlier.
+     - not a fault
+     - The constraints count the budgets from the mean clock arrival measured on the tree at
+       every reading, after the tree is built.
+     - sign-off's slack checks on the ports, the timing models' port comparison
+   * - C-8
+     - The sink counts of the plan and of the floorplan note's scan chains differ by 705.
+     - minor
+     - The chain lengths quoted were stale; the clock report and the scan check count
+       18,534 ``core_clk`` registers and 8 chains of 2,329 or 2,330 flip-flops.
+     - clock report, floorplan and scan check
+   * - C-9
+     - About 4,000 leaf cells and hundreds of delay cells are not in the area budget.
+     - minor
+     - The run record gives the tree's cells and area.
+     - release run record
+   * - C-10
+     - Wording: "eight column pairs", unlabelled trial figures, no value for the SRAM lead.
+     - minor
+     - Corrected in the floorplan note.
+     - reading
+

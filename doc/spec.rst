@@ -768,6 +768,7 @@ The only crossing is the AHB access into the core, by a four-phase handshake des
 in the interface specification.
 
 At the slow corner the ``core_clk`` tree is held to an insertion delay of at most 3.0 ns and
-a skew of at most 0.6 ns over the clocked sinks (the registers, the lockup latch and the 12
-SRAM clock pins, whose lead on the registers lies inside that skew), and the clock pins of
-the clock gates are not skew sinks, because the clock-gating checks hold their enables.
+a skew of at most 0.6 ns over the clocked sinks (the registers and the 12 SRAM clock pins,
+whose lead on the registers lies inside that skew), and the clock pins of the clock gates are
+not skew sinks, because the clock-gating checks hold their enables. The scan lockup latch is
+clocked by ``fabric_clk`` and counts among that clock's sinks.

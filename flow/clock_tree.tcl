@@ -357,7 +357,8 @@ foreach iterm $sram_gate_pins {
 # A rib end with more leaf cells than the builder can reach in two levels gets more inverters
 # beside it on the same quarter net, each for one compact share of its leaf cells, so that every
 # tree below the rib ends is about as deep (R16 trials: trees of 331 to 2,419 registers took
-# 0.63 to 1.24 ns).
+# 0.63 to 1.24 ns). The quarter net keeps to the fanout limit with its SRAM taps: in R17 the
+# south-west quarter drove 11 inputs.
 set by_end [dict create]
 dict for {tile pins} $leaf_cells {
   set leaf_net [lindex [dict get $tile_nets $tile] 0]
@@ -369,7 +370,8 @@ set moved 0
 set extra_ends 0
 dict for {leaf_net pins} $by_end {
   lassign [dict get $rib_ends $leaf_net] name leaf_x rib_y quarter_net
-  set shares [expr {([llength $pins] + $clock_rib_end_leaves - 1) / $clock_rib_end_leaves}]
+  set room [expr {$clock_cluster_size + 1 - [llength [$quarter_net getITerms]]}]
+  set shares [expr {min(1 + $room, ($clock_rib_end_leaves + [llength $pins] - 1) / $clock_rib_end_leaves)}]
   set share_size [expr {([llength $pins] + $shares - 1) / $shares}]
   set index 0
   foreach group [cluster $pins $share_size Inf] {

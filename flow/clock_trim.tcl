@@ -101,12 +101,16 @@ proc clock_trim_round {round} {
 }
 
 # ROUNDS
-# The counts are corrected in later rounds on routes made again for the new nets.
+# The delay cells are legalized in each round, ahead of the stage's repairs. Left to the stage's
+# own legalization after the repairs, they pushed cells of the data paths up to 144 um away,
+# and routed setup fell to -1.08 ns on the crossbar read paths that the repairs had judged on
+# the places before (R17).
 set trimmed 0
 for {set round 0} {$round < $clock_trim_rounds} {incr round} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   set inserted [clock_trim_round $round]
+  detailed_placement
   global_route -end_incremental
   incr trimmed $inserted
   if {$inserted == 0} {
