@@ -1,6 +1,5 @@
 # CLOCK UNITS
-# Procedures that the clock balance of the tree stage and the clock trim of the global route stage
-# share.
+# Procedures of the clock balance
 proc clock_cell_output {inst} {
   set master [$inst getMaster]
   if {[$master findMTerm GCLK] ne "NULL"} {
@@ -57,21 +56,6 @@ proc mean_arrival {pins} {
     set total [expr {$total + $arrival - ($inversions % 2) * $half_period}]
   }
   return [expr {$total / [llength $pins]}]
-}
-
-# Each pin's arrival, as above
-proc arrivals {pins} {
-  global half_period
-  set values {}
-  foreach entry $pins {
-    lassign $entry pin inversions
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      error "clock units: no clock arrival at $pin ($arrival)"
-    }
-    lappend values [expr {$arrival - ($inversions % 2) * $half_period}]
-  }
-  return $values
 }
 
 # Leaf cells with the clock pins behind them, the inverter copies' registers on the falling edge.

@@ -173,7 +173,7 @@ $(LAYOUT_DIR)/5_3_shift_hold.odb: $(LAYOUT_DIR)/5_3_shift_hold.sha
 
 # GLOBAL ROUTE
 $(LAYOUT_DIR)/5_4_groute.sha: $(LAYOUT_DIR)/5_3_shift_hold.odb FORCE
-	$(call content_stamp,$< $(LAYOUT_DONT_USE) flow/groute.tcl flow/clock_trim.tcl flow/clock_units.tcl $(LAYOUT_SDC) $(LAYOUT_FAST_LIBS) $(LAYER_RC) $(LAYOUT_COMMON),global route)
+	$(call content_stamp,$< $(LAYOUT_DONT_USE) flow/groute.tcl $(LAYOUT_SDC) $(LAYOUT_FAST_LIBS) $(LAYER_RC) $(LAYOUT_COMMON),global route)
 
 $(LAYOUT_DIR)/5_4_groute.odb: $(LAYOUT_DIR)/5_4_groute.sha
 	$(call layout_stage,5_4_groute,groute.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)")

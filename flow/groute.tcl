@@ -14,7 +14,6 @@ foreach {layers share} $global_route_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
 global_route -allow_congestion
-source [file join [file dirname [info script]] clock_trim.tcl]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

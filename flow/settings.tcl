@@ -126,15 +126,9 @@ set clock_balance_rounds 6
 set clock_falling_margin 0.10          ;# clock inverters balanced to this before the register mean
 set clock_leaf_window 0.15              ;# leaf cells earlier than the register mean by more than this get buffers
 set sram_clock_lead 0.25                ;# SRAM clock pins lead the register mean
-# The clock tree stage leaves the SRAMs early, and the clock trim of the global route stage
-# sets the lead. Between that stage's routes and the routed layout the lead fell by about
-# 0.07 ns in the trials of the leaf-cell tree (R16), so the trim aims above the middle of the
-# window.
-set clock_sram_lead_aim 0.40
-set clock_trim_window 0.40              ;# leaf cells' registers no earlier than this before the latest register
-set clock_trim_delay 0.15               ;# one delay cell in front of a leaf cell or SRAM gate, slow corner, on global routes
-set clock_trim_sram_lead 0.27           ;# aim of each SRAM's lead on global routes
-set clock_trim_rounds 3
+# The clock tree stage sets the lead on its own global routes, and the routed layout took about
+# 0.07 ns off it in the trials of the leaf-cell tree (R16 to R18).
+set clock_sram_lead_aim 0.33
 
 # HOLD
 set hold_margin 0.10                    ;# SRAM inputs need it at the fast corner
