@@ -410,9 +410,10 @@ Every register reaches the tree through exactly one leaf cell, which drives the 
 one tile within 30 um of each other:
 
 * an ``sg13g2_buf_4`` leaf buffer for up to eight plain registers
-* a copy of the register's clock gate, with all inputs of the original, for up to four gated
-  registers, because ``sg13g2_slgcp_1`` drives like a ``buf_1`` and six registers took the
-  clock slew at typical to 200 ps (R16)
+* a copy of the register's clock gate, with all inputs of the original, for up to six gated
+  registers, because ``sg13g2_slgcp_1`` drives like a ``buf_1``. With groups 50 um across the
+  clock slew at typical reached 200 ps (R16), and with four registers a copy the 4,129 copies
+  and their enable nets crowded the routes (R19)
 * a copy of the clock inverter, as ``sg13g2_inv_4``, for up to eight falling-edge registers
 
 The original gates and inverter are removed. A gated register so passes no more levels than a
@@ -435,21 +436,22 @@ and its slew reached 0.44 ns at the slow corner (R14).
 Balance
 ~~~~~~~
 
-Two steps set the tree's early end with ``sg13g2_buf_1`` delay cells, and neither ever delays
-the latest sinks, so they add no insertion delay:
-
-* The clock tree stage routes the design globally once and reads the tree on those routes,
-  since placement estimates see neither the layers nor the detours of the ribs
-  (``flow/clock_balance.tcl``). Early rib ends are brought up to the latest one, each clock
-  inverter copy to 0.1 ns before the register mean, and each SRAM clock gate to a lead of
-  0.4 ns.
-* The global route stage trims the tree on its own first routes (``flow/clock_trim.tcl``).
-  Every leaf cell whose earliest register lies more than 0.40 ns before the latest register
-  gets delay cells in front of it, rounded up, and each SRAM clock gate the count that brings
-  its lead nearest to 0.27 ns. Detailed routing took about 0.06 ns off the lead in the trials.
+The clock tree stage routes the design globally once and reads the tree on those routes,
+since placement estimates see neither the layers nor the detours of the ribs
+(``flow/clock_balance.tcl``). ``sg13g2_buf_1`` delay cells, about 0.1 ns each at the slow
+corner, then bring early rib ends up to the latest one, each clock inverter copy to 0.1 ns
+before the register mean, each SRAM clock gate to a lead of 0.33 ns on that mean, and leaf
+cells more than 0.15 ns before the mean up to that window. No delay cell goes in front of the
+latest sinks, so the balance adds no insertion delay. The routed layout took about 0.07 ns off
+the SRAM lead in the trials.
 
 The delay cells' nets keep the default routing rule. With the rule of the rib net that they
 were put on, such a net of 13 um went round a 90 um detour.
+
+A second trim at global route, which lifted every leaf cell more than 0.40 ns before the latest
+register and set each SRAM's lead again, brought the routed skew to 0.645 ns, but its 1,700 to
+3,000 delay cells came after the tree stage's setup repair and left routed setup at -0.50 to
+-0.64 ns. It was taken out (R17 and R18).
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

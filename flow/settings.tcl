@@ -100,7 +100,7 @@ set clock_tree_inverter sg13g2_inv_4
 set clock_buffers {sg13g2_buf_4}
 set clock_leaf_buffer sg13g2_buf_4
 set clock_leaf_size 8                   ;# registers on a leaf buffer, the Liberty fanout limit
-set clock_gate_leaf_size 4              ;# registers on a clock gate copy, which drives like a buf_1
+set clock_gate_leaf_size 6              ;# registers on a clock gate copy, which drives like a buf_1
 set clock_rib_end_leaves 96             ;# leaf cells on one rib end inverter
 set clock_leaf_span 30.0                ;# largest side of a leaf cell's register group, um
 set clock_rib_span 700.0                ;# band rib cells within this of the middle clear the macro there
