@@ -70,12 +70,11 @@ foreach inst [$block getInsts] {
 # Rib ends whose registers come early, because their trees are shallower or their rib end drives
 # less, get buffers in front of them up to the latest rib end as the builder left it. The register
 # mean is then taken again. An early SRAM gate gets as many buffers as its distance from that mean
-# less the SRAM lead needs, and a clock inverter as many as its distance from the mean less the
-# falling margin needs. The falling-edge registers in the SRAM pin channels came 0.3 to 0.4 ns
-# after the mean on the routed trial when they were balanced to the mean here (R16 trials), so
-# they are left a little early, for the trims of the later stages.
-# Counts are rounded down, since a buffer in front of an inverter takes a little more than its
-# nominal delay, and the next rounds correct them.
+# less the SRAM lead needs, and a clock inverter as many as its distance from the mean needs.
+# Left 0.1 ns early, the falling-edge write registers failed setup on their half-cycle paths
+# from the host data registers by 0.62 ns (R19). Counts are rounded down, since a buffer in
+# front of an inverter takes a little more than its nominal delay, and the next rounds correct
+# them.
 set added 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   estimate_parasitics -global_routing
@@ -111,7 +110,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       set deficit [expr {$register_mean - $clock_sram_lead_aim - [dict get $means $name]}]
     } else {
       lappend falling_means [dict get $means $name]
-      set deficit [expr {$register_mean - $clock_falling_margin - [dict get $means $name]}]
+      set deficit [expr {$register_mean - [dict get $means $name]}]
     }
     if {$deficit < $clock_balance_step} {
       continue
