@@ -70,11 +70,12 @@ foreach inst [$block getInsts] {
 # Rib ends whose registers come early, because their trees are shallower or their rib end drives
 # less, get buffers in front of them up to the latest rib end as the builder left it. The register
 # mean is then taken again. An early SRAM gate gets as many buffers as its distance from that mean
-# less the SRAM lead needs, and a clock inverter as many as its distance from the mean needs.
-# Left 0.1 ns early, the falling-edge write registers failed setup on their half-cycle paths
-# from the host data registers by 0.62 ns (R19). Counts are rounded down, since a buffer in
-# front of an inverter takes a little more than its nominal delay, and the next rounds correct
-# them.
+# less the SRAM lead needs, and a clock inverter as many as its distance from a point the
+# falling lag after the mean needs. The falling-edge SRAM write registers take their data in
+# half a cycle from the host data, bank request and crossbar registers, and sent it on to the
+# SRAM pins with 2.8 ns to spare (R14), so they are clocked late on purpose: at the mean they
+# missed setup by 0.33 to 0.62 ns (R19, R21). Counts are rounded down, since a buffer in front
+# of an inverter takes a little more than its nominal delay, and the next rounds correct them.
 set added 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   estimate_parasitics -global_routing
@@ -110,7 +111,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
       set deficit [expr {$register_mean - $clock_sram_lead_aim - [dict get $means $name]}]
     } else {
       lappend falling_means [dict get $means $name]
-      set deficit [expr {$register_mean - [dict get $means $name]}]
+      set deficit [expr {$register_mean + $clock_falling_lag - [dict get $means $name]}]
     }
     if {$deficit < $clock_balance_step} {
       continue

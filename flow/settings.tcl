@@ -123,6 +123,7 @@ set clock_balance_buffer sg13g2_buf_1
 set clock_balance_delay 0.10            ;# one balance buffer, slow corner
 set clock_balance_step 0.06
 set clock_balance_rounds 6
+set clock_falling_lag 0.30              ;# clock inverters balanced to this after the register mean
 set clock_leaf_window 0.15              ;# leaf cells earlier than the register mean by more than this get buffers
 set sram_clock_lead 0.25                ;# SRAM clock pins lead the register mean
 # The clock tree stage sets the lead on its own global routes, and the routed layout took about
