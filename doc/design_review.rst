@@ -386,10 +386,8 @@ The findings and what became of them:
        channels; its own trials read 0.66 to 0.73 ns.
      - serious
      - The builder's leaf buffers go to the leaf cells that they drive and its clusters are
-       held to 80 um, which pulled the channel tail in. The clock inverters are balanced
-       0.1 ns early. The global route stage trims the early end to 0.40 ns before the latest
-       register and sets each SRAM's lead. Not closed: see the runs table for the skew that
-       remains and ``signoff/pending``.
+       held to 80 um, which pulled the channel tail in. A trim of the early end at global route reached 0.645 ns but broke setup
+       and was taken out. Not closed: the skew that remains is in ``signoff/pending``.
      - clock report of each run after detailed routing
    * - C-2
      - The plan counted the scan lockup latch among the ``core_clk`` sinks, where its
@@ -403,9 +401,9 @@ The findings and what became of them:
      - One delay cell moves an SRAM by more than the 0.1 ns lead window is wide, and the
        lead's target moves while the balance raises the register mean.
      - moderate
-     - The tree stage leaves the SRAMs early; the global route stage gives each SRAM the count
-       that brings its lead nearest to the aim, with the register mean taken again each
-       round. The lead is judged on the SRAMs' mean.
+     - The balance takes the register mean again in each round and aims the lead at 0.33 ns
+       on the tree stage's global routes, above the window's middle, since routing took about
+       0.07 ns off it. The lead is judged on the SRAMs' mean.
      - clock report's SRAM lead after detailed routing
    * - C-4
      - The plan's budget summed to 2.2 ns while its trials read 2.73 to 2.87 ns, with no

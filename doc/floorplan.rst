@@ -372,6 +372,10 @@ spelled out as shapes (``flow/fixed_vias.py``).
 Clock tree
 ----------
 
+This section gives the tree of the main line after release 1.0 (runs R16 to R22). Release 1.0
+was built with the earlier spine-and-rib tree of the R13 and R14 records, in which each branch
+point drove both of its ways and the tree builder made every level below the rib ends.
+
 ``core_clk`` enters at the middle of the north edge, over the span between the bank columns.
 It reaches 5,049 plain registers, 12,589 registers behind 95 clock gates, 896 falling-edge
 registers behind the design's clock inverter and the 12 SRAMs, each behind a clock gate of its
@@ -436,14 +440,13 @@ and its slew reached 0.44 ns at the slow corner (R14).
 Balance
 ~~~~~~~
 
-The clock tree stage routes the design globally once and reads the tree on those routes,
-since placement estimates see neither the layers nor the detours of the ribs
+The clock tree stage routes the design globally once and reads the tree on those routes, since
+placement estimates see neither the layers nor the detours of the ribs
 (``flow/clock_balance.tcl``). ``sg13g2_buf_1`` delay cells, about 0.1 ns each at the slow
-corner, then bring early rib ends up to the latest one, each clock inverter copy to 0.1 ns
-before the register mean, each SRAM clock gate to a lead of 0.33 ns on that mean, and leaf
-cells more than 0.15 ns before the mean up to that window. No delay cell goes in front of the
-latest sinks, so the balance adds no insertion delay. The routed layout took about 0.07 ns off
-the SRAM lead in the trials.
+corner, then bring early rib ends up to the latest one, each clock inverter copy to 0.3 ns
+after the register mean (the half-cycle paths into the SRAM write registers need that time),
+each SRAM clock gate to a lead of 0.33 ns on that mean, and leaf cells more than 0.15 ns before
+the mean up to that window. No delay cell goes in front of the latest rib end. The routed layout took about 0.07 ns off the SRAM lead in the trials.
 
 The delay cells' nets keep the default routing rule. With the rule of the rib net that they
 were put on, such a net of 13 um went round a 90 um detour.
@@ -458,7 +461,7 @@ Insertion budget
 
 The budget is set at the slow corner, from the pin to the clock pin of a register. Each row
 counts the wire into the cells named and their own delay. The figures of the last column are
-read on the routed layout of run RUNNAME.
+read on the routed layout of run R21, with the sign-off corner's extraction of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +473,19 @@ read on the routed layout of run RUNNAME.
    * - top, pin to rib-end output
      - six ``sg13g2_inv_4`` levels, 2.42 mm
      - 1.30
-     - TOPFIG
+     - 1.43 to 1.87, the delay cells in front of early rib ends included
    * - builder's tree below the rib end
      - two or three ``sg13g2_buf_4`` levels
      - 0.80
-     - TREEFIG
+     - leaf cells reached at 1.87 to 2.53
    * - leaf cell
      - ``sg13g2_buf_4``, ``sg13g2_slgcp_1`` or ``sg13g2_inv_4``
      - 0.30
-     - LEAFFIG
+     - 0.13 to 0.26 (leaf buffers), 0.15 to 0.39 (gate copies)
    * - register clock pin
      - 
      - 2.40
-     - REGFIG
+     - 2.08 to 2.79, mean 2.31
 
 Results
 -------

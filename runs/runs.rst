@@ -147,6 +147,60 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 0, proved by a route without overflow allowed
      - 0 router violations, 0 DRC markers
      - 1,823,120
+   * - R16, leaf-cell clock tree
+     - 0419f32
+     - whole sign-off: SIGNOFF FAIL (clocks: clock slew 200.6 ps at typical)
+     - +0.168 (routed); sign-off +0.063
+     - 0.00 (routed)
+     - +0.108 (routed)
+     - not counted
+     - 0 DRC markers, LVS clean
+     - 1,823,120
+   * - R17, clock trim at global route
+     - ec04d05
+     - whole sign-off: SIGNOFF FAIL (slack -0.98 ns, fanout 11 on a quarter net)
+     - -0.636 (routed); sign-off -0.981
+     - -21.51 (routed)
+     - +0.101 (routed)
+     - not counted
+     - 0 DRC markers, LVS clean
+     - 1,823,120
+   * - R18, trim legalized in each round
+     - d3ee419
+     - flow and views; stopped before sign-off's slack check
+     - -0.503 (routed)
+     - -27.07 (routed)
+     - +0.101 (routed)
+     - not counted
+     - not run
+     - 1,823,120
+   * - R19, trim taken out
+     - 965cdc7
+     - sign-off up to its slack check (slack -0.619 ns), then stopped
+     - -0.401 (routed); sign-off -0.619
+     - -13.91 (routed)
+     - +0.101 (routed)
+     - not counted
+     - not run
+     - 1,823,120
+   * - R21, gate copies of six registers, falling-edge registers at the mean
+     - 201e4dd
+     - R21_STAGE
+     - -0.329 (routed)R21_SIGNOFF
+     - -6.63 (routed)
+     - +0.102 (routed)
+     - not counted
+     - R21_DRC
+     - 1,823,120
+   * - R22, falling-edge registers 0.3 ns late
+     - e590a6f
+     - R22_STAGE
+     - R22_WNS
+     - R22_TNS
+     - R22_HOLD
+     - not counted
+     - R22_DRC
+     - 1,823,120
 
 Routed figures up to R12 came from a final stage that timed the design without its wire load
 (see the R13 record); they read far better than sign-off did.
@@ -169,3 +223,6 @@ Records:
   balanced, two faults of the project's own measures, and the release run
 * R15: ``r15_crossbar_order.rst``, the operand registers and selects placed for the crossbar,
   which met its budget but not the clock tree's, and was not taken
+* R16 to R22: ``r16_leaf_cell_tree.rst``, the leaf-cell clock tree, its trials and six full
+  runs; the insertion delay is met, the skew and sign-off's setup are not, and no release was
+  made from them (R20 was stopped after global routing and is described there)
