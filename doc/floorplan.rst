@@ -372,120 +372,179 @@ spelled out as shapes (``flow/fixed_vias.py``).
 Clock tree
 ----------
 
-This section gives the tree of the main line after release 1.0 (runs R16 to R22). Release 1.0
-was built with the earlier spine-and-rib tree of the R13 and R14 records, in which each branch
-point drove both of its ways and the tree builder made every level below the rib ends.
-
 ``core_clk`` enters at the middle of the north edge, over the span between the bank columns.
-It reaches 5,049 plain registers, 12,589 registers behind 95 clock gates, 896 falling-edge
-registers behind the design's clock inverter and the 12 SRAMs, each behind a clock gate of its
-own. The scan lockup latch is clocked by ``fabric_clk``. The skew limit of 0.6 ns holds over
-the clocked sinks, the registers and the SRAM clock pins with their lead. A clock gate's own
-clock pin is no skew sink, because the clock-gating checks hold its enable.
+The skew limit of 0.6 ns holds over the clocked sinks, the registers and the SRAM clock pins
+with their lead; a clock gate's own clock pin is no skew sink, because the clock-gating checks
+hold its enable. A leaf-cell tree that meets the insertion delay but not yet sign-off's setup is
+kept on the branch ``leaf-cell-tree`` (runs R16 to R22).
 
-Top of the tree
-~~~~~~~~~~~~~~~
+The flow draws the top of the tree after the floorplan (``flow/clock_tree.tcl``) and leaves
+the levels below it to the tree builder:
 
-The flow draws the top after placement (``flow/clock_tree.tcl``):
-
-* a trunk inverter at the pin, and a centre level in the span level with the gap between the
-  bank pairs (y = 929.88 um), 797 um further south
-* spine junctions 390 um north and south of the centre, each feeding two ribs
+* a trunk inverter at the pin, and a centre inverter in the span level with the gap between
+  the bank pairs (y = 929.88 um), 797 um further south
+* a spine inverter 390 um north and one 390 um south of the centre, each feeding two ribs
 * four ribs across the core: one through each pair of pin channels (y = 738.99 and
-  1,120.77 um) and one through each band (y = 340.74 and 1,519.02 um)
-* on each rib a branch point at the middle of the core and at the middle of each half, and 16
-  rib ends at the middles of the quarters, each for the sinks of two of the eight columns of
+  1,120.77 um) and one through each band (y = 340.74 and 1,519.02 um), as far from the centre
+  as the north band allows below the schedule table
+* on each rib, an inverter at the middle of the core and one at the middle of each half, and
+  16 rib ends at the middles of the quarters, each for the sinks of two of eight columns of
   343.74 um
 
-Every branch point has one ``sg13g2_inv_4`` for each direction leaving it, side by side, so
-that no tree inverter drives wire in two directions. A stage of the top is the driver's
-resistance into the wire's capacitance: the wire's own resistance is about 15 % of it at these
-lengths, which is why an inverter halfway down the trunk gave nothing in R13. Each way from the
-pin to a rib end has six inverters and 2.42 mm of wire, so the clock keeps its sense. The spine
-and rib nets have a routing rule of their own, ``clock_trunk``: a width of eight tracks on
-Metal2 and Metal3 and twice the spacing on Metal4 to TopMetal1. Global routing takes no layer
-range for single nets, and the width steers the spine to Metal4 and the ribs to Metal5. With
-Metal2 free, global routing ran the trunk down Metal2, at four times the resistance of Metal4.
+All of them are ``sg13g2_inv_4``, six levels, so the clock keeps its sense at the rib ends.
+Every way from the pin to a rib end has the same cells and 2.42 mm of wire, and no tree wire
+runs along a bank column: the ribs cross the columns only in the channels and the bands, where
+the rows are free, and the spine stays in the span. The rib heights are found from the macro
+blockages, so they follow the floorplan. Each sink listens on the rib end of its tile (the rib
+nearest in height, the column it stands in), and a clock gate or clock inverter whose registers
+lie in several tiles is copied into each of them and stands at the middle of its registers.
 
-Leaf cells
-~~~~~~~~~~
+The tree builder then builds the whole clock below the rib ends in one pass, with the spine and
+ribs held fixed, from ``sg13g2_buf_4`` alone and with at most eight loads a buffer, since
+Liberty's fanout limit of 8 holds on clocks too. Built in one pass, it balances the gated
+branches against the plain ones and the rib ends against each other. The SRAM clock gates
+listen on an inverting tap of their tile, driven from the level above the rib end, so that the
+builder does not balance them with the registers.
 
-Every register reaches the tree through exactly one leaf cell, which drives the registers of
-one tile within 30 um of each other:
+Three steps follow the builder (run R14):
 
-* an ``sg13g2_buf_4`` leaf buffer for up to eight plain registers
-* a copy of the register's clock gate, with all inputs of the original, for up to six gated
-  registers, because ``sg13g2_slgcp_1`` drives like a ``buf_1``. With groups 50 um across the
-  clock slew at typical reached 200 ps (R16), and with four registers a copy the 4,129 copies
-  and their enable nets crowded the routes (R19)
-* a copy of the clock inverter, as ``sg13g2_inv_4``, for up to eight falling-edge registers
+* Each leaf buffer that stands more than 30 um from the centre of its registers goes there.
+  The builder had left some across a bank from their registers (377 moved, 164 um on average),
+  which gave the clock slew miss of R13.
+* The design's clock inverter, which gives the falling-edge registers their clock, and every
+  copy of it take ``sg13g2_inv_4`` and are kept from repair.
+* ``flow/clock_balance.tcl`` puts ``sg13g2_buf_1`` cells (about 0.1 ns each at the slow
+  corner) in front of each SRAM gate until the macro leads the register mean by the SRAM lead,
+  and in front of each clock inverter until its falling-edge registers reach the register
+  mean. The falling-edge registers are the SRAM write registers, whose half-cycle paths from
+  the crossbar band and the host registers set the slow corner's setup slack, while their
+  paths to the SRAM pins have 2.8 ns and more to spare. The stage aims the SRAM lead at
+  0.17 ns, because global routes added 0.05 to 0.13 ns to the lead that it set on placement
+  estimates. In R14 it placed 218 such delay buffers.
 
-The original gates and inverter are removed. A gated register so passes no more levels than a
-plain one, and the gate copy takes the place of the leaf buffer. A rib end with more than 96
-leaf cells gets more inverters beside it on the same quarter net, each for one compact share of
-its leaf cells, so that the trees below the rib ends are about equally deep. Trees of 331 to
-2,419 registers took 0.63 to 1.24 ns before that.
+Spine and rib nets have a routing rule of their own, ``clock_trunk``: twice the spacing on
+Metal4 to TopMetal1, and a width of eight tracks on Metal3, which steers the ribs to Metal5.
+Global routing takes no layer range for single nets. With the ribs on Metal3, a rib level took
+0.43 to 0.45 ns at global route, and on Metal5 0.19 to 0.33 ns. The builder's own nets keep its
+default rule.
 
-The tree builder then builds one tree on each rib-end net, from ``sg13g2_buf_4`` with at most
-eight loads and 80 um across a cluster, with the top and the leaf cells held fixed. Nets behind
-the leaf cells get no tree. Each builder buffer that stands more than 30 um from the centre of
-the leaf cells or registers that it drives goes there. The SRAM clock gates listen on an
-inverting tap of their tile, driven from the quarter level, so that they keep their lead.
-
-``fabric_clk`` gets one ``sg13g2_buf_4`` beside its pin and a second at the centre of its
-registers, 740 um south in the span, before the builder makes its small tree below the second.
-With the builder's first level on the pin's buffer, that buffer drove four cells 840 um apart
-and its slew reached 0.44 ns at the slow corner (R14).
-
-Balance
-~~~~~~~
-
-The clock tree stage routes the design globally once and reads the tree on those routes, since
-placement estimates see neither the layers nor the detours of the ribs
-(``flow/clock_balance.tcl``). ``sg13g2_buf_1`` delay cells, about 0.1 ns each at the slow
-corner, then bring early rib ends up to the latest one, each clock inverter copy to 0.3 ns
-after the register mean (the half-cycle paths into the SRAM write registers need that time),
-each SRAM clock gate to a lead of 0.33 ns on that mean, and leaf cells more than 0.15 ns before
-the mean up to that window. No delay cell goes in front of the latest rib end. The routed layout took about 0.07 ns off the SRAM lead in the trials.
-
-The delay cells' nets keep the default routing rule. With the rule of the rib net that they
-were put on, such a net of 13 um went round a 90 um detour.
-
-A second trim at global route, which lifted every leaf cell more than 0.40 ns before the latest
-register and set each SRAM's lead again, brought the routed skew to 0.645 ns, but its 1,700 to
-3,000 delay cells came after the tree stage's setup repair and left routed setup at -0.50 to
--0.64 ns. It was taken out (R17 and R18).
+``fabric_clk`` gets a small tree of its own from the tree builder, behind one
+``sg13g2_buf_4`` at the pin, so that the port drives one input and not the 0.26 pF of the
+builder's first level.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The budget is set at the slow corner, from the pin to the clock pin of a register. Each row
-counts the wire into the cells named and their own delay. The figures of the last column are
-read on the routed layout of run R21, with the sign-off corner's extraction of the flow.
+The budget is set at the slow corner, from the pin to the clock pin of a register, at the clock
+report's aim of 2.6 ns, which leaves 0.4 ns of the 3.0 ns limit to detailed routing. The top of
+the tree has six levels over 2.42 mm. The largest rib end takes about 2,400 registers, so the
+fanout limit of 8 asks for four buffer levels below it (8^3 = 512 < 2,400 <= 8^4), and a gated
+branch has its clock gate as a fifth. A stage of ``sg13g2_inv_4`` or ``sg13g2_buf_4`` with a
+clean input edge takes about 0.1 ns at this corner, and the wire it drives adds the rest. Each
+row below counts the wire into the cells named and their own delay.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cells
+     - wire into them
      - budget (ns)
-     - routed (ns)
-   * - top, pin to rib-end output
-     - six ``sg13g2_inv_4`` levels, 2.42 mm
-     - 1.30
-     - 1.43 to 1.87, the delay cells in front of early rib ends included
-   * - builder's tree below the rib end
-     - two or three ``sg13g2_buf_4`` levels
-     - 0.80
-     - leaf cells reached at 1.87 to 2.53
-   * - leaf cell
-     - ``sg13g2_buf_4``, ``sg13g2_slgcp_1`` or ``sg13g2_inv_4``
+     - estimate (ns)
+   * - pin to trunk inverter
+     - 1 ``sg13g2_inv_4``
+     - at the pin
+     - 0.10
+     - 0.13 to 0.15
+   * - centre
+     - 1 ``sg13g2_inv_4``
+     - 797 um
      - 0.30
-     - 0.13 to 0.26 (leaf buffers), 0.15 to 0.39 (gate copies)
+     - 0.44 to 0.51
+   * - spine halves
+     - 2 ``sg13g2_inv_4``
+     - 390 um
+     - 0.25
+     - 0.26 to 0.31
+   * - rib middles
+     - 4 ``sg13g2_inv_4``
+     - 199 um
+     - 0.25
+     - 0.27 to 0.33
+   * - rib halves
+     - 8 ``sg13g2_inv_4``
+     - 687 um, Metal5
+     - 0.25
+     - 0.19 to 0.25
+   * - rib ends
+     - 16 ``sg13g2_inv_4``
+     - 344 um
+     - 0.30
+     - 0.26 to 0.40
+   * - top of the tree
+     - six levels
+     - 2.42 mm
+     - 1.45
+     - 1.74 to 1.93
+   * - clock gate or first buffer
+     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_4``
+     - up to 350 um
+     - 0.25
+     - 0.22 to 0.36
+   * - region levels
+     - 2 or 3 ``sg13g2_buf_4``
+     - under 250 um
+     - 0.70
+     - 0.21 to 0.36 each
+   * - leaf level
+     - ``sg13g2_buf_4``, 8 registers
+     - under 40 um
+     - 0.20
+     - 0.23 to 0.24
    * - register clock pin
-     - 
-     - 2.40
-     - 2.08 to 2.79, mean 2.31
+     - up to 11 levels
+     -
+     - 2.60
+     - 2.83 and 2.94 on the two paths read, 3.13 at most
+
+The estimates are read at the slow corner on the global routes of the clock tree trial on the
+floorplan of commit a7dd2d8, with wires priced by their layers and with the constraints'
+derates, on the latest register of a plain branch and of a lane's gated branch. They are
+estimates. Placement estimates put the register mean at 2.19 ns, and global routes at 2.88 ns.
+The top of the tree misses its budget by 0.3 to 0.5 ns, most of it at the centre level, which
+drives the trunk down the span on Metal4, and at rib ends that carry seven or eight of the
+builder's buffers. A buffer halfway down the trunk gave no gain at global route.
+
+The table compares the uniform H-tree of 4 x 4 tiles with the spine and ribs, both built from
+the same placement and measured in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, slow corner
+     - uniform H-tree
+     - spine and ribs
+   * - insertion delay, registers (min to max)
+     - 3.35 to 4.17 ns
+     - 2.44 to 3.13 ns
+   * - spread over every sink
+     - 1.01 ns
+     - 0.68 ns
+   * - SRAM lead
+     - 0.31 ns
+     - 0.30 ns
+   * - delay buffers
+     - 890
+     - 83, all in front of SRAM gates
+   * - clock slew, slow and typical corner
+     - 0.60 and 0.40 ns
+     - 0.40 and 0.31 ns
+   * - gcells over capacity after repair
+     - 0
+     - 0
+   * - setup and hold slack after the global-route repair
+     - -0.50 and +0.06 ns
+     - -0.48 and +0.08 ns
 
 Results
 -------

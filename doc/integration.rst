@@ -348,9 +348,9 @@ their registers.
 
 R14 misses that cap. Its clock report at the slow corner reads a ``core_clk`` insertion of
 3.30 ns (registers 2.62 to 3.30 ns, mean 2.89 ns; the latest are the bank capture registers
-behind their clock gates), and a spread of 1.63 ns over every sink, clock gates included (the
-107 gates arrive from 1.67 to 2.77 ns), or 0.73 ns over the registers and SRAM clock pins
-alone. ``fabric_clk`` reads 1.36 ns with a spread of 0.32 ns.
+behind their clock gates), and a skew of 0.73 ns over the clocked sinks, the registers and the
+SRAM clock pins. The clock gates' own pins, which are no skew sinks, arrive from 1.67 to
+2.77 ns. ``fabric_clk`` reads 1.36 ns with a spread of 0.32 ns.
 
 For balancing, each corner's insertion delay of both clocks as the timing models give it
 (their clock tree arcs, from an ideal edge at the pin, nominal: without the derates, which

@@ -8,7 +8,52 @@
 # behind them came 0.3 to 0.4 ns before the register mean, the early end of the spread (R13
 # pending). They are brought to the register mean; the paths from them to the SRAMs had 2.8 ns
 # and more to spare.
-source [file join [file dirname [info script]] clock_units.tcl]
+proc clock_cell_output {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return GCLK
+  }
+  if {[$master findMTerm X] ne "NULL"} {
+    return X
+  }
+  return Y
+}
+
+# Clock pins behind a net, each with the number of clock inverters on its way.
+proc unit_sinks {net {inversions 0}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock] || [$master findMTerm GCLK] eq "NULL" && $pin ne "A"} {
+      lappend pins [list "[$inst getName]/$pin" $inversions]
+      continue
+    }
+    set output [clock_cell_output $inst]
+    set next [expr {$output eq "Y" ? $inversions + 1 : $inversions}]
+    set pins [concat $pins [unit_sinks [[$inst findITerm $output] getNet] $next]]
+  }
+  return $pins
+}
+
+# Registers behind an odd number of clock inverters take the falling edge, half a period later.
+proc mean_arrival {pins} {
+  global half_period
+  set total 0.0
+  foreach entry $pins {
+    lassign $entry pin inversions
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "clock balance: no clock arrival at $pin ($arrival)"
+    }
+    set total [expr {$total + $arrival - ($inversions % 2) * $half_period}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
 
 # A clock inverter of the design (one of the copies of the inverter that gives the falling-edge
 # registers their clock), told from logic inverters by a tree cell driving its input.
@@ -52,7 +97,7 @@ set half_period [expr {[get_property [get_clocks $clock_tree_port] period] / 2.0
 set units {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^clock_rib_\d+_\d+_\d+(_\d+)?$} $name]} {
+  if {[regexp {^clock_rib_\d+_\d+_\d+$} $name]} {
     dict set units $name [list $name/A [unit_sinks [[$inst findITerm Y] getNet]] register]
   } elseif {[clock_inverter $inst]} {
     dict set units $name [list $name/A [unit_sinks [[$inst findITerm Y] getNet] 1] falling]
@@ -67,37 +112,28 @@ foreach inst [$block getInsts] {
 }
 
 # BUFFERS IN FRONT OF EARLY UNITS
-# Rib ends whose registers come early, because their trees are shallower or their rib end drives
-# less, get buffers in front of them up to the latest rib end as the builder left it. The register
-# mean is then taken again. An early SRAM gate gets as many buffers as its distance from that mean
-# less the SRAM lead needs, and a clock inverter as many as its distance from a point the
-# falling lag after the mean needs. The falling-edge SRAM write registers take their data in
-# half a cycle from the host data, bank request and crossbar registers, and sent it on to the
-# SRAM pins with 2.8 ns to spare (R14), so they are clocked late on purpose: at the mean they
-# missed setup by 0.33 to 0.62 ns (R19, R21). Counts are rounded down, since a buffer in front
-# of an inverter takes a little more than its nominal delay, and the next rounds correct them.
+# The target is the mean of every register behind the rib ends as the builder left them, less the
+# SRAM lead. An early SRAM gate gets as many buffers as its distance from the target needs, and the
+# next rounds correct the count. The rib ends are measured but get no buffers, since the builder
+# balanced them and a buffer there only adds insertion delay.
 set added 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
+  estimate_parasitics -placement
   set means [dict create]
   dict for {name unit} $units {
     dict set means $name [mean_arrival [lindex $unit 1]]
   }
-  set total 0.0
-  set count 0
-  set rib_means {}
-  dict for {name unit} $units {
-    if {[lindex $unit 2] eq "register"} {
-      set pins [llength [lindex $unit 1]]
-      set total [expr {$total + $pins * [dict get $means $name]}]
-      incr count $pins
-      lappend rib_means [dict get $means $name]
-    }
-  }
-  set register_mean [expr {$total / $count}]
   if {$round == 0} {
-    set latest_rib [tcl::mathfunc::max {*}$rib_means]
+    set total 0.0
+    set count 0
+    dict for {name unit} $units {
+      if {[lindex $unit 2] eq "register"} {
+        set pins [llength [lindex $unit 1]]
+        set total [expr {$total + $pins * [dict get $means $name]}]
+        incr count $pins
+      }
+    }
+    set register_mean [expr {$total / $count}]
   }
   set inserted 0
   set sram_means {}
@@ -105,20 +141,21 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   dict for {name unit} $units {
     lassign $unit input pins kind
     if {$kind eq "register"} {
-      set deficit [expr {$latest_rib - [dict get $means $name]}]
-    } elseif {$kind eq "sram"} {
+      continue
+    }
+    if {$kind eq "sram"} {
       lappend sram_means [dict get $means $name]
       set deficit [expr {$register_mean - $clock_sram_lead_aim - [dict get $means $name]}]
     } else {
       lappend falling_means [dict get $means $name]
-      set deficit [expr {$register_mean + $clock_falling_lag - [dict get $means $name]}]
+      set deficit [expr {$register_mean - [dict get $means $name]}]
     }
     if {$deficit < $clock_balance_step} {
       continue
     }
     set box [[$block findITerm $input] getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    for {set count 0} {$count < max(1, int($deficit / $clock_balance_delay))} {incr count} {
+    for {set count 0} {$count < max(1, round($deficit / $clock_balance_delay))} {incr count} {
       insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $input] \
         -buffer_name clock_balance -net_name clock_balance_net \
         -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
@@ -128,13 +165,10 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   if {[llength $sram_means] == 0 || [llength $falling_means] == 0} {
     error "clock balance: [llength $sram_means] SRAM gates and [llength $falling_means] falling-edge units found"
   }
-  puts [format "clock balance: round %d, rib ends from %.3f to %.3f ns, SRAM gates from %.3f to %.3f ns,\
-    %d falling-edge units from %.3f to %.3f ns, register mean %.3f ns, %d buffers" $round \
-    [tcl::mathfunc::min {*}$rib_means] $latest_rib [tcl::mathfunc::min {*}$sram_means] [tcl::mathfunc::max {*}$sram_means] \
+  puts [format "clock balance: round %d, SRAM gates from %.3f to %.3f ns, %d falling-edge units from %.3f to %.3f ns,\
+    register mean %.3f ns, %d buffers" $round [tcl::mathfunc::min {*}$sram_means] [tcl::mathfunc::max {*}$sram_means] \
     [llength $falling_means] [tcl::mathfunc::min {*}$falling_means] [tcl::mathfunc::max {*}$falling_means] \
     $register_mean $inserted]
-  clear_delay_rules clock_balance_net*
-  global_route -end_incremental
   incr added $inserted
   if {$inserted == 0} {
     break
@@ -146,47 +180,5 @@ dict for {name unit} $units {
     lappend rib_means [dict get $means $name]
   }
 }
-
-# EARLY LEAF CELLS
-# Inside a rib end the builder's tree reaches some leaf cells early, mostly those of the capture
-# registers in the SRAM pin channels, which it treats as short branches. A leaf buffer or clock
-# gate copy whose registers' mean arrival lies more than the leaf window before the register mean
-# gets buffers in front of its clock input, up to that window.
-set leaf_units {}
-dict for {name unit} [leaf_units_of $leaf_cell_names] {
-  if {[[[$block findInst $name] getMaster] findMTerm Y] eq "NULL"} {
-    dict set leaf_units $name $unit
-  }
-}
-set leaf_added 0
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  set inserted 0
-  set early 0
-  dict for {name unit} $leaf_units {
-    lassign $unit input pins
-    set deficit [expr {$register_mean - $clock_leaf_window - [mean_arrival $pins]}]
-    if {$deficit < $clock_balance_step} {
-      continue
-    }
-    incr early
-    set box [[$block findITerm $input] getBBox]
-    for {set count 0} {$count < max(1, int($deficit / $clock_balance_delay))} {incr count} {
-      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $input] \
-        -buffer_name clock_balance -net_name clock_balance_net \
-        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-      incr inserted
-    }
-  }
-  clear_delay_rules clock_balance_net*
-  global_route -end_incremental
-  puts [format "clock balance: leaf round %d, %d early leaf cells of %d, %d buffers" $round $early [dict size $leaf_units] $inserted]
-  incr leaf_added $inserted
-  if {$inserted == 0} {
-    break
-  }
-}
-incr added $leaf_added
 puts [format "clock balance: rib ends from %.3f to %.3f ns, %d SRAM gates, %d buffers" \
   [tcl::mathfunc::min {*}$rib_means] [tcl::mathfunc::max {*}$rib_means] [llength $sram_means] $added]

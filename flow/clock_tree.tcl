@@ -125,7 +125,7 @@ set ribs [list [expr {$centre_y - $rib_offset}] $channel_south $channel_north $b
 puts [format "clock tree: ribs at %s um, centre at %.2f um" \
   [join [lmap y $ribs {format %.2f [expr {double($y) / $dbu}]}] ", "] [expr {double($centre_y) / $dbu}]]
 
-# TRUNK
+# TRUNK AND SPINE
 # Six inverter levels from the pin to the rib ends keep the clock's sense.
 set clock_net [$block findNet $clock_tree_port]
 set pin_box [[$block findBTerm $clock_tree_port] getBBox]
@@ -136,39 +136,34 @@ set trunk_net [tree_net clock_trunk_net]
 drive $trunk $trunk_net
 lappend tree_cells $trunk
 lappend tree_nets $trunk_net
+set centre_net [branch clock_centre $centre_x $centre_y $trunk_net]
 
-# SPINE AND RIBS
-# Every branch point has one inverter for each way out of it, side by side, so that no tree
-# inverter drives wire in two directions. A stage of the top is the driver's resistance into
-# the wire that it drives, which hardly depends on the wire's own resistance at these lengths.
-# The centre level has an inverter for each half of the spine, the spine junctions one for each
-# rib, the rib middles one for each half of the rib and the quarters one for each rib end. The
-# rib ends drive the sinks of two of the core's eight columns, through a tree that the tree
-# builder makes below them. The SRAM clock gates of a tile listen on a tap of their own from the
-# level above, so that they are not balanced against the registers and keep their lead.
+# RIBS
+# Each rib splits at the middle of the core and again at the middle of each half. The last
+# level drives the registers and clock gates of two of the core's eight columns, through a tree
+# that the tree builder makes below it. The SRAM clock gates of a tile listen on a tap of their
+# own from the level above, so that they are not balanced against the registers and keep their
+# lead.
 set column_width [expr {double([$core xMax] - [$core xMin]) / 8}]
 proc column_x {index width} {
   global core
   return [expr {round([$core xMin] + ($index + 0.5) * $width)}]
 }
 set tile_nets {}
-set rib_ends {}
 set sram_taps {}
 foreach half {south north} pair {{0 1} {2 3}} {
   set junction_y [expr {([lindex $ribs [lindex $pair 0]] + [lindex $ribs [lindex $pair 1]]) / 2}]
-  set half_net [branch clock_centre_$half $centre_x $centre_y $trunk_net]
+  set junction_net [branch clock_spine_$half $centre_x $junction_y $centre_net]
   foreach rib $pair {
     set rib_y [lindex $ribs $rib]
-    set feed_net [branch clock_spine_$rib $centre_x $junction_y $half_net]
+    set rib_net [branch clock_rib_$rib $centre_x $rib_y $junction_net]
     foreach side {0 1} {
       set quarter_x [column_x [expr {$side * 4 + 1.5}] $column_width]
-      set side_net [branch clock_rib_${rib}_$side $centre_x $rib_y $feed_net]
+      set quarter_net [branch clock_rib_${rib}_$side $quarter_x $rib_y $rib_net]
       foreach pair_index {0 1} {
         set column [expr {$side * 4 + $pair_index * 2}]
         set leaf_x [column_x [expr {$column + 0.5}] $column_width]
-        set quarter_net [branch clock_quarter_${rib}_${side}_$pair_index $quarter_x $rib_y $side_net]
         set leaf_net [branch clock_rib_${rib}_${side}_$pair_index $leaf_x $rib_y $quarter_net]
-        dict set rib_ends $leaf_net [list clock_rib_${rib}_${side}_$pair_index $leaf_x $rib_y $quarter_net]
         foreach tile_column [list $column [expr {$column + 1}]] {
           dict set tile_nets $rib,$tile_column [list $leaf_net $quarter_net [column_x $tile_column $column_width] $rib_y]
         }
@@ -196,103 +191,40 @@ proc tile_of {object} {
   return $rib,$column
 }
 
-proc centre_of {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Pins into groups of at most $size pins and $span um across, by halving a group along its longer
-# side in proportion to the number of groups that each half takes.
-proc cluster {pins size span} {
-  global dbu
-  set count [llength $pins]
-  set xs [lmap pin $pins {lindex [centre_of $pin] 0}]
-  set ys [lmap pin $pins {lindex [centre_of $pin] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set groups [expr {($count + $size - 1) / $size}]
-  if {$groups <= 1} {
-    if {$count == 1 || max($width, $height) <= $span * $dbu} {
-      return [list $pins]
-    }
-    set groups 2
-  }
-  set wide [expr {$width >= $height}]
-  set keyed {}
-  foreach pin $pins x $xs y $ys {
-    lappend keyed [list [expr {$wide ? $x : $y}] [expr {$wide ? $y : $x}] $pin]
-  }
-  set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-  set first_groups [expr {$groups / 2}]
-  set split [expr {($count * $first_groups + $groups - 1) / $groups}]
-  concat [cluster [lrange $sorted 0 [expr {$split - 1}]] $size $span] [cluster [lrange $sorted $split end] $size $span]
-}
-
-proc place_at_centre {inst pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [centre_of $pin] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  place_on_row $inst [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-}
-
-# LEAF CELLS
-# Every register reaches its rib end's tree through exactly one leaf cell that drives at most
-# eight registers of one tile: a leaf buffer for a plain register, a copy of its clock gate for a
-# gated one and a copy of the clock inverter for a falling-edge one. A gated register then passes
-# no more levels than a plain one, and the gate takes the place of the leaf buffer. Each copy
-# takes the inputs of the original. The SRAM clock gates keep one copy each and go to the taps.
-set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
-set leaf_cells {}
-set leaf_cell_nets {}
-set leaf_cell_names {}
+# CLOCK CELL COPIES
+# A clock gate or inverter whose registers lie in several tiles is copied, one copy in each
+# tile, so that no gated tree has to span the die. Each copy takes the inputs of the original.
 set copies 0
-set plain {}
-set sram_gate_pins {}
-set originals {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   set output [expr {[$master findMTerm GCLK] ne "NULL" ? "GCLK" : ([$master findMTerm Y] ne "NULL" ? "Y" : "")}]
   if {$output eq ""} {
-    dict lappend plain [tile_of $iterm] $iterm
     continue
   }
   set gated_net [[$inst findITerm $output] getNet]
-  set loads {}
-  set macro 0
+  set by_tile [dict create]
   foreach load [$gated_net getITerms] {
     if {[$load isOutputSignal]} {
       continue
     }
-    if {[[[$load getInst] getMaster] isBlock]} {
-      set macro 1
-    }
-    if {[[[$load getInst] getMaster] findMTerm GCLK] ne "NULL" || [[[$load getInst] getMaster] findMTerm Y] ne "NULL"} {
-      error "clock tree: [$inst getName] drives another clock cell, [[$load getInst] getName]"
-    }
-    lappend loads $load
-  }
-  if {$macro} {
-    if {[llength $loads] != 1} {
-      error "clock tree: SRAM clock gate [$inst getName] drives [llength $loads] pins"
-    }
-    place_at_centre $inst $loads
-    lappend sram_gate_pins $iterm
-    continue
-  }
-  set by_tile [dict create]
-  foreach load $loads {
     dict lappend by_tile [tile_of $load] $load
   }
-  set index 0
-  dict for {tile members} $by_tile {
-    foreach group [cluster $members [expr {$output eq "GCLK" ? $clock_gate_leaf_size : $clock_leaf_size}] $clock_leaf_span] {
-      set name "[$inst getName]_leaf_$index"
-      set copy [odb::dbInst_create $block [expr {$output eq "GCLK" ? $master : $inverter_master}] $name]
+  set counts {}
+  dict for {tile loads} $by_tile {
+    lappend counts [list $tile [llength $loads]]
+  }
+  set tiles {}
+  foreach entry [lsort -integer -decreasing -index 1 $counts] {
+    lappend tiles [lindex $entry 0]
+  }
+  foreach tile $tiles {
+    set loads [dict get $by_tile $tile]
+    if {$tile eq [lindex $tiles 0]} {
+      set copy $inst
+    } else {
+      set name "[$inst getName]_tile_[string map {, _} $tile]"
+      set copy [odb::dbInst_create $block $master $name]
       foreach pin [$inst getITerms] {
         set pin_name [[$pin getMTerm] getName]
         if {$pin_name eq $output || [$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
@@ -302,98 +234,64 @@ foreach iterm $sinks {
       }
       set copy_net [tree_net ${name}_net]
       [$copy findITerm $output] connect $copy_net
-      foreach load $group {
+      foreach load $loads {
         $load disconnect
         $load connect $copy_net
       }
-      place_at_centre $copy $group
-      dict lappend leaf_cells $tile [$copy findITerm [expr {$output eq "GCLK" ? "CLK" : "A"}]]
-      lappend leaf_cell_nets $copy_net
-      lappend leaf_cell_names $name
+      lappend sinks [$copy findITerm [expr {$output eq "GCLK" ? "CLK" : "A"}]]
       incr copies
-      incr index
     }
-  }
-  lappend originals $inst
-}
-foreach inst $originals {
-  odb::dbInst_destroy $inst
-}
-set buffers 0
-dict for {tile members} $plain {
-  foreach group [cluster $members $clock_leaf_size $clock_leaf_span] {
-    set name clock_leaf_$buffers
-    set leaf [odb::dbInst_create $block $leaf_master $name]
-    set leaf_net [tree_net ${name}_net]
-    [$leaf findITerm X] connect $leaf_net
-    foreach load $group {
-      $load disconnect
-      $load connect $leaf_net
+
+    # Each gate stands at the middle of its own registers.
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set box [$load getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    place_at_centre $leaf $group
-    dict lappend leaf_cells $tile [$leaf findITerm A]
-    lappend leaf_cell_nets $leaf_net
-    lappend leaf_cell_names $name
-    incr buffers
+    set count [llength $loads]
+    place_on_row $copy [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   }
 }
-puts "clock tree: $buffers leaf buffers, $copies copies of clock gates and inverters as leaf cells,\
-  [llength $originals] originals removed"
+puts "clock tree: $copies copies of clock gates and inverters"
 
 # SINKS TO TILES
-# Leaf cells listen on the rib end of their tile. An SRAM clock gate listens on the inverting
-# SRAM tap of its tile, which the level above drives.
-set sram_gates 0
-foreach iterm $sram_gate_pins {
-  set tile [tile_of [$iterm getInst]]
-  lassign [dict get $tile_nets $tile] leaf_net quarter_net tap_x tap_y
-  if {![dict exists $sram_taps $tile]} {
-    dict set sram_taps $tile [branch clock_tap_sram_[string map {, _} $tile] $tap_x $tap_y $quarter_net]
+# Registers, clock gates and clock inverters listen on the last rib level of their tile. An SRAM
+# clock gate listens on the inverting SRAM tap of its tile, which the level above drives.
+proc sram_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] eq "NULL"} {
+    return 0
   }
-  $iterm disconnect
-  $iterm connect [dict get $sram_taps $tile]
-  incr sram_gates
-}
-# A rib end with more leaf cells than the builder can reach in two levels gets more inverters
-# beside it on the same quarter net, each for one compact share of its leaf cells, so that every
-# tree below the rib ends is about as deep (R16 trials: trees of 331 to 2,419 registers took
-# 0.63 to 1.24 ns). The quarter net keeps to the fanout limit with its SRAM taps: in R17 the
-# south-west quarter drove 11 inputs.
-set by_end [dict create]
-dict for {tile pins} $leaf_cells {
-  set leaf_net [lindex [dict get $tile_nets $tile] 0]
-  foreach iterm $pins {
-    dict lappend by_end $leaf_net $iterm
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
   }
+  return 0
 }
+
 set moved 0
-set extra_ends 0
-dict for {leaf_net pins} $by_end {
-  lassign [dict get $rib_ends $leaf_net] name leaf_x rib_y quarter_net
-  set room [expr {$clock_cluster_size + 1 - [llength [$quarter_net getITerms]]}]
-  set shares [expr {min(1 + $room, ($clock_rib_end_leaves + [llength $pins] - 1) / $clock_rib_end_leaves)}]
-  set share_size [expr {([llength $pins] + $shares - 1) / $shares}]
-  set index 0
-  foreach group [cluster $pins $share_size Inf] {
-    if {$index == 0} {
-      set net $leaf_net
-    } else {
-      set net [branch ${name}_$index $leaf_x $rib_y $quarter_net]
-      lappend leaf_nets $net
-      incr extra_ends
+set sram_gates 0
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set tile [tile_of $inst]
+  lassign [dict get $tile_nets $tile] leaf_net quarter_net tap_x tap_y
+  $iterm disconnect
+  if {[sram_gate $inst]} {
+    if {![dict exists $sram_taps $tile]} {
+      dict set sram_taps $tile [branch clock_tap_sram_[string map {, _} $tile] $tap_x $tap_y $quarter_net]
     }
-    foreach iterm $group {
-      $iterm connect $net
-      incr moved
-    }
-    incr index
+    $iterm connect [dict get $sram_taps $tile]
+    incr sram_gates
+  } else {
+    $iterm connect $leaf_net
   }
+  incr moved
 }
-if {[llength [[$block findNet $clock_tree_port] getITerms]] != 1} {
-  error "clock tree: $clock_tree_port still drives [expr {[llength [[$block findNet $clock_tree_port] getITerms]] - 1}] pins beside the trunk"
-}
-puts "clock tree: [llength $tree_cells] spine, rib and tap cells, $moved leaf cells on [llength $leaf_nets] rib ends\
-  ($extra_ends of them beside the 16 of the tiles), $sram_gates SRAM clock gates on [dict size $sram_taps] SRAM taps"
+puts "clock tree: [llength $tree_cells] spine, rib and tap cells, $moved sinks on [llength $leaf_nets] rib ends,\
+  $sram_gates SRAM clock gates on [dict size $sram_taps] SRAM taps"
 
 set tree_net_names {}
 foreach net $tree_nets {
@@ -401,5 +299,3 @@ foreach net $tree_nets {
     lappend tree_net_names [$net getName]
   }
 }
-set leaf_net_names [lmap net $leaf_nets {$net getName}]
-set leaf_cell_net_names [lmap net $leaf_cell_nets {$net getName}]

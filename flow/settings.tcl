@@ -98,23 +98,15 @@ set clock_estimate_layer Metal4         ;# global routes came out near Metal4 pe
 set clock_tree_port core_clk
 set clock_tree_inverter sg13g2_inv_4
 set clock_buffers {sg13g2_buf_4}
-set clock_leaf_buffer sg13g2_buf_4
-set clock_leaf_size 8                   ;# registers on a leaf buffer, the Liberty fanout limit
-set clock_gate_leaf_size 6              ;# registers on a clock gate copy, which drives like a buf_1
-set clock_rib_end_leaves 96             ;# leaf cells on one rib end inverter
-set clock_leaf_span 30.0                ;# largest side of a leaf cell's register group, um
 set clock_rib_span 700.0                ;# band rib cells within this of the middle clear the macro there
 set clock_rib_clearance 14.0            ;# band rib below that macro's blockage
 # Spine and rib nets keep twice the spacing on Metal4 to TopMetal1. Global routing takes no
-# layer range for single nets, so a width of eight tracks on Metal2 and Metal3 steers the spine
-# to Metal4 and the ribs to Metal5. With Metal2 free, global routing ran the trunk down Metal2
-# (R16 trials), at four times the resistance of Metal4.
+# layer range for single nets, so a width of eight tracks on Metal3 steers the ribs to Metal5.
 set clock_trunk_ndr clock_trunk
-set clock_trunk_ndr_width {Metal1 *1 Metal2:Metal3 *8 Metal4:TopMetal1 *1}
+set clock_trunk_ndr_width {Metal1:Metal2 *1 Metal3 *8 Metal4:TopMetal1 *1}
 set clock_trunk_ndr_spacing {Metal1:Metal3 *1 Metal4:TopMetal1 *2}
 set clock_cluster_size 8                ;# the Liberty fanout limit binds the leaves
-set clock_cluster_diameter 80.0         ;# largest span of a cluster of leaf cells, um
-set clock_max_skew 0.15
+set clock_max_skew 0.30
 set clock_max_slew 0.15                ;# spread 0.63 ns on global routes, 0.74 ns with 0.20
 set clock_leaf_home_distance 30.0      ;# a leaf buffer farther than this from its sinks' centre goes there
 set fabric_clock_root_cell sg13g2_buf_4 ;# the one cell on the fabric_clk port
@@ -123,12 +115,10 @@ set clock_balance_buffer sg13g2_buf_1
 set clock_balance_delay 0.10            ;# one balance buffer, slow corner
 set clock_balance_step 0.06
 set clock_balance_rounds 6
-set clock_falling_lag 0.30              ;# clock inverters balanced to this after the register mean
-set clock_leaf_window 0.15              ;# leaf cells earlier than the register mean by more than this get buffers
 set sram_clock_lead 0.25                ;# SRAM clock pins lead the register mean
-# The clock tree stage sets the lead on its own global routes, and the routed layout took about
-# 0.07 ns off it in the trials of the leaf-cell tree (R16 to R18).
-set clock_sram_lead_aim 0.33
+# The clock tree stage sets the lead on placement estimates, and global routes added 0.05 to
+# 0.13 ns to it in the trials of the spine and rib tree.
+set clock_sram_lead_aim 0.17
 
 # HOLD
 set hold_margin 0.10                    ;# SRAM inputs need it at the fast corner

@@ -185,21 +185,21 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 1,823,120
    * - R21, gate copies of six registers, falling-edge registers at the mean
      - 201e4dd
-     - R21_STAGE
-     - -0.329 (routed)R21_SIGNOFF
+     - sign-off up to its slack check (slack -0.444 ns), then stopped
+     - -0.329 (routed); sign-off -0.444
      - -6.63 (routed)
      - +0.102 (routed)
      - not counted
-     - R21_DRC
+     - not run
      - 1,823,120
    * - R22, falling-edge registers 0.3 ns late
      - e590a6f
-     - R22_STAGE
-     - R22_WNS
-     - R22_TNS
-     - R22_HOLD
+     - flow, own checks and views; stopped before sign-off's slack check
+     - -0.194 (routed)
+     - -3.98 (routed)
+     - +0.101 (routed)
      - not counted
-     - R22_DRC
+     - not run
      - 1,823,120
 
 Routed figures up to R12 came from a final stage that timed the design without its wire load
