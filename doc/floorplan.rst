@@ -376,7 +376,7 @@ Clock tree
 The skew limit of 0.6 ns holds over the clocked sinks, the registers and the SRAM clock pins
 with their lead; a clock gate's own clock pin is no skew sink, because the clock-gating checks
 hold its enable. A leaf-cell tree that meets the insertion delay but not yet sign-off's setup is
-kept on the branch ``leaf-cell-tree`` (runs R16 to R22).
+kept on the branch ``leaf-cell-tree`` (commit e590a6f, runs R16 to R22).
 
 The flow draws the top of the tree after the floorplan (``flow/clock_tree.tcl``) and leaves
 the levels below it to the tree builder:
