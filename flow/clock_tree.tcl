@@ -2,9 +2,9 @@
 # Sourced by the clock tree stage. A trunk runs down the middle of the span from the clock pin to
 # a centre inverter level with the gap between the bank pairs. From there the spine splits north
 # and south, and each half feeds two ribs: one through the pin channels of both columns and one
-# through the north or south band. Each rib splits twice more across the core, and its 16 ends
-# each take the sinks of two of the core's eight columns. Every way from the pin to a rib end has
-# the same length and the same cells, and no tree wire runs along a bank column.
+# through the north or south band. Each rib splits twice more across the core into 16 ends, and
+# each end has one inverter for each of the two columns that it serves. Every way from the pin to
+# a rib end has the same length and the same cells, and no tree wire runs along a bank column.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -125,7 +125,7 @@ set ribs [list [expr {$centre_y - $rib_offset}] $channel_south $channel_north $b
 puts [format "clock tree: ribs at %s um, centre at %.2f um" \
   [join [lmap y $ribs {format %.2f [expr {double($y) / $dbu}]}] ", "] [expr {double($centre_y) / $dbu}]]
 
-# TRUNK AND SPINE
+# TRUNK
 # Six inverter levels from the pin to the rib ends keep the clock's sense.
 set clock_net [$block findNet $clock_tree_port]
 set pin_box [[$block findBTerm $clock_tree_port] getBBox]
@@ -136,14 +136,18 @@ set trunk_net [tree_net clock_trunk_net]
 drive $trunk $trunk_net
 lappend tree_cells $trunk
 lappend tree_nets $trunk_net
-set centre_net [branch clock_centre $centre_x $centre_y $trunk_net]
 
-# RIBS
-# Each rib splits at the middle of the core and again at the middle of each half. The last
-# level drives the registers and clock gates of two of the core's eight columns, through a tree
-# that the tree builder makes below it. The SRAM clock gates of a tile listen on a tap of their
-# own from the level above, so that they are not balanced against the registers and keep their
-# lead.
+# SPINE AND RIBS
+# Every branch point has one inverter for each way out of it, side by side, so that no tree
+# inverter drives wire in two directions. A stage of the top is the driver's resistance into
+# the wire that it drives, which hardly depends on the wire's own resistance at these lengths.
+# The centre level has an inverter for each half of the spine, the spine junctions one for each
+# rib, the rib middles one for each half of the rib and the quarters one for each rib end. At a
+# rib end two inverters side by side each drive the sinks of one column, through a tree that the
+# tree builder makes below them: one inverter for both columns drove up to 0.24 pF and moved by
+# up to 0.2 ns from global to detailed routes (R23 trial F1). The SRAM clock gates of a tile
+# listen on a tap of their own from the quarter level, so that they are not balanced against the
+# registers and keep their lead.
 set column_width [expr {double([$core xMax] - [$core xMin]) / 8}]
 proc column_x {index width} {
   global core
@@ -153,21 +157,22 @@ set tile_nets {}
 set sram_taps {}
 foreach half {south north} pair {{0 1} {2 3}} {
   set junction_y [expr {([lindex $ribs [lindex $pair 0]] + [lindex $ribs [lindex $pair 1]]) / 2}]
-  set junction_net [branch clock_spine_$half $centre_x $junction_y $centre_net]
+  set half_net [branch clock_centre_$half $centre_x $centre_y $trunk_net]
   foreach rib $pair {
     set rib_y [lindex $ribs $rib]
-    set rib_net [branch clock_rib_$rib $centre_x $rib_y $junction_net]
+    set feed_net [branch clock_spine_$rib $centre_x $junction_y $half_net]
     foreach side {0 1} {
       set quarter_x [column_x [expr {$side * 4 + 1.5}] $column_width]
-      set quarter_net [branch clock_rib_${rib}_$side $quarter_x $rib_y $rib_net]
+      set side_net [branch clock_rib_${rib}_$side $centre_x $rib_y $feed_net]
       foreach pair_index {0 1} {
         set column [expr {$side * 4 + $pair_index * 2}]
         set leaf_x [column_x [expr {$column + 0.5}] $column_width]
-        set leaf_net [branch clock_rib_${rib}_${side}_$pair_index $leaf_x $rib_y $quarter_net]
-        foreach tile_column [list $column [expr {$column + 1}]] {
+        set quarter_net [branch clock_quarter_${rib}_${side}_$pair_index $quarter_x $rib_y $side_net]
+        foreach tile_column [list $column [expr {$column + 1}]] half {0 1} {
+          set leaf_net [branch clock_rib_${rib}_${side}_${pair_index}_$half $leaf_x $rib_y $quarter_net]
           dict set tile_nets $rib,$tile_column [list $leaf_net $quarter_net [column_x $tile_column $column_width] $rib_y]
+          lappend leaf_nets $leaf_net
         }
-        lappend leaf_nets $leaf_net
       }
     }
   }

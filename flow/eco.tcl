@@ -17,6 +17,7 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 } else {
   puts "eco: no ECO stage for this router, the route is passed on as it is"
 }
+repair_routed_antennas $::env(LAYOUT_DIR)/$::env(ECO_TO)_drc.rpt {*}$::env(ECO_ROUTE_ARGS)
 # Fill and decap cells that the repair lays again, and antenna diodes, are new cells too, but
 # no hold buffers. The routed repair mends setup, hold and limits in one command, so the new
 # cells are told apart by the names that the repair gives them: hold repair names its buffers

@@ -146,7 +146,7 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 
 # CLOCK TREE
 $(LAYOUT_DIR)/5_1_cts.sha: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_CELLS) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^) $(LAYOUT_DONT_USE) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON),clock tree)
+	$(call content_stamp,$(filter-out FORCE,$^) $(LAYOUT_DONT_USE) flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_units.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON),clock tree)
 
 $(LAYOUT_DIR)/5_1_cts.odb: $(LAYOUT_DIR)/5_1_cts.sha
 	$(call layout_stage,5_1_cts,cts.tcl)

@@ -78,3 +78,29 @@ proc scale_capacitance {source target factor} {
   close $output
   file rename -force $target.new $target
 }
+
+# Antenna faults that detailed routes lay where global routing's repair saw none get a diode each,
+# and the router joins it. The clock tree's nets are freed from dont_touch for that alone: its
+# wide spine rule took one tap net into a delay cell over the ratio (R23 trial F7).
+proc repair_routed_antennas {drc_report args} {
+  global antenna_diode
+  set count [check_antennas]
+  if {$count == 0} {
+    return 0
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas $antenna_diode -diode_only
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  detailed_route -output_drc $drc_report {*}$args
+  set left [check_antennas]
+  puts "antennas: $count nets over the ratio on detailed routes, $left after diodes"
+  return $left
+}

@@ -8,7 +8,7 @@ source $::env(LAYER_RC)
 # DETAILED ROUTE
 set_thread_count $route_threads
 detailed_route -output_drc $::env(LAYOUT_DIR)/6_1_route_drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)
-check_antennas
+repair_routed_antennas $::env(LAYOUT_DIR)/6_1_route_drc.rpt -verbose 1 {*}$::env(ROUTE_ARGS)
 
 # Stages of the router's own that repair timing on the routed design.
 if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {

@@ -111,14 +111,18 @@ set clock_max_slew 0.15                ;# spread 0.63 ns on global routes, 0.74 
 set clock_leaf_home_distance 30.0      ;# a leaf buffer farther than this from its sinks' centre goes there
 set fabric_clock_root_cell sg13g2_buf_4 ;# the one cell on the fabric_clk port
 
+set fabric_clock_segment 300.0          ;# longest way between two fabric_clk trunk buffers, um
+
 set clock_balance_buffer sg13g2_buf_1
 set clock_balance_delay 0.10            ;# one balance buffer, slow corner
 set clock_balance_step 0.06
 set clock_balance_rounds 6
-set sram_clock_lead 0.25                ;# SRAM clock pins lead the register mean
-# The clock tree stage sets the lead on placement estimates, and global routes added 0.05 to
-# 0.13 ns to it in the trials of the spine and rib tree.
-set clock_sram_lead_aim 0.17
+set clock_leaf_window 0.30              ;# leaf cells earlier than this before the latest register get buffers
+set clock_leaf_aim 0.25                 ;# up to this before it
+set clock_falling_margin 0.10           ;# clock inverters to this before the latest register
+# The stage sets the SRAM lead on its own global routes, and the routed layouts of the R23 trials
+# read 0.01 ns under it.
+set clock_sram_lead_aim 0.235
 
 # HOLD
 set hold_margin 0.10                    ;# SRAM inputs need it at the fast corner
