@@ -375,62 +375,87 @@ Clock tree
 ``core_clk`` enters at the middle of the north edge, over the span between the bank columns.
 The skew limit of 0.6 ns holds over the clocked sinks, the registers and the SRAM clock pins
 with their lead; a clock gate's own clock pin is no skew sink, because the clock-gating checks
-hold its enable. A leaf-cell tree that meets the insertion delay but not yet sign-off's setup is
-kept on the branch ``leaf-cell-tree`` (commit e590a6f, runs R16 to R22).
+hold its enable. This is the tree of release 1.1 (run R23). Release 1.0's tree (run R14, tag
+``v1.0``) had one inverter at each branch point for both ways out of it and read 3.297 ns of
+insertion and 0.729 ns of skew; a leaf-cell tree that met the insertion delay but not sign-off's
+setup is kept on the branch ``leaf-cell-tree`` (runs R16 to R22).
 
 The flow draws the top of the tree after the floorplan (``flow/clock_tree.tcl``) and leaves
 the levels below it to the tree builder:
 
-* a trunk inverter at the pin, and a centre inverter in the span level with the gap between
-  the bank pairs (y = 929.88 um), 797 um further south
-* a spine inverter 390 um north and one 390 um south of the centre, each feeding two ribs
+* a trunk inverter at the pin, and two centre inverters in the span level with the gap between
+  the bank pairs (y = 929.88 um), 797 um further south, one for each half of the spine
+* at each spine junction, 390 um north and south of the centre, one inverter for each of its
+  two ribs
 * four ribs across the core: one through each pair of pin channels (y = 738.99 and
   1,120.77 um) and one through each band (y = 340.74 and 1,519.02 um), as far from the centre
   as the north band allows below the schedule table
-* on each rib, an inverter at the middle of the core and one at the middle of each half, and
-  16 rib ends at the middles of the quarters, each for the sinks of two of eight columns of
-  343.74 um
+* on each rib, two inverters at the middle of the core (one for each half of the rib) and one
+  at the middle of each quarter, and at each of the 16 rib ends two inverters side by side,
+  one for each of its two columns of 343.74 um
 
-All of them are ``sg13g2_inv_4``, six levels, so the clock keeps its sense at the rib ends.
-Every way from the pin to a rib end has the same cells and 2.42 mm of wire, and no tree wire
-runs along a bank column: the ribs cross the columns only in the channels and the bands, where
-the rows are free, and the spine stays in the span. The rib heights are found from the macro
-blockages, so they follow the floorplan. Each sink listens on the rib end of its tile (the rib
+All of them are ``sg13g2_inv_4``, six levels, so the clock keeps its sense at the rib ends. No
+tree inverter drives wire in two directions. A stage of the top is the driver's resistance into
+the wire that it drives: in release 1.0 the rib middles drove both halves of a rib and took 0.33
+to 0.37 ns, and the rib ends drove two columns' first builder buffers, up to 0.24 pF. Every way
+from the pin to a rib end has the same cells and 2.42 mm of wire, and no tree wire runs along a
+bank column: the ribs cross the columns only in the channels and the bands, where the rows are
+free, and the spine stays in the span. The rib heights are found from the macro blockages, so
+they follow the floorplan. Each sink listens on the rib end inverter of its tile (the rib
 nearest in height, the column it stands in), and a clock gate or clock inverter whose registers
 lie in several tiles is copied into each of them and stands at the middle of its registers.
 
-The tree builder then builds the whole clock below the rib ends in one pass, with the spine and
-ribs held fixed, from ``sg13g2_buf_4`` alone and with at most eight loads a buffer, since
-Liberty's fanout limit of 8 holds on clocks too. Built in one pass, it balances the gated
-branches against the plain ones and the rib ends against each other. The SRAM clock gates
-listen on an inverting tap of their tile, driven from the level above the rib end, so that the
-builder does not balance them with the registers.
+The tree builder then builds the whole clock below the 32 rib end inverters in one pass, with
+the top held fixed, from ``sg13g2_buf_4`` alone and with at most eight loads a buffer, since
+Liberty's fanout limit of 8 holds on clocks too. The SRAM clock gates listen on an inverting tap
+of their tile, driven from the quarter level, so that the builder does not balance them with
+the registers.
 
-Three steps follow the builder (run R14):
+``fabric_clk`` has one ``sg13g2_buf_4`` at the pin, so that the port drives one input, and a
+trunk of ``sg13g2_buf_4`` at most 300 um apart from there to the centre of its 103 registers,
+1,023 um away. The builder makes the tree below the trunk. In release 1.0 the builder's first
+level hung on the pin's buffer and its slew was 0.44 ns at the slow corner.
+
+Balance
+~~~~~~~
+
+Two steps follow the builder, as in release 1.0:
 
 * Each leaf buffer that stands more than 30 um from the centre of its registers goes there.
-  The builder had left some across a bank from their registers (377 moved, 164 um on average),
-  which gave the clock slew miss of R13.
+  The builder had left some across a bank from their registers, which gave the clock slew miss
+  of R13.
 * The design's clock inverter, which gives the falling-edge registers their clock, and every
   copy of it take ``sg13g2_inv_4`` and are kept from repair.
-* ``flow/clock_balance.tcl`` puts ``sg13g2_buf_1`` cells (about 0.1 ns each at the slow
-  corner) in front of each SRAM gate until the macro leads the register mean by the SRAM lead,
-  and in front of each clock inverter until its falling-edge registers reach the register
-  mean. The falling-edge registers are the SRAM write registers, whose half-cycle paths from
-  the crossbar band and the host registers set the slow corner's setup slack, while their
-  paths to the SRAM pins have 2.8 ns and more to spare. The stage aims the SRAM lead at
-  0.17 ns, because global routes added 0.05 to 0.13 ns to the lead that it set on placement
-  estimates. In R14 it placed 218 such delay buffers.
+
+The stage then routes the design globally and reads every clock arrival on those routes at the
+slow corner, with the constraints' derates (``flow/clock_balance.tcl``). It only ever makes a
+unit later, by ``sg13g2_buf_1`` cells (about 0.1 ns each) in front of its clock input, so the
+latest register sets the insertion delay:
+
+* Each rib end inverter is delayed until its latest register comes with the latest register of
+  the tree. Rib ends with few sinks, or with shallow trees below them, came up to 0.4 ns early.
+* Each leaf cell (a builder leaf buffer, or a clock gate that drives registers) whose registers
+  come more than 0.30 ns before the latest register is delayed to 0.25 ns before it.
+* Each SRAM clock gate is delayed until its macro leads the register mean by 0.235 ns, inside
+  the SRAM lead window of 0.2 to 0.3 ns that the SRAM read budget assumes. Detailed routes read
+  0.01 to 0.02 ns less than the stage.
+* Each clock inverter is delayed to 0.10 ns before the latest register. The falling-edge
+  registers are the SRAM write registers, whose half-cycle paths from the bank request and
+  crossbar write value registers set the slow corner's setup slack (with every clock pin at one
+  arrival they read -0.165 ns on the R14 layout), while their paths on to the SRAM pins have
+  2.8 ns and more to spare.
+
+Each round legalizes its new cells and routes their nets before the next reading: stacked where
+they were put, a chain of ten read 0.1 to 0.15 ns less than once the rows had spread them. The
+balance places about 350 delay buffers. The constraints are then read again with the tree in
+place, and the stage repairs setup.
 
 Spine and rib nets have a routing rule of their own, ``clock_trunk``: twice the spacing on
 Metal4 to TopMetal1, and a width of eight tracks on Metal3, which steers the ribs to Metal5.
-Global routing takes no layer range for single nets. With the ribs on Metal3, a rib level took
-0.43 to 0.45 ns at global route, and on Metal5 0.19 to 0.33 ns. The builder's own nets keep its
-default rule.
-
-``fabric_clk`` gets a small tree of its own from the tree builder, behind one
-``sg13g2_buf_4`` at the pin, so that the port drives one input and not the 0.26 pF of the
-builder's first level.
+Global routing takes no layer range for single nets. The same width on Metal2 as well kept the
+trunk off Metal2 on global routes, but detailed routes of the wide nets carried up to three times
+the capacitance that the balance had read (R23 trial F1), and the routed skew was 0.567 ns
+against 0.554 ns without it (trials F2 and F3). The builder's own nets keep its default rule.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
