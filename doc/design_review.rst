@@ -450,3 +450,88 @@ The findings and what became of them:
      - Corrected in the floorplan note.
      - reading
 
+Review of the balanced clock tree of release 1.1
+------------------------------------------------
+
+The leaf-cell tree was not taken, and release 1.1 has a second plan: release 1.0's tree with one
+inverter per branch and per column at the top, a ``fabric_clk`` trunk to its registers, and a
+balance on global routes that only delays early rib ends, leaf cells, SRAM gates and clock
+inverters. A reviewer with only the specification, the floorplan note and that plan worked cases
+through it after the tree-stage trials and before the full-flow trials. The findings and what
+became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - The plan's timing reasons used one arrival at every clock pin. The half-cycle paths from
+       the crossbar write value and bank request registers into the falling-edge SRAM write
+       registers (-0.165 ns so read) would lose another 0.25 ns to a launch at the latest
+       register and to 5 % of derate on the unshared clock paths, with the clock inverters only
+       0.05 ns after the mean.
+     - serious
+     - Found in the trials too: sign-off read -0.054 ns on these paths with the inverters 0.05 ns
+       after the mean (trial F5). The clock inverters are now delayed to 0.10 ns before the
+       latest register, and sign-off read +0.156 ns (trial F6).
+     - sign-off's setup at the slow corner in the functional mode
+   * - D-2
+     - Skew by the plan's own windows reaches about 0.62 ns after routing: the register mean sat
+       about 0.30 ns before the latest register, the SRAM pins 0.2 to 0.25 ns before the mean,
+       and release 1.0 moved 0.07 ns from global to detailed routes.
+     - serious
+     - Rib ends are delayed until their latest register, not their mean, meets the latest
+       register, and each rib end has one inverter per column, which cut the move from global
+       to detailed routes from +0.18 ns of skew (trial F1) to -0.01 to +0.09 ns (trials F2,
+       F3 and F6). The leaf window
+       is 0.30 ns. The SRAM lead keeps its window of 0.2 to 0.3 ns, aimed at 0.235 ns; a trial
+       with a lead of 0.115 ns read 0.470 ns of skew but outside that window (trial F4). The
+       stage does not stop on its own skew at global route; the clock report after detailed
+       routing judges it.
+     - clock report after detailed routing
+   * - D-3
+     - The plan did not say whether its figures carry the 5 % late derate, and its balance moved
+       the insertion delay although it said that it would not.
+     - moderate
+     - The clock report and the balance read arrivals with the constraints loaded, the late
+       derate of 1.05 included; on release 1.0's layout the report gives 3.297 and 0.729 ns as
+       recorded. The balance keeps the latest register where the builder left it, up to one
+       delay cell's step; the tree cells are not locked after the balance, only held from
+       repair.
+     - clock report on the R14 layout and on each run
+   * - D-4
+     - No estimate of hold at the fast corner or of hold buffer area, with about 400 delay cells
+       tuned at the slow corner and less shared clock path after the split.
+     - moderate
+     - Read on the full-flow trials and the release run: hold repair left 2,583 buffers,
+       0.805 % of cell area, against 2,264 and 0.740 % in release 1.0, and sign-off's hold
+       passed in both modes at every corner (R23: +0.108 ns worst, scan shift, fast).
+     - sign-off's hold checks, the hold-buffer share report
+   * - D-5
+     - The plan named neither the leaf buffers' move to their registers nor the clock inverters'
+       size, two steps of release 1.0 after the builder.
+     - moderate
+     - Both stay, ahead of the balance; the floorplan note names them.
+     - clock report slew at three corners, sign-off's clocks check
+   * - D-6
+     - The width of eight tracks on Metal2 aimed at a cause that the two documents gave
+       differently, and had been tried only to global route.
+     - moderate
+     - Taken through detailed routing: with it the wide nets carried up to three times the
+       capacitance that the balance read, and the skew was 0.567 against 0.554 ns without it
+       (trials F1 to F3). Release 1.0's rule, eight tracks on Metal3 alone, is kept.
+     - clock report after detailed routing of trials F2 and F3
+   * - D-7
+     - The plan did not say which insertion figure goes to the SoC, and port registers may come
+       up to 0.35 ns before the latest register.
+     - minor
+     - The integration notes give the register mean and the latest register for each corner,
+       and the timing views carry each port's own clock latency. Sign-off's clocks check holds
+       the port registers near the mean arrival.
+     - integration notes, model comparison, sign-off's clocks check
+

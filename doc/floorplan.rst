@@ -462,11 +462,12 @@ Insertion budget
 
 The budget is set at the slow corner, from the pin to the clock pin of a register, at the clock
 report's aim of 2.6 ns, which leaves 0.4 ns of the 3.0 ns limit to detailed routing. The top of
-the tree has six levels over 2.42 mm. The largest rib end takes about 2,400 registers, so the
-fanout limit of 8 asks for four buffer levels below it (8^3 = 512 < 2,400 <= 8^4), and a gated
-branch has its clock gate as a fifth. A stage of ``sg13g2_inv_4`` or ``sg13g2_buf_4`` with a
-clean input edge takes about 0.1 ns at this corner, and the wire it drives adds the rest. Each
-row below counts the wire into the cells named and their own delay.
+the tree has six levels over 2.42 mm. The largest rib end inverter takes about 2,400
+registers, so the fanout limit of 8 asks for four buffer levels below it (8^3 = 512 < 2,400 <=
+8^4), and a gated branch has its clock gate as a fifth. A stage of ``sg13g2_inv_4`` or
+``sg13g2_buf_4`` with a clean input edge takes about 0.1 ns at this corner, and the wire it
+drives adds the rest. Each row counts the wire into the cells named and their own delay; the
+last column is read on R23's routed, extracted layout with the constraints' derates.
 
 .. list-table::
    :header-rows: 1
@@ -475,70 +476,56 @@ row below counts the wire into the cells named and their own delay.
      - cells
      - wire into them
      - budget (ns)
-     - estimate (ns)
+     - R23 (ns)
    * - pin to trunk inverter
      - 1 ``sg13g2_inv_4``
      - at the pin
      - 0.10
-     - 0.13 to 0.15
+     - 0.19
    * - centre
-     - 1 ``sg13g2_inv_4``
+     - 2 ``sg13g2_inv_4``
      - 797 um
      - 0.30
-     - 0.44 to 0.51
-   * - spine halves
-     - 2 ``sg13g2_inv_4``
+     - 0.20
+   * - spine junctions
+     - 4 ``sg13g2_inv_4``
      - 390 um
      - 0.25
-     - 0.26 to 0.31
+     - 0.18 to 0.19
    * - rib middles
-     - 4 ``sg13g2_inv_4``
+     - 8 ``sg13g2_inv_4``
      - 199 um
      - 0.25
-     - 0.27 to 0.33
-   * - rib halves
-     - 8 ``sg13g2_inv_4``
+     - 0.16 to 0.21
+   * - rib quarters
+     - 16 ``sg13g2_inv_4``
      - 687 um, Metal5
      - 0.25
-     - 0.19 to 0.25
+     - 0.15 to 0.23
    * - rib ends
-     - 16 ``sg13g2_inv_4``
+     - 32 ``sg13g2_inv_4``
      - 344 um
      - 0.30
-     - 0.26 to 0.40
+     - 0.06 to 0.22, after 0 to 0.5 ns of balance delay
    * - top of the tree
      - six levels
      - 2.42 mm
      - 1.45
-     - 1.74 to 1.93
-   * - clock gate or first buffer
-     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_4``
-     - up to 350 um
-     - 0.25
-     - 0.22 to 0.36
-   * - region levels
-     - 2 or 3 ``sg13g2_buf_4``
-     - under 250 um
-     - 0.70
-     - 0.21 to 0.36 each
-   * - leaf level
-     - ``sg13g2_buf_4``, 8 registers
-     - under 40 um
-     - 0.20
-     - 0.23 to 0.24
+     - 1.04 to 1.33 without the balance delay, 1.25 to 1.74 with it
+   * - builder levels and gates
+     - 2 to 5 cells
+     - under 350 um
+     - 1.15
+     - 0.63 to 1.22
    * - register clock pin
      - up to 11 levels
      -
      - 2.60
-     - 2.83 and 2.94 on the two paths read, 3.13 at most
+     - 2.21 to 2.63 (mean 2.39)
 
-The estimates are read at the slow corner on the global routes of the clock tree trial on the
-floorplan of commit a7dd2d8, with wires priced by their layers and with the constraints'
-derates, on the latest register of a plain branch and of a lane's gated branch. They are
-estimates. Placement estimates put the register mean at 2.19 ns, and global routes at 2.88 ns.
-The top of the tree misses its budget by 0.3 to 0.5 ns, most of it at the centre level, which
-drives the trunk down the span on Metal4, and at rib ends that carry seven or eight of the
-builder's buffers. A buffer halfway down the trunk gave no gain at global route.
+The top now meets its budget; in release 1.0 it read 1.56 to 1.91 ns on the routed layout, most
+of it at the centre and the rib middles, which drove wire in two directions. The latest
+registers set the insertion delay at 2.63 ns, 0.03 ns over the aim and 0.37 ns under the limit.
 
 The table compares the uniform H-tree of 4 x 4 tiles with the spine and ribs, both built from
 the same placement and measured in the same way.

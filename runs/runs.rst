@@ -201,6 +201,15 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - not counted
      - not run
      - 1,823,120
+   * - R23, balanced tree, release 1.1
+     - 416bad3
+     - make signoff, SIGNOFF PASS, every own check, clock report and model comparison
+     - +0.231 (routed); sign-off +0.008
+     - 0.00 (routed)
+     - +0.112 (routed); sign-off +0.108
+     - 0
+     - 0
+     - 1,823,120
 
 Routed figures up to R12 came from a final stage that timed the design without its wire load
 (see the R13 record); they read far better than sign-off did.
@@ -226,3 +235,6 @@ Records:
 * R16 to R22: ``r16_leaf_cell_tree.rst``, the leaf-cell clock tree, its trials and six full
   runs; the insertion delay is met, the skew and sign-off's setup are not, and no release was
   made from them (R20 was stopped after global routing and is described there)
+* R23: ``r23_balanced_tree.rst``, one inverter per branch and per column at the top of the
+  tree, a balance on global routes that only delays early units, its trials and full-flow
+  trials, and the release run of release 1.1
