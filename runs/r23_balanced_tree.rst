@@ -115,7 +115,9 @@ Full-flow trials
 ----------------
 
 Each from the same placement through detailed routing, ECO and the final stage, with the
-clock report on the routed layout (slow corner) and, where given, sign-off's slack check.
+clock report on the routed layout (slow corner) and, where given, sign-off's slack check. F1,
+F6 and F7 ran at eight threads, F2 to F5 at seven and F8 at six; R23, at eight, built F7's
+layout again up to the route stage, where its new antenna repair added one diode.
 
 .. list-table::
    :header-rows: 1
