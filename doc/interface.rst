@@ -75,12 +75,13 @@ Values 0 to 5 are the force commands ``u[0..5]`` and values 6 to 17 the readings
 ``y[0..11]``.
 
 * ``smp_ready`` is high while the core is out of reset and the sequencer runs. It is
-  low during a core reset and from the cycle after the sequencer stops, which comes
-  before ``STATUS.HALTED`` is set.
+  low during a core reset and from the second cycle after the ``HALT`` issues, or after
+  the ``WAIT_STROBE`` at which ``CTRL.RUN`` = 0 stops the sequencer.
 * A strobe is seen when ``smp_strobe`` and ``smp_ready`` are both high in a cycle. It is
   accepted if the sequencer waits for it (``STATUS.WAITING``). An accepted strobe empties
   the word buffer, and the next accepted word is word 0 of the sample. A word accepted in
-  the same cycle as the strobe is already word 0.
+  the same cycle as the strobe is already word 0. An accepted strobe seen in cycle ``c``
+  starts the sample in cycle ``c + 1``.
 * A strobe that is seen but not accepted is an overrun. It is ignored, increments
   ``OVERRUN_COUNT`` and sets ``STATUS.OVERRUN``.
 * A word is accepted when ``smp_valid`` and ``smp_ready`` are high. Words 0 to 8 after
@@ -139,13 +140,15 @@ Registers
      - RW
      - 0
      - bit 0 ``RUN``: writing 1 while halted starts the program at address 0; writing 0
-       halts the sequencer when it next waits for a strobe. Reads the last value written.
+       halts the sequencer when it next waits for a strobe. Reads the last value written;
+       bits 31:1 read 0.
    * - 0x004
      - ``STATUS``
      - RO, W1C
      - 0x1
      - bit 0 ``HALTED``, bit 1 ``WAITING`` (at ``WAIT_STROBE``), bit 2 ``UPDATING``,
-       bit 3 ``SENDING``, bit 8 ``CLAMPED`` (sticky), bit 9 ``OVERRUN`` (sticky), bit 10
+       bit 3 ``SENDING``, bit 8 ``CLAMPED`` (sticky; a square root took ``PIVOT_FLOOR``, or
+       a ``MAX`` in an active lane had ``x > a``), bit 9 ``OVERRUN`` (sticky), bit 10
        ``EST_ERROR`` of the last estimate. Writing 1 to bit 8 or 9 clears it.
    * - 0x008
      - ``PC``
@@ -166,27 +169,29 @@ Registers
      - ``LAST_UPDATE_CYCLES``
      - RO
      - 0
-     - cycles from the last ``MARK`` update start to its update end
+     - cycles from the last ``MARK`` update start to its update end; stops at 65,535, and
+       bits 31:16 read 0
    * - 0x018
      - ``LAST_SAMPLE_CYCLES``
      - RO
      - 0
-     - cycles from the last accepted strobe to its ``MARK`` sample end
+     - cycles from the cycle after the last accepted strobe is seen (``c + 1``) to its
+       ``MARK`` sample end; stops at 65,535, and bits 31:16 read 0
    * - 0x01C
      - ``SAMPLE_COUNT``
      - RO
      - 0
-     - accepted strobes
+     - accepted strobes; wraps at 65,536, and bits 31:16 read 0
    * - 0x020
      - ``OVERRUN_COUNT``
      - RO
      - 0
-     - strobes seen but not accepted
+     - strobes seen but not accepted; wraps at 65,536, and bits 31:16 read 0
    * - 0x024
      - ``EXTRA_WORD_COUNT``
      - RO
      - 0
-     - words accepted and discarded
+     - words accepted and discarded; wraps at 65,536, and bits 31:16 read 0
    * - 0x028
      - ``PIVOT_FLOOR``
      - RW
@@ -196,17 +201,18 @@ Registers
      - ``GRID_SCALE_X``, ``GRID_SCALE_Y``, ``GRID_OFFSET_X``, ``GRID_OFFSET_Y``
      - RW
      - 0
-     - FP32 position to grid conversion
+     - FP32 position to grid conversion, written only while no interpolation runs
    * - 0x040 + 4s
      - ``SENSOR_X[s]``
      - RW
      - 0
-     - FP32 sensor offset in grid units, ``s`` = 0 to 11
+     - FP32 sensor offset in grid units, ``s`` = 0 to 11, written only while no
+       interpolation runs
    * - 0x080 + 4s
      - ``SENSOR_Y[s]``
      - RW
      - 0
-     - FP32 sensor offset in grid units
+     - FP32 sensor offset in grid units, written only while no interpolation runs
 
 Memory windows
 ~~~~~~~~~~~~~~
