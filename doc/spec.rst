@@ -302,8 +302,9 @@ its issue cycle, so two instructions can never collide on a port. Timing from is
    * - ``t+13``
      - FMA result, written to its register at the end of this cycle
 
-The program must keep these distances, counted in issue cycles; the reference model
-rejects a program that breaks one:
+The program must keep these distances, counted in issue cycles. Above eight lanes a
+distance counts from the issue cycle of the lane's own phase, one cycle later for lanes 8
+and up. The reference model rejects a program that breaks one:
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +313,7 @@ rejects a program that breaks one:
      - consumer
      - minimum distance
    * - FMA or MAX writing register ``r``
-     - FMA, MAX or LOAD reading ``r`` as a, b or c
+     - FMA or MAX reading ``r`` as a, b or c, or a LOAD writing ``r``
      - 6
    * - FMA or MAX writing ``r``
      - STORE of ``r``
@@ -329,9 +330,18 @@ rejects a program that breaks one:
    * - FMA or MAX
      - ``SKIP`` on ``LANE_BAD``
      - 15
+   * - FMA or MAX
+     - ``CLEAR_FLAGS``
+     - 15
    * - ``DS``
      - ``SKIP`` on ``DS_BAD``
      - 30
+   * - ``DS``
+     - ``CLEAR_FLAGS``
+     - 30
+   * - ``OUT_SEND``
+     - ``OUT_VALUE``
+     - 12
 
 An FMA and a LOAD may write the same cycle only to different registers. Stalls only
 delay issue, so they never shorten a distance.
@@ -417,10 +427,11 @@ picks the half):
      - row ``delta`` of the region, one word sent to every lane
    * - 4
      - sample
-     - value ``element`` of the current sample: commands 0 to 5, readings 6 to 17
+     - value ``element`` of the current sample: commands 0 to 5, readings 6 to 17. A
+       program reads the sample source only after its run's first ``WAIT_STROBE``.
    * - 5
      - divide
-     - the divide unit's last result (low half)
+     - the divide unit's last result, in both halves
    * - 6
      - interpolator
      - result ``6 × delta + element`` (sensor ``delta``, flexible mode ``element``)
@@ -472,7 +483,7 @@ own row ``r`` of the region. Its ``source`` must be 0 and its ``delta`` is ignor
 STORE can stand in a block whose passes step ``delta``. Each bank's write
 port therefore selects only among the lanes that own its rows, the broadcast data of
 ``BWRITE`` and the AHB port. A lane's result that is NaN or infinite sets the
-sticky ``LANE_BAD`` flag.
+sticky ``LANE_BAD`` flag. A LOAD copies ``x`` unchanged and sets no flag.
 
 Control instructions (kind 0) carry an operation code in bits 45:40. Those that read a
 word use the lane format's ``region``, ``element``, ``delta`` fields as a broadcast read
@@ -502,7 +513,8 @@ of row ``delta``:
      - go to bits 7:0
    * - 5
      - ``SKIP``
-     - skip the next bits 3:0 instructions when the condition in bits 11:4 holds
+     - skip the next bits 3:0 instructions when the condition in bits 11:4 holds; a
+       ``LOOP`` word only with its whole body, and no ``REPEAT`` word
    * - 6
      - ``CLEAR_FLAGS``
      - clear ``LANE_BAD``, ``DS_BAD``
