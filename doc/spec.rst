@@ -176,13 +176,14 @@ Row ``q`` of every matrix lives in bank ``q mod 8``. Element ``e`` of row ``q`` 
      - 36 or 0
      - 12
      - 24
-     - the other copy
+     - the other copy: ``P⁻``, then the new ``P`` in place
    * - 2
      - ``WORK``
      - 72
      - 12
      - 24
-     - full 24x24 scratch matrix
+     - rows 0 to 11: ``S``, then ``C[i][j] r_j`` below the diagonal (0 to 11),
+       ``h[s][0..11]`` (12 to 23); row ``12 + j``: ``r_j = 1/C[j][j]`` (``j``)
    * - 3
      - ``K_LIVE``
      - 108 or 126
@@ -194,7 +195,7 @@ Row ``q`` of every matrix lives in bank ``q mod 8``. Element ``e`` of row ``q`` 
      - 126 or 108
      - 6
      - 24
-     - the other copy
+     - the other copy: the factor's pivots and their square roots, then the new ``K``
    * - 5
      - ``MW``
      - 144
@@ -206,7 +207,7 @@ Row ``q`` of every matrix lives in bank ``q mod 8``. Element ``e`` of row ``q`` 
      - 162
      - 6
      - 12
-     - ``S``, then its Cholesky factor ``C`` in place
+     - not used by the program
    * - 7
      - ``RN``
      - 174
@@ -219,7 +220,7 @@ Row ``q`` of every matrix lives in bank ``q mod 8``. Element ``e`` of row ``q`` 
      - 8
      - 12
      - per sensor: ``h[s][0..5]`` (0 to 5), ``G[s][0..5]`` (6 to 11), ``HAx`` (12),
-       ``ŷ`` (13), ``1/C[s][s]`` (14), spare (15)
+       ``ŷ`` (13), not used (14, 15)
    * - 9
      - ``AB``
      - 202
@@ -232,8 +233,8 @@ Row ``q`` of every matrix lives in bank ``q mod 8``. Element ``e`` of row ``q`` 
      - 214
      - 4
      - 24
-     - per state: ``x`` (0), ``x⁻`` (1), ``x⁺`` (2), ``Ax`` (3), ``Q[q][2b]``,
-       ``Q[q][2b+1]`` (4, 5), spare (6, 7)
+     - per state: ``x`` (0), ``A[q][q]``, ``A[q][q xor 1]`` (1, 2), ``Ax`` (3),
+       ``Q[q][2b]``, ``Q[q][2b+1]`` (4, 5), ``Q[q][q]``, ``Q[q][q+1]`` (6, 7)
    * - 11
      - ``UV``
      - 226
