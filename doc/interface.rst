@@ -81,7 +81,8 @@ Values 0 to 5 are the force commands ``u[0..5]`` and values 6 to 17 the readings
   accepted if the sequencer waits for it (``STATUS.WAITING``). An accepted strobe empties
   the word buffer, and the next accepted word is word 0 of the sample. A word accepted in
   the same cycle as the strobe is already word 0. An accepted strobe seen in cycle ``c``
-  starts the sample in cycle ``c + 1``.
+  starts the sample in cycle ``c + 1``, and the instruction after ``WAIT_STROBE`` issues
+  in cycle ``c + 2`` at the earliest.
 * A strobe that is seen but not accepted is an overrun. It is ignored, increments
   ``OVERRUN_COUNT`` and sets ``STATUS.OVERRUN``.
 * A word is accepted when ``smp_valid`` and ``smp_ready`` are high. Words 0 to 8 after
