@@ -79,9 +79,10 @@ set wire_capacitance 1.73072e-4
 set clock_wire_resistance 2.48603e-3
 set clock_wire_capacitance 1.44812e-4
 set place_density 0.60                  ;# 0.66 left 1,170 gcell edges over after the clock tree
-# Global placement for wire length alone: with -skip_io the placer leaves out its timing and
-# routability aims. Both aims, or either, gave 5 to 20 % more wire and more overflow on global
-# routes in the R11 trials.
+# Global placement for wire length alone. The options are -timing_driven -skip_io, and -skip_io
+# turns the placer's timing and routability aims off, so the placement log shows no timing-driven
+# step. Both aims, or either, gave 5 to 20 % more wire and more overflow on global routes in the
+# R11 trials.
 set place_options {-timing_driven -skip_io}
 # Two free sites right of every cell give the router ways into the pins; with none, the first
 # detailed route left 354,000 violations, with these 252,000 (R11).

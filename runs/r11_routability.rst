@@ -21,7 +21,7 @@ Placement
      - global-route wire
      - gcell edges over capacity
      - first-route estimate
-   * - wire length alone (``-skip_io``), as in R09
+   * - ``-timing_driven -skip_io`` (wire length alone), as in R09
      - 18.65 mm
      - 163
      - 354,113
@@ -73,6 +73,10 @@ Placement
      - not run
      - 337
      - 194,517
+
+The first row's placement had the options ``-timing_driven -skip_io``, and ``-skip_io`` turns
+the timing and routability aims off, so it placed for wire length alone. The other rows name
+the aims that their trials had. Their option lists were not recorded.
 
 Layer shares kept free for detailed routing overflowed global routing at every level tried:
 5 % on every layer left 11,568 gcells over capacity, 0.15 on Metal2 and 0.10 on Metal3 left
