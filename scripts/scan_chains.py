@@ -374,8 +374,9 @@ def trace_chain(graph, chain, scan_flop, lockup):
     raise ChainError("chain %d does not end" % chain)
 
 
-def check_order(chain, elements, lockup):
-    """Clock domains and edges along the chain: fabric_clk first, a lockup latch, falling before rising."""
+def check_order(chain, elements, lockup, fabric_chain):
+    """Clock domains and edges along the chain: the fabric_clk head of the fabric chain, a lockup latch and
+    a rising-edge core_clk flip-flop after it, falling before rising, and a core_clk flip-flop last."""
     misses = []
     previous = None
     for name, cell, port, inverted in elements:
@@ -387,6 +388,8 @@ def check_order(chain, elements, lockup):
             continue
         if port not in ("core_clk", "fabric_clk"):
             misses.append("chain %d: %s is clocked from %s" % (chain, name, port))
+        elif port == "fabric_clk" and chain != fabric_chain:
+            misses.append("chain %d: %s is on fabric_clk, which only chain %d may hold" % (chain, name, fabric_chain))
         elif previous is not None:
             if previous[0] != "lockup" and previous[0] != port:
                 misses.append("chain %d: %s on %s follows a %s flip-flop without a lockup latch"
@@ -395,7 +398,12 @@ def check_order(chain, elements, lockup):
                 misses.append("chain %d: falling-edge %s follows a rising-edge flip-flop" % (chain, name))
             elif previous[0] == "lockup" and port != "core_clk":
                 misses.append("chain %d: %s after the lockup latch is on %s" % (chain, name, port))
+            elif previous[0] == "lockup" and inverted:
+                misses.append("chain %d: falling-edge %s follows the lockup latch, which opens on the same edge"
+                              % (chain, name))
         previous = (port, inverted)
+    if previous is not None and previous[0] in ("lockup", "fabric_clk"):
+        misses.append("chain %d ends on %s, not on a core_clk flip-flop" % (chain, elements[-1][0]))
     return misses
 
 
@@ -437,7 +445,7 @@ def main():
         lengths[chain] = len(flops)
         inversions[chain] = flips % 2
         on_chain.update(element[0] for element in elements)
-        misses += check_order(chain, elements, lockup)
+        misses += check_order(chain, elements, lockup, chains - 1)
         falling = sum(1 for element in flops if element[3])
         print("%5d  %10d  %7d  %6d  %7d  %8s  %s -> %s" % (chain, len(flops), falling, len(latches), buffers,
                                                         "yes" if flips % 2 else "no", elements[0][0], elements[-1][0]))

@@ -21,11 +21,11 @@ def flop(name, clock, reset, scan_data, q):
 
 
 # A netlist with the block's ports and eight chains of six flip-flops. Chains 0 to 6 start with
-# two falling-edge flip-flops, and chain 7 with two fabric_clk flip-flops and a lockup latch.
-# Every flip-flop holds its value in functional mode and resets to 0. est_valid is the last
-# flip-flop of chain 0.
+# two falling-edge flip-flops, and chain 7 with two fabric_clk flip-flops and a lockup latch,
+# followed by rising-edge ones. Every flip-flop holds its value in functional mode and resets to 0.
+# est_valid is the last flip-flop of chain 0.
 def netlist(cut=None, unexpected=None, long_chain=None, no_lockup=False, rising_first=None,
-            unchained=False, no_reset=False):
+            unchained=False, no_reset=False, falling_after_lockup=False):
     lines = ["module kf_observer (%s);" % ", ".join(name for _, name, _ in PORTS)]
     for direction, name, width in PORTS:
         lines.append(" %s %s%s;" % (direction, "[%d:0] " % (width - 1) if width > 1 else "", name))
@@ -45,7 +45,7 @@ def netlist(cut=None, unexpected=None, long_chain=None, no_lockup=False, rising_
             if chain == CHAINS - 1 and index < 2:
                 clock, reset = "fabric_clk", "ahb_hresetn"
             else:
-                falling = index in (2, 3) if chain == CHAINS - 1 else index < 2
+                falling = index in (2, 3) and falling_after_lockup if chain == CHAINS - 1 else index < 2
                 if chain == rising_first:
                     falling = index >= count - 2
                 clock, reset = ("core_clk_n" if falling else "core_clk"), "core_rst_n"

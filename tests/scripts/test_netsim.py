@@ -56,10 +56,12 @@ def test_scan_shift_fails_on_short_chain(tmp_path):
 
 
 def test_scan_shift_fails_on_open_lockup_latch(tmp_path):
-    # A latch open in the high phase passes the fabric bit to the falling-edge flip-flop a cycle early.
+    # A latch open in the high phase passes the fabric bit to a falling-edge flip-flop a cycle early.
+    # Before a rising-edge one it shifts as the right latch does, since only the timing differs.
     good = write(tmp_path, "good.v", netlist())
     assert make("scan-trace", tmp_path, SCAN_SIM_NETLIST=good)[0] == 0
-    wrong = write(tmp_path, "latch.v", netlist().replace(".GATE_N(fabric_clk)", ".GATE_N(core_clk_n)"))
+    wrong = write(tmp_path, "latch.v", netlist(falling_after_lockup=True).replace(".GATE_N(fabric_clk)",
+                                                                                  ".GATE_N(core_clk_n)"))
     status, output = make("scan-shift", tmp_path, SCAN_SIM_NETLIST=wrong, SCAN_SIM_CHAINS=tmp_path / "scan" / "chains.f")
     assert status != 0
     assert "scan shift: chain 7, 6 flip-flops, " in output and "(0 unknown)" in output

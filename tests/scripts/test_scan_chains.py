@@ -74,6 +74,33 @@ def test_lockup_latch_on_wrong_phase_fails(tmp_path):
     assert "chain 7: lockup latch scan_lockup_7 does not follow the fabric_clk head" in result.stdout
 
 
+def test_falling_edge_after_lockup_latch_fails(tmp_path):
+    # The latch opens on the falling edge of fabric_clk, the edge on which the flip-flop captures.
+    result, _ = trace(tmp_path, netlist(falling_after_lockup=True))
+    assert result.returncode == 1
+    assert "chain 7: falling-edge chain7.flop[2] follows the lockup latch, which opens on the same edge" \
+        in result.stdout
+
+
+def test_fabric_head_on_another_chain_fails(tmp_path):
+    # scan_in[3] and scan_out[3] are timed on core_clk.
+    text = netlist()
+    for port in ("scan_in", "scan_out"):
+        text = text.replace(port + "[7]", "moved").replace(port + "[3]", port + "[7]").replace("moved", port + "[3]")
+    result, _ = trace(tmp_path, text)
+    assert result.returncode == 1
+    assert "chain 3: chain7.flop[0] is on fabric_clk, which only chain 7 may hold" in result.stdout
+
+
+def test_chain_ending_on_fabric_clk_fails(tmp_path):
+    text = netlist(no_lockup=True)
+    for index in range(2, 6):
+        text = text.replace("chain7.flop[%d]  (.CLK(core_clk)" % index, "chain7.flop[%d]  (.CLK(fabric_clk)" % index)
+    result, _ = trace(tmp_path, text)
+    assert result.returncode == 1
+    assert "chain 7 ends on chain7.flop[5], not on a core_clk flip-flop" in result.stdout
+
+
 def test_falling_after_rising_fails(tmp_path):
     result, _ = trace(tmp_path, netlist(rising_first=4))
     assert result.returncode == 1
