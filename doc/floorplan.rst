@@ -237,7 +237,8 @@ After the grid, every flip-flop is rebuilt as ``sg13g2_sdfrbpq_1`` under its own
 with SCE on ``scan_en``. After global placement the chains are stitched by location:
 
 * the core flip-flops are cut into eight strips from west to east, each chain's share of
-  the total, less the fabric flip-flops for chain 7
+  the total, less the fabric flip-flops for chain 7, whose strip takes rising-edge flip-flops
+  alone and leaves the falling-edge ones beside it to chain 6
 * in each strip the falling-edge flip-flops come first, snaking north to south in 50 um
   bands, then the rising-edge ones, snaking back north
 * chain 7 starts with the ``fabric_clk`` flip-flops and an ``sg13g2_dllrq_1`` lockup latch

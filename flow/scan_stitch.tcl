@@ -114,15 +114,38 @@ set by_x [lmap item [lsort -integer -index 0 [lmap flop $core_flops {
   list [lindex [$flop getLocation] 0] $flop
 }]] {lindex $item 1}]
 
+# The last strip is cut from the rising-edge flip-flops alone, and the falling-edge ones beside it
+# go to the strip before. The lockup latch passes the fabric bit while fabric_clk is low, so a
+# rising-edge flip-flop after it has half a period of setup and of hold, where a falling-edge one
+# would capture on the edge that opens the latch.
+set last_count [expr {[lindex $lengths $last_chain] - [llength $fabric_flops]}]
+set rising_by_x [lmap flop $by_x {
+  if {[dict exists $falling $flop]} continue
+  set flop
+}]
+if {[llength $rising_by_x] < $last_count} {
+  error "scan stitch: [llength $rising_by_x] rising-edge core flip-flops do not fill chain $last_chain"
+}
+set last_strip [lrange $rising_by_x end-[expr {$last_count - 1}] end]
+set in_last_strip [dict create]
+foreach flop $last_strip {
+  dict set in_last_strip $flop 1
+}
+set by_x [lmap flop $by_x {
+  if {[dict exists $in_last_strip $flop]} continue
+  set flop
+}]
+
 set start 0
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set count [lindex $lengths $chain]
   if {$chain == $last_chain} {
-    set count [expr {$count - [llength $fabric_flops]}]
+    set strip $last_strip
+  } else {
+    set count [lindex $lengths $chain]
+    set strip [lrange $by_x $start [expr {$start + $count - 1}]]
+    incr start $count
   }
-  set strip [lrange $by_x $start [expr {$start + $count - 1}]]
-  incr start $count
   set first {}
   set second {}
   foreach flop $strip {
