@@ -325,6 +325,16 @@ def check_chains(check, settings, layout, path):
             check.expect(len(latches) == 1, "chains: chain %d has %d lockup latches" % (chain, len(latches)))
         else:
             check.expect(not latches, "chains: chain %d has a lockup latch" % chain)
+        # The latch opens on the falling edge of fabric_clk, so only a rising-edge flip-flop after it
+        # has half a period of setup and hold.
+        for index, inst in enumerate(order):
+            if inst in flops:
+                continue
+            following = order[index + 1] if index + 1 < len(order) else None
+            edge = clock_edge(nets, pin_net, layout, following, clocks) if following in flops else None
+            check.expect(edge == ("core_clk", 0),
+                         "chains: chain %d has %s after its lockup latch, not a rising-edge core_clk flip-flop"
+                         % (chain, following or "nothing"))
     stitched = len(seen & flops)
     check.expect(stitched == len(flops), "chains: %d of %d scan flip-flops on a chain" % (stitched, len(flops)))
     if lengths and min(lengths) > 0:

@@ -184,6 +184,14 @@ def test_falling_edge_late_fails(tmp_path, good):
     assert "chain 0 has a falling-edge flip-flop after a rising-edge one" in result.stdout, result.stdout
 
 
+def test_falling_edge_after_lockup_latch_fails(tmp_path, good):
+    moved = good.replace(" ( chain_7_b CLK )", "").replace("( chain_0_a CLK ) ;", "( chain_0_a CLK ) ( chain_7_b CLK ) ;")
+    result = run_check(tmp_path, moved)
+    assert result.returncode == 1
+    assert "chain 7 has chain_7_b after its lockup latch, not a rising-edge core_clk flip-flop" in result.stdout, \
+        result.stdout
+
+
 def test_bad_settings_fail(tmp_path, good):
     settings = tmp_path / "settings.tcl"
     settings.write_text(SETTINGS.read_text().replace("set core_utilization 0.62", "set core_utilization 0.70"))
