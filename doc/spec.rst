@@ -363,7 +363,7 @@ Lane operation (kinds 1 to 3):
      - element 0 to 31
    * - 30
      - ``relative``
-     - element is ``(row + element) mod 24`` of the lane's own row
+     - element is ``(row + element) mod 24`` of the lane's own row (not for source 3)
    * - 29:25
      - ``delta``
      - row offset or absolute row, by ``source``
@@ -428,9 +428,10 @@ picks the half):
      - reserved
      - the operand reads as +0.0
 
-For sources 1 to 3 the word is ``element div 2`` of the row (or ``((r + element) mod
-24) div 2`` when ``relative`` is set). For source 4 the half is ``element`` bit 0 of
-word ``element div 2``.
+For sources 1 to 3 the word is ``element div 2`` of the row. With ``relative`` set,
+sources 1 and 2 take ``((r + element) mod 24) div 2`` instead, and source 3 ignores it, so
+every lane gets element ``element`` of row ``delta``. For source 4 the half is ``element``
+bit 0 of word ``element div 2``.
 
 FMA modes, with ``a = reg[ra]`` and ``x`` the selected half of ``X``:
 

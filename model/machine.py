@@ -255,7 +255,9 @@ class Machine:
         return active
 
     def effective_element(self, ins, row):
-        if ins.relative:
+        # relative applies to sources 1 and 2 and to STORE; a broadcast read (source 3)
+        # gives every lane the one word of row delta, element as given
+        if ins.relative and ins.source != isa.BROADCAST:
             return (row + ins.element) % STATES
         return ins.element
 
@@ -272,8 +274,6 @@ class Machine:
             elif source == isa.PARTNER:
                 target = row ^ 1
             else:
-                if ins.relative:
-                    raise ScheduleError("relative broadcast read at pc %d" % self.pc)
                 target = ins.delta
             element = self.effective_element(ins, row)
             bank, word, half = self.locate(ins.region, target, element)

@@ -847,9 +847,10 @@ module kf_seq
     issued.source = head_source;
     issued.slot = head[45:43] + offset.slot;
     issued.low = head[5];
+    // A broadcast read gives every lane the one word of row delta, so relative leaves it.
     issued.relative = head[30] && head_lane
                    && (head_kind == KIND_STORE || head_source == SOURCE_ROW
-                       || head_source == SOURCE_PARTNER || head_source == SOURCE_BROADCAST);
+                       || head_source == SOURCE_PARTNER);
     issued.phase = phase;
     case (region_field)
       4'd0, 4'd1: issued.region = {3'd0, region_field[0] ^ p_select};

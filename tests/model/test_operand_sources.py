@@ -79,3 +79,38 @@ def test_no_source_still_rejected_where_x_is_used():
                  isa.fma(1, 3, isa.NONE, rb=2, mode=mode)])
     with pytest.raises(machine.ScheduleError):
         run([isa.load(1, isa.NONE)])
+
+
+# BROADCAST READS
+# Every half of the regions read below holds its own value, so a lane that takes a wrong
+# row, element or half stores a value that no other place holds.
+
+def distinct(region, row, element):
+    return 0x40000000 | region << 16 | row << 8 | element
+
+
+def run_filled(lanes, body, regions=(WORK,)):
+    model = machine.Machine(lanes, [isa.encode(item) for item in body + [isa.halt()]])
+    for region in regions:
+        base, stride, rows = model.region_base(region)
+        for row in range(rows):
+            for element in range(2 * stride):
+                value = 0x3F800000 if region == isa.CONST else distinct(region, row, element)
+                locate_write(model, region, row, element, value)
+    model.run([])
+    return model
+
+
+def stored_at(model, region, row, element):
+    bank, word, half = model.locate(region, row, element)
+    assert model.bank_written[bank][word][half]
+    return model.bank[bank][word][half]
+
+
+@pytest.mark.parametrize("lanes", [4, 12])
+def test_broadcast_read_ignores_relative(lanes):
+    """Source 3 sends the one word of row delta to every lane, so relative leaves it alone."""
+    read = isa.load(1, isa.BROADCAST, WORK, 3, delta=5, relative=1, slot=7)
+    model = run_filled(lanes, [read, isa.wait(5), isa.store(1, WORK, 20, slot=7)])
+    for row in range(lanes):
+        assert stored_at(model, WORK, row, 20) == distinct(WORK, 5, 3)
