@@ -205,9 +205,13 @@ worked cases through the changed plan. The findings and what became of them:
      - Above four lanes a row-relative read of a 12-row region can put two active lanes
        on one bank.
      - serious above four lanes
-     - None yet. The product runs four lanes, where it cannot happen; the model must
-       reject such a read before a larger lane count is used.
-     - open
+     - The sequencer issues such a read as a split read, with one more issue cycle after
+       its phases in which the lanes of phase 0 whose source row is 8 or above read, so
+       every lane gets its own row. It is the only access that can meet a bank twice in a
+       phase; four lanes never split, and the schedule program has no split read. The
+       model counts the extra cycle and the distances from it.
+     - model tests of operand sources: every delta of each 12-row region at 4 to 12
+       lanes, and the cost of a split read and the distances from its extra cycle
    * - R2-5
      - The update scaled to eight lanes (3,563 cycles) hides the eight-lane program's
        4,411 cycles and its 198-cycle latency.

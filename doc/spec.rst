@@ -267,6 +267,13 @@ With more than eight lanes the sequencer issues every lane operation in two phas
 distinct banks. The second phase costs one issue cycle, so update cycles stop scaling
 above eight lanes.
 
+A row read (source 1) of a 12-row region wraps at row 12, so from five lanes in a phase
+its source rows can include ``t`` and ``t + 8``, which share a bank (at eight lanes with
+``delta`` 6, rows 6 to 11, 0 and 1). The sequencer then issues it as a split read, in one
+more cycle after its phases: the lanes of phase 0 whose source row is 8 or above read in
+that extra cycle, and the other lanes in their phase's cycle. A split read takes two issue
+cycles from five to eight lanes and three above eight; four lanes never split.
+
 Sequencer and instruction set
 -----------------------------
 
@@ -333,8 +340,9 @@ rejects a program that breaks one:
      - ``SKIP`` on ``DS_BAD``
      - 30
 
-An FMA and a LOAD may write the same cycle only to different registers. Stalls only
-delay issue, so they never shorten a distance.
+A distance counts from the issue cycle in which the lane takes part: its phase's, or the
+extra cycle of a split read (Row ownership). An FMA and a LOAD may write the same cycle
+only to different registers. Stalls only delay issue, so they never shorten a distance.
 
 Formats
 ~~~~~~~
@@ -724,7 +732,8 @@ Assumptions
 
 The counts assume:
 
-* one issue a cycle, and a second issue cycle for every lane operation above 8 lanes;
+* one issue a cycle, a second issue cycle for every lane operation above 8 lanes, and one
+  more for a split read;
 * a ``REPEAT`` or ``LOOP`` word takes one issue cycle, and a ``LOOP`` back-edge none;
 * a ``REPEAT`` back-edge, a taken ``JUMP``, a taken ``SKIP`` and a skipped ``LOOP`` cost
   3 idle cycles each;

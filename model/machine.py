@@ -85,6 +85,8 @@ class Machine:
         self.word_gap = word_gap
         self.period = period
         self.phases = 2 if lanes > 8 else 1
+        self.rows_known = {}             # lane rows and issue cycles of each operation
+        self.cycles_known = {}
 
         # STATE
         self.bank = [[[0, 0] for _ in range(BANK_WORDS)] for _ in range(NUM_BANKS)]
@@ -239,6 +241,26 @@ class Machine:
     # OPERAND FETCH
 
     def lane_rows(self, ins):
+        """(lane, row, cycle) for every active lane of a lane operation, where cycle is the
+        issue cycle of the operation in which the lane takes part, from 0: its phase, or the
+        extra cycle of a split read."""
+        known = self.rows_known.get(ins)
+        if known is not None:
+            return known
+        active = self.phase_rows(ins)
+        cycles = self.phases
+        if self.split(ins, active):
+            # The extra cycle follows the phases and takes the lanes of phase 0 whose source
+            # row is 8 or above.
+            rows = self.region_rows(ins.region)
+            active = [(lane, row, self.phases if phase == 0 and (row + ins.delta) % rows >= 8
+                       else phase) for lane, row, phase in active]
+            cycles += 1
+        self.rows_known[ins] = active
+        self.cycles_known[ins] = cycles
+        return active
+
+    def phase_rows(self, ins):
         """(lane, row, phase) for every active lane of a lane operation."""
         rows = self.region_rows(ins.region)
         active = []
@@ -253,6 +275,27 @@ class Machine:
             if ok:
                 active.append((lane, row, 1 if lane >= 8 else 0))
         return active
+
+    def split(self, ins, active):
+        """True for a row read (source 1) in which two active lanes of one phase need two
+        rows of one bank. Since 24 and 8 are multiples of the eight banks, only a 12-row
+        region's wrap does that, with five lanes or more in the phase."""
+        if ins.kind == isa.STORE or ins.source != isa.ROW:
+            return False
+        rows = self.region_rows(ins.region)
+        seen = set()
+        for lane, row, phase in active:
+            key = (phase, (row + ins.delta) % rows % NUM_BANKS)
+            if key in seen:
+                return True
+            seen.add(key)
+        return False
+
+    def issue_cycles(self, ins):
+        """Issue cycles of a lane operation: one a phase, and one more for a split read."""
+        if ins not in self.cycles_known:
+            self.lane_rows(ins)
+        return self.cycles_known[ins]
 
     def effective_element(self, ins, row):
         # relative applies to sources 1 and 2 and to STORE; a broadcast read (source 3)
@@ -369,7 +412,8 @@ class Machine:
                     need = produced + distance
                     self.producer = produced
             return need
-        for lane, row, phase in self.lane_rows(ins):
+        # A distance counts from the issue cycle in which the lane takes part.
+        for lane, row, late in self.lane_rows(ins):
             pairs = [(self.fma_written[lane][register], distance)
                      for register, distance in self.registers_read(ins)]
             if ins.kind == isa.STORE:
@@ -377,8 +421,8 @@ class Machine:
             if ins.kind == isa.LOAD:
                 pairs.append((self.fma_written[lane][ins.rd], FMA_TO_USE))
             for produced, distance in pairs:
-                if produced + distance - phase > need:
-                    need = produced + distance - phase
+                if produced + distance - late > need:
+                    need = produced + distance - late
                     self.producer = produced
         return need
 
@@ -402,32 +446,32 @@ class Machine:
     def lane_operation(self, ins, cycle):
         if ins.kind == isa.STORE and ins.source:
             raise ScheduleError("STORE with a source at pc %d" % self.pc)
-        ports = [dict() for _ in range(self.phases)]
+        # bank ports of each issue cycle of the operation
+        ports = {}
         broadcast = ins.source in (isa.BROADCAST,)
         results = []
-        for lane, row, phase in self.lane_rows(ins):
-            at = cycle + phase
+        for lane, row, late in self.lane_rows(ins):
+            at = cycle + late
             if ins.kind == isa.STORE:
                 self.check_read(lane, ins.ra, at, FMA_TO_STORE)
                 element = self.effective_element(ins, row)
                 bank, word, half = self.locate(ins.region, row, element)
-                previous = ports[phase].get(bank)
+                previous = ports.setdefault(late, {}).get(bank)
                 if previous is not None:
                     raise ScheduleError("bank %d written twice at pc %d" % (bank, self.pc))
-                ports[phase][bank] = word
-                results.append((lane, (bank, word, half, self.regs[lane][ins.ra])))
+                ports[late][bank] = word
+                results.append((lane, at, (bank, word, half, self.regs[lane][ins.ra])))
                 continue
-            x = self.fetch(ins, row, at, None if broadcast else ports[phase])
+            x = self.fetch(ins, row, at, None if broadcast else ports.setdefault(late, {}))
             if ins.kind == isa.LOAD:
                 if x is None:
                     raise ScheduleError("LOAD without an operand at pc %d" % self.pc)
-                results.append((lane, x))
+                results.append((lane, at, x))
                 continue
-            results.append((lane, self.fma_lane(ins, lane, at, x)))
+            results.append((lane, at, self.fma_lane(ins, lane, at, x)))
 
         # write back in program order
-        for lane, value in results:
-            at = cycle + (1 if lane >= 8 and self.phases == 2 else 0)
+        for lane, at, value in results:
             if ins.kind == isa.STORE:
                 bank, word, half, data = value
                 self.write_half(bank, word, half, data)
@@ -442,7 +486,7 @@ class Machine:
                 if fp32.is_nonfinite(value):
                     self.lane_bad = True
         if ins.kind == isa.FMA:
-            self.last_fma = cycle + self.phases - 1
+            self.last_fma = cycle + self.issue_cycles(ins) - 1
 
     def fma_lane(self, ins, lane, at, x):
         regs = self.regs[lane]
@@ -581,7 +625,7 @@ class Machine:
 
     def cost(self, ins):
         if ins.kind != isa.CONTROL:
-            return self.phases
+            return self.issue_cycles(ins)
         if ins.op == isa.WAIT:
             return (ins.low_bits & 0xFF) + 1
         return 1

@@ -16,7 +16,11 @@ module kf_address_gen
   input  logic [2:0]      slot,
   input  logic            low,
   input  logic            relative,
-  input  logic            phase,            // second issue cycle above eight lanes
+  input  logic            phase,            // phase 1's issue cycle above eight lanes
+  /* verilator lint_off UNUSEDSIGNAL */     // unused at four lanes
+  input  logic            split,            // split read (sequencer, SPLIT READS)
+  input  logic            extra,            // its extra issue cycle
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]      region,           // copy selectors applied
   input  logic [4:0]      element,
   input  logic [4:0]      delta,
@@ -199,7 +203,14 @@ module kf_address_gen
                   || ((rows_8 ? row < 7'd8 : rows_12 ? row < 7'd12 : row < 7'd24)
                       && (!low || row < 7'd12));
     assign in_phase = LANES <= 8 || phase == LANE_PHASE;
-    assign active = lane && in_phase && in_rows;
+
+    // A lane of phase 0 whose source row of a split read is 8 or above reads in the extra
+    // cycle, and only there.
+    if (LANES > 4 && l < 8) begin : gen_split
+      assign active = lane && in_phase && in_rows && (!split || extra == row_wrapped[3]);
+    end else begin : gen_whole
+      assign active = lane && in_phase && in_rows;
+    end
 
     assign row_sum = 6'(row[4:0]) + 6'(delta);
     assign row_wrapped_24 = wrap24(row_sum);
@@ -254,8 +265,9 @@ module kf_address_gen
   assign store_high_half = half_4;
 
   // CYCLE t+4: PER-BANK REQUESTS BY ONE-HOT MATCH
-  // The schedule places the active lanes of one issue cycle on distinct banks, except
-  // for a broadcast read, where every match carries the same word.
+  // The active lanes of one issue cycle are on distinct banks (for a row read of a 12-row
+  // region through the extra cycle of a split read), except for a broadcast read, where
+  // every match carries the same word.
   bank_request_t request_next [NUM_BANKS];
 
   always_comb begin

@@ -413,7 +413,10 @@ module kf_seq
   logic [4:0] ds_write_count;        // the same for BWRITE
   logic       interp_pending;
   logic       send_pending;
-  logic       phase;                 // second issue cycle of a lane operation
+  logic       phase;                 // a later issue cycle of a lane operation
+  logic       split;                 // split read, table below
+  logic       extra;                 // the extra issue cycle of a split read
+  logic       more_cycles;           // the lane operation issues again in the next cycle
   logic       reads_sample;
   logic       reads_divide;
   logic       reads_interp;
@@ -463,7 +466,7 @@ module kf_seq
   assign halt_now = (issue && is_halt)
                  || (head_valid && is_wait_strobe && wait_count == 8'd0 && !run && !strobe_taken);
   assign two_phase = LANES > 8 && head_lane;
-  assign advance = issue && !(two_phase && !phase);
+  assign advance = issue && !more_cycles;
   assign pop = advance && !replay && !is_halt;
 
   assign adjusted_inner = 10'(head[39:32]) + count_adjust;
@@ -508,7 +511,7 @@ module kf_seq
         stopped <= 1'b1;
       end
       waiting <= head_valid && is_wait_strobe && wait_count == 8'd0 && run && !strobe_taken && !start;
-      phase <= issue && two_phase && !phase && !start;
+      phase <= issue && more_cycles && !start;
       if (start) begin
         issue_pc <= '0;
       end else if (redirect || back_edge) begin
@@ -520,6 +523,74 @@ module kf_seq
   end
 
   assign running = !stopped;
+
+  // SPLIT READS
+  // Row q is in bank q mod 8, and a row read (source 1) of a 12-row region wraps at 12, so
+  // from five lanes in a phase its rows can include t and t + 8 of one bank. Such a read
+  // issues in one more cycle after its phases, in which the lanes of phase 0 (lanes 0 to 7)
+  // whose source row is 8 or above read; the address generator keeps them out of their
+  // phase's cycle. The table marks the slot and delta values (after offsets) that need it
+  // at this LANES. Four lanes never need it, and there the split signals are constant 0.
+  logic split_2;                     // split and extra of the operation in t+2
+  logic extra_2;
+
+  assign more_cycles = (two_phase && !phase) || (split && !extra);
+
+  function automatic logic [255:0] split_table();
+    logic [255:0] table_bits;
+    logic [7:0]   banks;
+    int           row;
+    table_bits = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int delta = 0; delta < 32; delta++) begin
+        banks = '0;
+        for (int l = 0; l < LANES && l < 8; l++) begin
+          row = slot == 7 ? l : l + LANES * slot;
+          if (row < 12) begin
+            if (banks[(row + delta) % 12 % 8]) begin
+              table_bits[32 * slot + delta] = 1'b1;
+            end
+            banks[(row + delta) % 12 % 8] = 1'b1;
+          end
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  if (LANES > 4) begin : gen_split
+    localparam logic [255:0] SPLIT_TABLE = split_table();
+
+    logic [2:0] split_slot;
+    logic       split_1;
+    logic       extra_1;
+
+    assign split_slot = head[45:43] + offset.slot;
+    assign split = head_lane && head_kind != KIND_STORE && head_source == SOURCE_ROW
+                && (head[39:36] == 4'd6 || head[39:36] == 4'd7 || head[39:36] == 4'd8)
+                && SPLIT_TABLE[{split_slot, head_delta}];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        extra <= 1'b0;
+        split_1 <= 1'b0;
+        extra_1 <= 1'b0;
+        split_2 <= 1'b0;
+        extra_2 <= 1'b0;
+      end else begin
+        extra <= issue && split && !extra && !(two_phase && !phase) && !start;
+        split_1 <= issue && split;
+        extra_1 <= issue && extra;
+        split_2 <= split_1;
+        extra_2 <= extra_1;
+      end
+    end
+  end else begin : gen_no_split
+    assign split = 1'b0;
+    assign extra = 1'b0;
+    assign split_2 = 1'b0;
+    assign extra_2 = 1'b0;
+  end
 
   // DRAIN BEFORE HALTED
   // The windows open only once the last issued operation has written its result, so a
@@ -851,7 +922,7 @@ module kf_seq
     issued.relative = head[30] && head_lane
                    && (head_kind == KIND_STORE || head_source == SOURCE_ROW
                        || head_source == SOURCE_PARTNER);
-    issued.phase = phase;
+    issued.phase = phase && !extra;
     case (region_field)
       4'd0, 4'd1: issued.region = {3'd0, region_field[0] ^ p_select};
       4'd3: issued.region = k_select ? 4'd4 : 4'd3;
@@ -916,6 +987,8 @@ module kf_seq
     .low             (stage[2].low),
     .relative        (stage[2].relative),
     .phase           (stage[2].phase),
+    .split           (split_2),
+    .extra           (extra_2),
     .region          (stage[2].region),
     .element         (stage[2].element),
     .delta           (stage[2].delta),

@@ -81,7 +81,7 @@ def test_no_source_still_rejected_where_x_is_used():
         run([isa.load(1, isa.NONE)])
 
 
-# BROADCAST READS
+# BROADCAST READS AND SPLIT ROW READS
 # Every half of the regions read below holds its own value, so a lane that takes a wrong
 # row, element or half stores a value that no other place holds.
 
@@ -114,3 +114,61 @@ def test_broadcast_read_ignores_relative(lanes):
     model = run_filled(lanes, [read, isa.wait(5), isa.store(1, WORK, 20, slot=7)])
     for row in range(lanes):
         assert stored_at(model, WORK, row, 20) == distinct(WORK, 5, 3)
+
+
+@pytest.mark.parametrize("lanes", range(4, 13))
+@pytest.mark.parametrize("region", [isa.SC, isa.RN, isa.HS])
+@pytest.mark.parametrize("delta", range(12))
+def test_wrapped_row_read_gives_every_lane_its_row(lanes, region, delta):
+    """Source 1 reads row (r + delta) mod 12 of a 12-row region at every lane count; where
+    two lanes of one phase would need one bank the read takes one more issue cycle."""
+    slots = [7] + list(range((12 + lanes - 1) // lanes))
+    body = []
+    for slot in slots:
+        body += [isa.load(2, ROW, region, 1, delta=delta, slot=slot), isa.wait(5),
+                 isa.store(2, WORK, 4 + slot, slot=slot, low=1)]
+    model = run_filled(lanes, body, regions=(region, WORK))
+    for slot in slots:
+        for lane in range(lanes):
+            row = lane if slot == 7 else lane + lanes * slot
+            if row < 12:
+                expected = distinct(region, (row + delta) % 12, 1)
+                assert stored_at(model, WORK, row, 4 + slot) == expected
+
+
+def issue_cycles(lanes, ins):
+    return machine.Machine(lanes, []).issue_cycles(ins)
+
+
+def test_split_read_costs_one_more_issue_cycle():
+    # delta 8 puts rows 8 to 11 and 0 on (up to) rows 0 to 4 of phase 0: banks 0 to 3 and 0
+    split = isa.load(2, ROW, isa.SC, 1, delta=8)
+    for lanes in range(5, 13):
+        assert issue_cycles(lanes, split) == (3 if lanes > 8 else 2)
+    assert issue_cycles(4, split) == 1
+    # rows that stay apart cost nothing more
+    assert issue_cycles(5, isa.load(2, ROW, isa.SC, 1, delta=6)) == 1
+    assert issue_cycles(8, isa.load(2, ROW, isa.SC, 1, delta=4)) == 1
+    assert issue_cycles(12, isa.load(2, ROW, WORK, 1, delta=6)) == 2
+    assert issue_cycles(12, isa.load(2, isa.PARTNER, isa.SC, 1)) == 2
+    assert issue_cycles(12, isa.load(2, isa.BROADCAST, isa.SC, 1, delta=6)) == 2
+    assert issue_cycles(12, isa.store(2, isa.SC, 1)) == 2
+
+
+@pytest.mark.parametrize("lanes", [8, 12])
+def test_distance_counts_from_the_extra_issue_cycle(lanes):
+    """With delta 6 lanes 2, 3, 6 and 7 read rows 8 to 11 in the extra cycle, the last of the
+    product's issue cycles, and a reader of their result counts its distance from there."""
+    one = isa.load(1, ROW, isa.CONST, 0, slot=7)
+    product = isa.fma(1, 3, ROW, isa.SC, 1, delta=6, mode=isa.MODE_X_ZERO)
+    for gap, ok in ((machine.FMA_TO_USE - 1, True), (machine.FMA_TO_USE - 2, False)):
+        body = [one, product, isa.wait(gap),
+                isa.fma(1, 4, isa.NONE, rb=3, mode=isa.MODE_RB_ZERO), isa.wait(10),
+                isa.store(4, WORK, 4, low=1)]
+        if ok:
+            model = run_filled(lanes, body, regions=(isa.SC, isa.CONST, WORK))
+            for row in range(min(lanes, 12)):
+                assert stored_at(model, WORK, row, 4) == distinct(isa.SC, (row + 6) % 12, 1)
+        else:
+            with pytest.raises(machine.ScheduleError):
+                run_filled(lanes, body, regions=(isa.SC, isa.CONST, WORK))
