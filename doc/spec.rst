@@ -268,6 +268,13 @@ With more than eight lanes the sequencer issues every lane operation in two phas
 distinct banks. The second phase costs one issue cycle, so update cycles stop scaling
 above eight lanes.
 
+A row read (source 1) of a 12-row region wraps at row 12, so from five lanes in a phase
+its source rows can include ``t`` and ``t + 8``, which share a bank (at eight lanes with
+``delta`` 6, rows 6 to 11, 0 and 1). The sequencer then issues it as a split read, in one
+more cycle after its phases: the lanes of phase 0 whose source row is 8 or above read in
+that extra cycle, and the other lanes in their phase's cycle. A split read takes two issue
+cycles from five to eight lanes and three above eight; four lanes never split.
+
 Sequencer and instruction set
 -----------------------------
 
@@ -344,8 +351,9 @@ and up. The reference model rejects a program that breaks one:
      - ``OUT_VALUE``
      - 12
 
-An FMA and a LOAD may write the same cycle only to different registers. Stalls only
-delay issue, so they never shorten a distance.
+A distance counts from the issue cycle in which the lane takes part: its phase's, or the
+extra cycle of a split read (Row ownership). An FMA and a LOAD may write the same cycle
+only to different registers. Stalls only delay issue, so they never shorten a distance.
 
 Formats
 ~~~~~~~
@@ -374,7 +382,7 @@ Lane operation (kinds 1 to 3):
      - element 0 to 31
    * - 30
      - ``relative``
-     - element is ``(row + element) mod 24`` of the lane's own row
+     - element is ``(row + element) mod 24`` of the lane's own row (not for source 3)
    * - 29:25
      - ``delta``
      - row offset or absolute row, by ``source``
@@ -440,9 +448,10 @@ picks the half):
      - reserved
      - the operand reads as +0.0
 
-For sources 1 to 3 the word is ``element div 2`` of the row (or ``((r + element) mod
-24) div 2`` when ``relative`` is set). For source 4 the half is ``element`` bit 0 of
-word ``element div 2``.
+For sources 1 to 3 the word is ``element div 2`` of the row. With ``relative`` set,
+sources 1 and 2 take ``((r + element) mod 24) div 2`` instead, and source 3 ignores it, so
+every lane gets element ``element`` of row ``delta``. For source 4 the half is ``element``
+bit 0 of word ``element div 2``.
 
 FMA modes, with ``a = reg[ra]`` and ``x`` the selected half of ``X``:
 
@@ -736,7 +745,8 @@ Assumptions
 
 The counts assume:
 
-* one issue a cycle, and a second issue cycle for every lane operation above 8 lanes;
+* one issue a cycle, a second issue cycle for every lane operation above 8 lanes, and one
+  more for a split read;
 * a ``REPEAT`` or ``LOOP`` word takes one issue cycle, and a ``LOOP`` back-edge none;
 * a ``REPEAT`` back-edge, a taken ``JUMP``, a taken ``SKIP`` and a skipped ``LOOP`` cost
   3 idle cycles each;
