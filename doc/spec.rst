@@ -312,7 +312,8 @@ its issue cycle, so two instructions can never collide on a port. Timing from is
 
 The program must keep these distances, counted in issue cycles. Above eight lanes a
 distance counts from the issue cycle of the lane's own phase, one cycle later for lanes 8
-and up. The reference model rejects a program that breaks one:
+and up, and in a split read from the cycle in which the lane reads (Row ownership). The
+reference model rejects a program that breaks one:
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +352,7 @@ and up. The reference model rejects a program that breaks one:
      - ``OUT_VALUE``
      - 12
 
-A distance counts from the issue cycle in which the lane takes part: its phase's, or the
-extra cycle of a split read (Row ownership). An FMA and a LOAD may write the same cycle
-only to different registers. Stalls only delay issue, so they never shorten a distance.
+An FMA and a LOAD may write the same cycle only to different registers. Stalls only delay issue, so they never shorten a distance.
 
 Formats
 ~~~~~~~
