@@ -123,9 +123,12 @@ its severity, the fix (or the reason for none) and the test or run that covers i
        and committed. The next pivot floor, relative to a negative diagonal, is
        negative too, so every later update fails.
      - serious
-     - The pivot floor is the programmed ``PIVOT_FLOOR``, derived from ``R``, and every
-       diagonal entry of ``P`` is raised to ``DIAG_FLOOR`` before commit.
-     - the stiff case (``P⁻/R`` above 1e7) in the model and the bench
+     - The diagonal of ``S`` is raised by ``S_LOAD`` (2^-18) times itself, above the
+       rounding of ``S`` and of its factor. ``PIVOT_FLOOR`` is a lower bound of the smallest
+       eigenvalue of ``R``, and every diagonal entry of ``P`` is raised to ``DIAG_FLOOR``
+       before commit.
+     - the stiff case (``P⁻/R`` = 1e8) commits every update unclamped (``FLIP`` count) in
+       the model and the bench; the model's 16-sample start at ``R`` = 1e-12 likewise
    * - R-2
      - After a core reset mid-sample, the source's held words enter the buffer and
        shift every later sample.

@@ -32,6 +32,9 @@ The background update that follows sample ``n`` prepares sample ``n+1``:
 * the interpolator rebuilds the flexible entries of ``H`` from the corrected position
 * ``P⁻ = A P A' + Q``, symmetrized
 * ``M = P⁻ H'``, ``S = H M + R``
+* each diagonal entry of ``S`` is raised by ``S_LOAD`` times itself; ``S_LOAD`` (2^-18, 64
+  units of FP32 rounding) covers the rounding of ``S`` and of its factor, which exceeds ``R``
+  once ``P⁻`` is over about 1e7 times ``R``
 * ``S = C C'`` (Cholesky), ``W = M C⁻ᵀ`` (forward substitution), ``K = W C⁻¹`` (back
   substitution)
 * ``P = P⁻ − W W'``, which equals ``P⁻ − K M'``; each lane forms the upper half of its
@@ -63,9 +66,10 @@ input it depends on and no operation that formed it gave a NaN or an infinity.
   result of the update is finite are the copies swapped, so a failed update leaves the
   last clean ``K`` and ``P`` in use.
 * A Cholesky pivot below ``PIVOT_FLOOR`` (a positive programmed value) is replaced by
-  ``PIVOT_FLOOR`` and flagged. ``PIVOT_FLOOR`` should be derived from ``R`` by software,
-  for example 1e-6 of its smallest diagonal entry. A floor relative to the computed
-  diagonal would be negative when rounding has already made ``P`` indefinite.
+  ``PIVOT_FLOOR`` and flagged. Software sets ``PIVOT_FLOOR`` to a lower bound of the
+  smallest eigenvalue of ``R``, for example the least ``R[i][i] − Σ |R[i][k]|`` over ``k ≠ i``,
+  which no pivot of ``S`` is below; with the loading of ``S`` a pivot is clamped only when
+  ``R`` or ``P`` is not positive definite.
 
 Numbers
 ~~~~~~~
@@ -219,7 +223,7 @@ Row ``q`` of every matrix lives in bank ``q mod 8``. Element ``e`` of row ``q`` 
      - 8
      - 12
      - per sensor: ``h[s][0..5]`` (0 to 5), ``G[s][0..5]`` (6 to 11), ``HAx`` (12),
-       ``ŷ`` (13), ``1/C[s][s]`` (14), spare (15)
+       ``ŷ`` (13), ``1/C[s][s]`` (14), ``S_LOAD`` (15)
    * - 9
      - ``AB``
      - 202
@@ -672,12 +676,9 @@ Counted over the last update of the workload case:
    * - ``M = P⁻ H'``
      - 1,048
      - 523
-   * - ``S = H M + R``
-     - 559
-     - 372
-   * - ``G`` and ``H A x``
-     - 376
-     - 250
+   * - ``S = H M + R``, ``G`` and ``H A x``
+     - 895
+     - 596
    * - Cholesky factor
      - 1,169
      - 1,009
@@ -694,11 +695,11 @@ Counted over the last update of the workload case:
      - 2
      - 2
    * - update (``MARK`` to ``MARK``)
-     - 7,113
-     - 4,411
+     - 7,073
+     - 4,385
    * - sample (accepted strobe to end of update)
-     - 7,367
-     - 4,598
+     - 7,327
+     - 4,572
    * - latency (last sample word to last estimate word)
      - 265
      - 198
@@ -706,14 +707,14 @@ Counted over the last update of the workload case:
      - 255
      - 254
 
-At 7 and 12 lanes the program takes 256 and 218 words, the update 4,965 and 4,933
-cycles, the sample 5,167 and 5,165 cycles and the latency 213 and 243 cycles.
+At 7 and 12 lanes the program takes 256 and 218 words, the update 4,939 and 4,913
+cycles, the sample 5,141 and 5,145 cycles and the latency 213 and 243 cycles.
 
-The sample fits the 7,750-cycle period at every lane count. The testbench measures 7,125
-update cycles, 7,381 sample cycles and a latency of 266 cycles at four lanes (the
+The sample fits the 7,750-cycle period at every lane count. The testbench measures 7,086
+update cycles, 7,342 sample cycles and a latency of 266 cycles at four lanes (the
 workload run of the bench), a few cycles over the model's counts. Scaled to eight lanes
-the update is 3,563 cycles, within the 3,600-cycle limit. A program built for eight
-lanes, however, takes 4,411 cycles, because the factor and the substitutions are bound by
+the update is 3,543 cycles, within the 3,600-cycle limit. A program built for eight
+lanes, however, takes 4,385 cycles, because the factor and the substitutions are bound by
 the divide unit and the elimination chains rather than by the lane count, and its
 latency of 198 cycles misses the 160-cycle bound. Both stay listed as open for a larger
 lane count.

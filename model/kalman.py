@@ -55,6 +55,7 @@ class Filter:
         prior = 0.5 * (prior + prior.T)
         M = prior @ H.T
         S = H @ M + self.R
+        S = S + system["s_load"] * np.diag(np.diag(S))
         C = np.zeros((SENSORS, SENSORS))
         work = S.copy()
         clamped = False

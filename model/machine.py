@@ -103,6 +103,7 @@ class Machine:
         self.lane_bad = False
         self.ds_bad = False
         self.clamped = False
+        self.flips = 0
         self.divide_result = None
         self.interp_results = [None] * INTERP_RESULTS
         self.position_x = None
@@ -509,6 +510,7 @@ class Machine:
             self.lane_bad = False
             self.ds_bad = False
         elif op == isa.FLIP:
+            self.flips += 1
             if bits & 1:
                 self.p_copy ^= 1
             if bits & 2:

@@ -4,7 +4,7 @@ import math
 import isa
 from isa import (AB, BROADCAST, CONST, DIVIDE, HS, INTERP, K_LIVE, K_SPARE, MW, NONE, P_LIVE,
                  P_SPARE, PARTNER, ROW, RN, SAMPLE, UV, WORK, XV)
-from isa import MODE_RB_RD, MODE_RB_X, MODE_RB_ZERO, MODE_X_RB, MODE_X_ZERO
+from isa import MODE_RB_RD, MODE_RB_X, MODE_RB_ZERO, MODE_X_RB, MODE_X_X, MODE_X_ZERO
 
 ONE = 31
 ZERO = 30
@@ -15,7 +15,7 @@ SENSORS = 12
 # entries of Q
 X_STATE, X_AOWN, X_APART, X_AX, X_Q0, X_Q1, X_QOWN, X_QNEXT = range(8)
 # HS elements
-H_G, H_HAX, H_YHAT = 6, 12, 13
+H_G, H_HAX, H_YHAT, H_LOAD = 6, 12, 13, 15
 # WORK rows 0 to 11: S and then C (elements 0 to 11), h (12 to 23, rigid then flexible)
 W_H = 12
 W_FLEX = 18
@@ -236,7 +236,7 @@ class Generator:
         self.prior_mirror()
         self.flexible()
         self.gain_products()
-        self.predictions()
+        self.sensor_rows()
         self.factor()
         self.substitutions()
         self.covariance()
@@ -306,7 +306,7 @@ class Generator:
                outer=SENSORS, outer_steps={"delta": 1})
 
     def gain_products(self):
-        """M = P⁻ H' and S = H M + R."""
+        """M = P⁻ H'."""
         e = self.e
         e.step("M")
         with e.repeat(self.ns, {"slot": 1}):
@@ -318,15 +318,31 @@ class Generator:
                    outer_steps={"ra": 1, "element": 1})
             e.loop([isa.store(12, MW, 0)], inner=12, inner_steps={"ra": 1, "element": 1})
 
-        e.step("S")
+    def sensor_rows(self):
+        """S = H M + R with its diagonal loaded, then G = H B and HAx = H A x, per sensor row.
+
+        Each diagonal entry of S is raised by S_LOAD (element H_LOAD of the row's HS entry,
+        2^-18) times itself. That is well above the rounding of S and of its factor, which
+        exceeds R once P⁻ is over about 1e7 times R, so the factor's pivots stay above
+        PIVOT_FLOOR after a stiff start. G and HAx share the block and its h registers and
+        take the S registers once they are stored.
+        """
+        e = self.e
+        h, acc, g, load, diagonal = 0, 12, 12, 25, 24
+        e.step("S, G and HAx")
         with e.repeat(self.nh, {"slot": 1}):
-            e.loop([isa.load(0, ROW, WORK, W_H, low=1)], inner=12,
+            e.loop([isa.load(h, ROW, WORK, W_H, low=1)], inner=12,
                    inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.load(12, ROW, RN, 0)], inner=12, inner_steps={"rd": 1, "element": 1})
-            e.loop([isa.fma(0, 12, BROADCAST, MW, 0, delta=0, low=1)], inner=12,
+            e.loop([isa.load(acc, ROW, RN, 0)], inner=12, inner_steps={"rd": 1, "element": 1})
+            e.emit(isa.load(load, ROW, HS, H_LOAD, low=1))
+            e.loop([isa.fma(h, acc, BROADCAST, MW, 0, delta=0, low=1)], inner=12,
                    inner_steps={"rd": 1, "element": 1}, outer=12,
                    outer_steps={"ra": 1, "delta": 2})
-            e.loop([isa.store(12, WORK, 0, low=1)], inner=12, inner_steps={"ra": 1, "element": 1})
+            e.loop([isa.store(acc, WORK, 0, low=1)], inner=12, inner_steps={"ra": 1, "element": 1})
+            e.emit(isa.fma(load, diagonal, ROW, WORK, 0, relative=1, mode=MODE_X_X, low=1))
+            self.predictions(h, g)
+            e.emit(isa.store(diagonal, WORK, 0, relative=1, low=1))
+            e.loop([isa.store(g, HS, H_G)], inner=7, inner_steps={"ra": 1, "element": 1})
 
     def factor(self):
         """Cholesky factor of S in WORK rows 0 to 11, by columns.
@@ -474,27 +490,22 @@ class Generator:
             e.loop([isa.store(mirror, P_SPARE, 13, relative=1)], inner=11,
                    inner_steps={"ra": 1, "element": 1})
 
-    def predictions(self):
-        """G = H B and HAx = H A x per sensor row.
+    def predictions(self, h, g):
+        """G = H B into registers g to g+5 and HAx = H A x into g+6, from h in h to h+11.
 
         Each loop pass forms G columns k, k+2 and k+4 and a copy of HAx. Only the copy that
         reads element X_AX is kept; the other reads the finite entry after it in XV.
         """
         e = self.e
-        h, g, hax = 0, 12, 18
-        e.step("predictions")
-        with e.repeat(self.nh, {"slot": 1}):
-            e.loop([isa.load(h, ROW, WORK, W_H, low=1)], inner=12,
-                   inner_steps={"rd": 1, "element": 1})
-            for first, step in ((True, None), (False, {"ra": 1, "delta": 2})):
-                m = 0 if first else 1
-                mode = {"mode": MODE_X_ZERO} if first else {}
-                body = [isa.fma(h + m, g + k, BROADCAST, AB, 2 + k, delta=2 * m, low=1, **mode)
-                        for k in (0, 2, 4)]
-                body.append(isa.fma(h + m, hax, BROADCAST, XV, X_AX, delta=2 * m, low=1, **mode))
-                e.loop(body, inner=2, inner_steps={"rd": 1, "element": 1},
-                       outer=1 if first else 11, outer_steps=step)
-            e.loop([isa.store(g, HS, H_G)], inner=7, inner_steps={"ra": 1, "element": 1})
+        hax = g + 6
+        for first, step in ((True, None), (False, {"ra": 1, "delta": 2})):
+            m = 0 if first else 1
+            mode = {"mode": MODE_X_ZERO} if first else {}
+            body = [isa.fma(h + m, g + k, BROADCAST, AB, 2 + k, delta=2 * m, low=1, **mode)
+                    for k in (0, 2, 4)]
+            body.append(isa.fma(h + m, hax, BROADCAST, XV, X_AX, delta=2 * m, low=1, **mode))
+            e.loop(body, inner=2, inner_steps={"rd": 1, "element": 1},
+                   outer=1 if first else 11, outer_steps=step)
 
     def build(self):
         self.init()

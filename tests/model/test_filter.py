@@ -42,14 +42,48 @@ def test_errors_flag_exactly_the_faulty_samples(generated):
 def test_stiff_case_stays_finite(generated):
     directory, summary = generated
     model = summary[cases.DEFAULT_LANES]["stiff"]
-    assert model.clamped
+    assert not model.clamped
     for estimate in estimates(model.outputs):
         assert np.all(np.isfinite(estimate))
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: FP32 clamps pivots at P/R above 1e7 and the estimate diverges")
+@pytest.mark.parametrize("lanes", cases.ALL_LANES)
+def test_stiff_case_commits_every_update(generated, lanes):
+    """After a start at P⁻/R = 1e8 every update, the first included, performs the FLIP."""
+    directory, summary = generated
+    model = summary[lanes]["stiff"]
+    assert len(model.update_cycles) == len(model.outputs) + 1
+    assert model.flips == len(model.update_cycles)
+
+
+def test_stiff_case_flags_no_clean_sample(generated):
+    directory, summary = generated
+    assert [error for error, _ in summary[cases.DEFAULT_LANES]["stiff"].outputs] == [0] * 10
+
+
+@pytest.mark.parametrize("lanes", [4, 12])
+def test_stiff_start_of_the_defect_list(generated, lanes):
+    """R = 1e-12 on the diagonal, initial position covariance 1e-4 (1e8 R), 16 clean samples:
+    all 17 updates commit, no pivot is clamped and no sample is flagged."""
+    directory, summary = generated
+    system = cases.build_system("stiff", sensor_sigma=1e-6, position_sigma=1e-2)
+    commands, readings, x0 = cases.trajectory("stiff", system, 16)
+    samples = cases.sample_words(commands, readings, "stiff")
+    words = summary[lanes]["program"]
+    model = cases.new_machine(lanes, words, cases.software_image(system, x0, words))
+    outputs = model.run(samples)
+    assert [error for error, _ in outputs] == [0] * 16
+    assert model.flips == len(model.update_cycles) == 17
+    assert not model.clamped
+    for estimate in estimates(outputs):
+        assert np.all(np.isfinite(estimate))
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: at P⁻/R = 1e8 FP32 rounds S more coarsely than R, and the first estimates differ from float64 by up to 4 % of sigma")
 def test_stiff_case_follows_float64(generated):
-    """Listed miss: at P/R above 1e7 the FP32 factor clamps pivots and the estimate diverges."""
+    """Listed miss: at P⁻/R = 1e8 the FP32 update rounds S more coarsely than R; the estimates
+    differ from the float64 filter's by up to 4 % of sigma at the first sample, falling to 1 %
+    by the fifth."""
     directory, summary = generated
     model = summary[cases.DEFAULT_LANES]["stiff"]
     system = cases.build_system("stiff")
@@ -88,16 +122,16 @@ def test_schedule_fits_table(generated, lanes):
     assert summary[lanes]["words"] <= isa.TABLE_WORDS
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: 7,113 counted update cycles against the 7,000-cycle margin aim")
+@pytest.mark.xfail(strict=True, reason="listed miss: 7,073 counted update cycles against the 7,000-cycle margin aim")
 def test_update_cycles_at_four_lanes(generated):
-    """Listed miss: the counted update takes 7,113 cycles against 7,000."""
+    """Listed miss: the counted update takes 7,073 cycles against 7,000."""
     directory, summary = generated
     assert max(summary[4]["workload"].update_cycles) <= 7000
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: 7,367 counted sample cycles against the 7,300-cycle margin aim")
+@pytest.mark.xfail(strict=True, reason="listed miss: 7,327 counted sample cycles against the 7,300-cycle margin aim")
 def test_sample_cycles_at_four_lanes(generated):
-    """Listed miss: strobe to end of update takes 7,367 cycles against 7,300."""
+    """Listed miss: strobe to end of update takes 7,327 cycles against 7,300."""
     directory, summary = generated
     assert max(summary[4]["workload"].sample_cycles) <= 7300
 
@@ -108,7 +142,7 @@ def test_sample_fits_the_period_at_every_lane_count(generated):
         assert max(summary[lanes]["workload"].sample_cycles) <= 7750
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: the eight-lane program takes 4,411 update cycles against 3,600")
+@pytest.mark.xfail(strict=True, reason="listed miss: the eight-lane program takes 4,385 update cycles against 3,600")
 def test_update_cycles_at_eight_lanes(generated):
     """Listed miss: the counted update exceeds the 3,600-cycle goal at eight lanes."""
     directory, summary = generated
