@@ -726,7 +726,8 @@ The counts assume:
 * one issue a cycle, and a second issue cycle for every lane operation above 8 lanes;
 * a ``REPEAT`` or ``LOOP`` word takes one issue cycle, and a ``LOOP`` back-edge none;
 * a ``REPEAT`` back-edge, a taken ``JUMP``, a taken ``SKIP`` and a skipped ``LOOP`` cost
-  3 idle cycles each;
+  3 idle cycles each, a back-edge's on top of the cost of the block's last word (``WAIT n``,
+  a taken ``SKIP``, a skipped ``LOOP``);
 * the divide unit's result is ready 20 cycles after ``DS`` issues, and a ``BWRITE`` of it
   waits 3 cycles longer than a lane reader;
 * the sample words arrive on consecutive cycles from the accepted strobe, the interpolator

@@ -408,7 +408,7 @@ module kf_seq
   assign condition = |({ds_bad, lane_bad, sample_y_bad_local, sample_u_bad_local} & head[7:4]) ^ head[11];
 
   // STALLS
-  logic [7:0] wait_count;
+  logic [8:0] wait_count;            // idle cycles left of a WAIT and of a back-edge
   logic [4:0] ds_count;              // issue cycles until a DS result can be read
   logic [4:0] ds_write_count;        // the same for BWRITE
   logic       interp_pending;
@@ -425,7 +425,7 @@ module kf_seq
   assign reads_interp = (head_lane || is_bwrite) && head_value_source == SOURCE_INTERP;
   assign strobe_taken = waiting && sample_start;
   assign stalled = !phase
-                && (wait_count != 8'd0
+                && (wait_count != 9'd0
                     || (reads_sample && sample_words_local <= head_element[4:1])
                     || (reads_divide && ds_count != 5'd0)
                     || (reads_divide && is_bwrite && ds_write_count != 5'd0)
@@ -461,7 +461,7 @@ module kf_seq
 
   assign issue = head_valid && !stalled;
   assign halt_now = (issue && is_halt)
-                 || (head_valid && is_wait_strobe && wait_count == 8'd0 && !run && !strobe_taken);
+                 || (head_valid && is_wait_strobe && wait_count == 9'd0 && !run && !strobe_taken);
   assign two_phase = LANES > 8 && head_lane;
   assign advance = issue && !(two_phase && !phase);
   assign pop = advance && !replay && !is_halt;
@@ -507,7 +507,7 @@ module kf_seq
       end else if (halt_now) begin
         stopped <= 1'b1;
       end
-      waiting <= head_valid && is_wait_strobe && wait_count == 8'd0 && run && !strobe_taken && !start;
+      waiting <= head_valid && is_wait_strobe && wait_count == 9'd0 && run && !strobe_taken && !start;
       phase <= issue && two_phase && !phase && !start;
       if (start) begin
         issue_pc <= '0;
@@ -637,6 +637,7 @@ module kf_seq
   // to keep the late issue decision off the level registers.
   logic    again;
   logic    again_level;
+  logic    again_redirect;           // the back-edge came with a redirect
   offset_t stepped_offset;
 
   assign stepped_offset = add_steps(block_offset[again_level], block_steps[again_level]);
@@ -645,9 +646,11 @@ module kf_seq
     if (!rst_n) begin
       again <= 1'b0;
       again_level <= 1'b0;
+      again_redirect <= 1'b0;
     end else begin
       again <= back_edge && !start;
       again_level <= inner_again && top;
+      again_redirect <= redirect_taken;
     end
   end
 
@@ -801,10 +804,16 @@ module kf_seq
         p_select <= p_select ^ head[0];
         k_select <= k_select ^ head[1];
       end
+      // A back-edge's 3 idle cycles come on top of the block's last word. The refetch
+      // alone gives them after a word of one cycle. In the next cycle, which it leaves
+      // free of issue, the count takes 2 more than what is left of a WAIT, or than the
+      // 3 cycles of a redirect (taken SKIP, skipped LOOP) that shares the refetch.
       if (issue && is_wait) begin
-        wait_count <= head[7:0];
-      end else if (wait_count != 8'd0) begin
-        wait_count <= wait_count - 8'd1;
+        wait_count <= 9'(head[7:0]);
+      end else if (again) begin
+        wait_count <= wait_count + (again_redirect ? 9'd5 : 9'd2);
+      end else if (wait_count != 9'd0) begin
+        wait_count <= wait_count - 9'd1;
       end
       if (issue && is_ds) begin
         ds_count <= DS_READ_GAP;

@@ -116,6 +116,17 @@ def test_taken_skip_costs_three_cycles():
     assert model.now == 1 + 1 + 3 + 1
 
 
+def test_back_edge_comes_on_top_of_the_last_word():
+    # load, REPEAT, the passes, a back-edge of 3 after each pass but the last, HALT
+    waits = run(repeat(3, {}, [isa.wait(5)]))
+    assert waits.now == 1 + 1 + 3 * 5 + 2 * 3 + 1
+    skips = run(repeat(3, {}, [isa.nop(), isa.skip(0, 0, negate=True)]))
+    assert skips.now == 1 + 1 + 3 * (1 + 1 + 3) + 2 * 3 + 1
+    loops = run(repeat(3, {}, [isa.loop_word(1, 1), isa.nop()], adjust=-1))
+    assert loops.now == 1 + 1 + 2 + 2 * (1 + 3) + 2 * 3 + 1
+
+
+
 def test_out_value_index_moves_with_the_delta_offset():
     model = run([isa.wait(5), isa.loop_word(1, 3, inner_steps={"delta": 1}),
                  isa.out_value(4, XV, 0, 0)])
