@@ -595,6 +595,7 @@ Issue waits, and nothing in flight stops, while:
   (a ``BWRITE`` of the divide result waits three cycles longer than a lane reader, because
   it takes the value two cycles before the bank access)
 * an instruction reads the interpolator while an interpolation is in flight
+* ``INTERPOLATE`` or ``POSITION`` is issued while an interpolation is in flight
 * ``OUT_SEND`` is issued while the previous estimate is still being sent
 
 Divide unit

@@ -329,8 +329,8 @@ class Machine:
                 cycle = max(cycle, self.last_ds + DS_LATENCY)
             elif ins.op == isa.OUT_SEND:
                 cycle = max(cycle, self.last_send + SEND_WORDS)
-            elif ins.op in (isa.POSITION, isa.INTERPOLATE) and cycle < self.interp_ready:
-                raise ScheduleError("interpolator restarted in flight at pc %d" % self.pc)
+            elif ins.op in (isa.POSITION, isa.INTERPOLATE):
+                cycle = max(cycle, self.interp_ready)
         return cycle
 
     # DISTANCE RULES

@@ -417,19 +417,23 @@ module kf_seq
   logic       reads_sample;
   logic       reads_divide;
   logic       reads_interp;
+  logic       uses_interp;
   logic       stalled;
   logic       strobe_taken;
 
   assign reads_sample = (head_lane || is_bwrite) && head_value_source == SOURCE_SAMPLE;
   assign reads_divide = ((head_lane || is_bwrite) && head_value_source == SOURCE_DIVIDE) || is_ds;
   assign reads_interp = (head_lane || is_bwrite) && head_value_source == SOURCE_INTERP;
+  // The unit forms gx and gy from px and py after it starts and ignores a start while
+  // busy, so POSITION and INTERPOLATE wait for the interpolation like its readers.
+  assign uses_interp = reads_interp || is_position || is_interpolate;
   assign strobe_taken = waiting && sample_start;
   assign stalled = !phase
                 && (wait_count != 9'd0
                     || (reads_sample && sample_words_local <= head_element[4:1])
                     || (reads_divide && ds_count != 5'd0)
                     || (reads_divide && is_bwrite && ds_write_count != 5'd0)
-                    || (reads_interp && interp_pending)
+                    || (uses_interp && interp_pending)
                     || (is_out_send && (send_pending || est_sending_local))
                     || (is_wait_strobe && !strobe_taken));
 

@@ -126,6 +126,33 @@ def test_back_edge_comes_on_top_of_the_last_word():
     assert loops.now == 1 + 1 + 2 + 2 * (1 + 3) + 2 * 3 + 1
 
 
+def test_interpolator_start_and_position_wait_for_the_interpolation():
+    one = 0x3F800000
+    words = [isa.position(0, XV, 0, 0), isa.position(1, XV, 1, 0), isa.interpolate(),
+             isa.position(1, XV, 3, 0), isa.position(0, XV, 2, 0), isa.interpolate(),
+             isa.load(1, isa.INTERP, element=0, delta=0, slot=7), isa.halt()]
+    model = machine.Machine(8, [isa.encode(word) for word in words])
+    for address in (machine.GRID_SCALE_X, machine.GRID_SCALE_Y):
+        model.host_write(address, one)
+    for address in (machine.GRID_OFFSET_X, machine.GRID_OFFSET_Y):
+        model.host_write(address, 0)
+    for macro in range(machine.MAP_MACROS):
+        for word in range(machine.BANK_WORDS):
+            for half in range(2):
+                model.host_write(machine.MAP_WINDOW + 0x800 * macro + 8 * word + 4 * half,
+                                 0x3F800000 + 0x1000 * (word + half + 7 * macro))
+    for element, position in enumerate((1.25, 2.5, 3.75, 5.0)):
+        bank, word, half = model.locate(XV, 0, element)
+        model.host_write(machine.BANK_WINDOW + 0x800 * bank + 8 * word + 4 * half,
+                         machine.fp32.f2b(position))
+    model.run([])
+    # each POSITION and INTERPOLATE after the first interpolation waits for it, in order
+    assert model.pc_first[3] == model.pc_first[2] + model.interp_cycles
+    assert model.pc_first[4] == model.pc_first[3] + 1
+    assert model.pc_first[6] == model.pc_first[5] + model.interp_cycles
+    fresh = machine.interpolate(model, machine.fp32.f2b(3.75), machine.fp32.f2b(5.0))
+    assert model.interp_results == fresh
+
 
 def test_out_value_index_moves_with_the_delta_offset():
     model = run([isa.wait(5), isa.loop_word(1, 3, inner_steps={"delta": 1}),
