@@ -620,6 +620,7 @@ Issue waits, and nothing in flight stops, while:
   (a ``BWRITE`` of the divide result waits three cycles longer than a lane reader, because
   it takes the value two cycles before the bank access)
 * an instruction reads the interpolator while an interpolation is in flight
+* ``INTERPOLATE`` or ``POSITION`` is issued while an interpolation is in flight
 * ``OUT_SEND`` is issued while the previous estimate is still being sent
 
 Divide unit
@@ -749,7 +750,8 @@ The counts assume:
   more for a split read;
 * a ``REPEAT`` or ``LOOP`` word takes one issue cycle, and a ``LOOP`` back-edge none;
 * a ``REPEAT`` back-edge, a taken ``JUMP``, a taken ``SKIP`` and a skipped ``LOOP`` cost
-  3 idle cycles each;
+  3 idle cycles each, a back-edge's on top of the cost of the block's last word (``WAIT n``,
+  a taken ``SKIP``, a skipped ``LOOP``);
 * the divide unit's result is ready 20 cycles after ``DS`` issues, and a ``BWRITE`` of it
   waits 3 cycles longer than a lane reader;
 * the sample words arrive on consecutive cycles from the accepted strobe, the interpolator
