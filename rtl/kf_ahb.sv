@@ -21,12 +21,14 @@ module kf_ahb (
   output logic [31:0] ahb_hrdata,
 
   input  logic        core_clk,
-  // The raw core reset is sampled by the flag synchronizer and resets the
-  // acknowledge synchronizer; the flag clears the request.
-  /* verilator lint_off SYNCASYNCNET */
+  // The raw core reset reaches the fabric side only as the data of the flag
+  // synchronizer, and the flag clears the request.
   input  logic        core_rst_n,
+  // The synchronized core reset clears the core side asynchronously, and the
+  // acknowledge synchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        core_reset_n,
   /* verilator lint_on SYNCASYNCNET */
-  input  logic        core_reset_n,     // synchronized core reset
   output logic        host_valid,
   output logic        host_write,
   output logic [15:0] host_address,
@@ -52,14 +54,16 @@ module kf_ahb (
   assign core_in_reset = !core_running;
 
   // ACKNOWLEDGE SYNCHRONIZER
-  // Reset by the core reset alone, so it always follows acknowledge_core, also across
-  // an AHB reset.
+  // No reset of its own, so it always follows acknowledge_core, across an AHB reset and
+  // a core reset alike. The core reset clears acknowledge_core on a core_clk edge, and
+  // leaves read_data_core and error_core as they are, so no fabric_clk register sees a
+  // core reset but through the core-in-reset flag.
   logic acknowledge_core;
   logic acknowledge_sync;
 
   kf_sync u_acknowledge_sync (
     .clk   (fabric_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge_core),
     .q     (acknowledge_sync)
   );
@@ -92,6 +96,8 @@ module kf_ahb (
   assign transfer_bad = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || core_in_reset;
   assign request_start = state == START && !core_in_reset && !request_fabric && !acknowledge_sync;
 
+  // The flag comes before the acknowledge, so a transfer still waiting for the core when
+  // the flag rises ends with ERROR and leaves ahb_hrdata as it is.
   always_ff @(posedge fabric_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       state <= IDLE;
@@ -112,10 +118,10 @@ module kf_ahb (
           end
         end
         REQUEST: begin
-          if (acknowledge_sync) begin
-            state <= error_core ? ERROR_FIRST : IDLE;
-          end else if (core_in_reset) begin
+          if (core_in_reset) begin
             state <= ERROR_FIRST;
+          end else if (acknowledge_sync) begin
+            state <= error_core ? ERROR_FIRST : IDLE;
           end
         end
         default: begin
@@ -126,13 +132,12 @@ module kf_ahb (
   end
 
   // REQUEST
-  // Cleared by the core reset alone, like the acknowledge synchronizer, but through the
-  // core-in-reset flag: the raw core reset reaches only synchronizer chains, so the
-  // request is a plain fabric_clk register whose clear is released in step with
-  // fabric_clk. A request that an AHB reset interrupts stays up until the core
-  // acknowledges it, so the core never sees a request fall early, and the next request
-  // waits until that handshake is complete. An acknowledge can therefore only ever
-  // complete its own request, whatever the clock ratio or the length of the core access.
+  // Cleared by the core reset alone, through the core-in-reset flag, so the request is a
+  // plain fabric_clk register whose clear is released in step with fabric_clk. A request
+  // that an AHB reset interrupts stays up until the core acknowledges it, so the core
+  // never sees a request fall early, and the next request waits until that handshake is
+  // complete. An acknowledge can therefore only ever complete its own request, whatever
+  // the clock ratio or the length of the core access.
   always_ff @(posedge fabric_clk) begin
     if (core_in_reset) begin
       request_fabric <= 1'b0;
@@ -162,7 +167,7 @@ module kf_ahb (
   always_ff @(posedge fabric_clk or negedge ahb_hresetn) begin
     if (!ahb_hresetn) begin
       ahb_hrdata <= '0;
-    end else if (state == REQUEST && acknowledge_sync) begin
+    end else if (state == REQUEST && acknowledge_sync && !core_in_reset) begin
       ahb_hrdata <= read_data_core;
     end
   end
@@ -191,8 +196,6 @@ module kf_ahb (
     if (!core_reset_n) begin
       core_state <= CORE_IDLE;
       host_valid <= 1'b0;
-      acknowledge_core <= 1'b0;
-      error_core <= 1'b0;
     end else begin
       host_valid <= 1'b0;
       case (core_state)
@@ -204,14 +207,11 @@ module kf_ahb (
         end
         CORE_BUSY: begin
           if (host_done) begin
-            error_core <= host_error;
-            acknowledge_core <= 1'b1;
             core_state <= CORE_ACK;
           end
         end
         default: begin
           if (!request_sync) begin
-            acknowledge_core <= 1'b0;
             core_state <= CORE_IDLE;
           end
         end
@@ -219,8 +219,22 @@ module kf_ahb (
     end
   end
 
+  // The acknowledge is high in CORE_ACK. Its reset is synchronous, so it changes only on
+  // core_clk edges, falling at the first one inside a core reset, and its synchronizer
+  // needs no reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      acknowledge_core <= 1'b0;
+    end else if (core_state == CORE_BUSY && host_done) begin
+      acknowledge_core <= 1'b1;
+    end else if (core_state != CORE_IDLE && core_state != CORE_BUSY && !request_sync) begin
+      acknowledge_core <= 1'b0;
+    end
+  end
+
   // The held fields have been stable since the request rose, so they are taken here and
-  // kept for the whole access.
+  // kept for the whole access. The read data and the error flag have no reset: they are
+  // read only while the acknowledge is high, and a core reset must not change them then.
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_IDLE && request_sync) begin
       host_address <= {held_address, 2'b00};
@@ -229,6 +243,7 @@ module kf_ahb (
     end
     if (core_state == CORE_BUSY && host_done) begin
       read_data_core <= host_rdata;
+      error_core <= host_error;
     end
   end
 
