@@ -26,17 +26,19 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # CROSSINGS
-# The first entry that matches takes a crossing: the core-in-reset synchronizer comes before
-# the reset entry, which takes every other crossing from core_rst_n.
+# The first entry that matches takes a crossing. In functional mode the raw core reset reaches
+# two chains only: the core-in-reset flag's synchronizer, the one way in which the AHB slave
+# learns of a core reset, and the core's reset synchronizer.
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
 to = ["u_ahb.u_core_reset_sync.*"]
-reason = "the core-in-reset flag follows the core reset level through two fabric_clk flip-flops on both edges"
+reason = "the core-in-reset flag follows the core reset level through two fabric_clk flip-flops on both edges; no other fabric_clk register sees the core reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_core_reset_sync.*"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer on core_clk"
 
@@ -48,7 +50,7 @@ reason = "four-phase request from the AHB slave into the core clock"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.acknowledge_core"]
-reason = "four-phase acknowledge from the core back to the AHB slave"
+reason = "four-phase acknowledge from the core back to the AHB slave; the core reset clears it on a core_clk edge, and its synchronizer has no reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -58,7 +60,7 @@ reason = "held stable from the request's rise until the acknowledge is seen, rea
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.read_data_core", "u_ahb.error_core"]
-reason = "held stable while the acknowledge is high, read only after the synchronized acknowledge"
+reason = "held stable while the acknowledge is high, read only after the synchronized acknowledge; neither has a reset, so a core reset leaves them as they are"
 
 # SCAN
 [[inserted]]
