@@ -146,15 +146,18 @@ its severity, the fix (or the reason for none) and the test or run that covers i
        which can give a one-cycle ERROR or hang the bus.
      - serious
      - Both edges of the core reset level pass through two ``fabric_clk`` flip-flops
-       before the slave uses them.
-     - core reset run, with the reset swept over the crossing transfer
+       before the slave uses them, and no other ``fabric_clk`` register sees the core
+       reset: the acknowledge synchronizer has no reset, and the acknowledge, read data
+       and error flag change only on ``core_clk`` edges.
+     - core reset run, with the reset swept over the crossing transfer; the AHB reset
+       unit bench's core reset cuts; the unit test of the slave's ``fabric_clk``
+       registers on its netlist
    * - R-5
      - An AHB reset during a core-side access clears the held fields or lets the old
        acknowledge complete the next access.
      - serious
      - The held fields are not reset by the bus reset, and the acknowledge synchronizer
-       is reset only by the core reset, so a new request waits for the old acknowledge
-       to drop.
+       has no reset, so a new request waits for the old acknowledge to drop.
      - AHB reset run, swept over every cycle of a crossing transfer
    * - R-6
      - Rows leave as they finish, so a late non-finite row leaves a mixed estimate, and
@@ -219,7 +222,7 @@ worked cases through the changed plan. The findings and what became of them:
      - With a slow core access, an acknowledge of a cut transfer could still arrive after
        the five-cycle wait and complete the next transfer.
      - serious
-     - The request is reset by the core reset alone, like the acknowledge synchronizer. A
+     - The request is reset by the core reset alone, through the core-in-reset flag. A
        request that an AHB reset interrupts is performed and acknowledged, its result is
        dropped, and the next request waits for that handshake to end. An acknowledge can
        then complete only its own request, and the five-cycle wait is removed.

@@ -253,8 +253,9 @@ drops the acknowledge once it sees the request low. A new request starts only wh
 previous one has dropped and the synchronized acknowledge is low, and the held fields are
 stable from the request's rise until the acknowledge is seen. The request is cleared by
 the core reset alone, through the fabric-clock core-in-reset flag, and the acknowledge
-synchronizer is reset by it, so every request that rises is acknowledged once and an
-acknowledge only ever completes its own request.
+synchronizer has no reset but follows the acknowledge, which the core reset clears on a
+``core_clk`` edge, so every request that rises is acknowledged once and an acknowledge
+only ever completes its own request.
 
 Resets
 ------
