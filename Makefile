@@ -132,7 +132,7 @@ audit-place: $(LAYOUT_DIR)/4_placed.def $(APPROVED)
 	$(PYTHON) scripts/audit_cells.py $< --approved $(APPROVED) $(addprefix --macro ,$(MACROS))
 
 # Every stage's database and the final netlist hold only approved cells.
-AUDIT_STAGES = 4_place 5_1_cts 5_2_hold 5_3_shift_hold 5_4_groute 6_1_shift 6_1_eco 6_2_final
+AUDIT_STAGES = 4_place 5_1_cts 5_2_hold 5_3_shift_hold 5_4_groute 6_1_clock 6_1_shift 6_1_eco 6_1_close 6_2_final
 
 audit-layout: $(LAYOUT_DIR)/6_2_final.odb $(APPROVED)
 	@for stage in $(AUDIT_STAGES); do \

@@ -72,3 +72,55 @@ proc leaf_units_of {names} {
   return $found
 }
 
+# ROUTED SINKS
+# Every core_clk register and SRAM clock pin with its arrival, the falling-edge registers' counted
+# from the falling source edge, and the SRAM pins among them
+proc sink_arrivals {} {
+  global clock_tree_port half_period
+  set arrivals [dict create]
+  set srams [dict create]
+  set falling [dict create]
+  foreach pin [all_registers -clock_pins -fall_clock $clock_tree_port] {
+    dict set falling [get_full_name $pin] 1
+  }
+  foreach pin [all_registers -clock_pins -rise_clock $clock_tree_port] {
+    dict set arrivals [get_full_name $pin] {}
+  }
+  foreach name [dict keys $falling] {
+    dict set arrivals $name {}
+  }
+  foreach name [dict keys $arrivals] {
+    set pin [get_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "clock units: no clock arrival at $name ($arrival)"
+    }
+    if {[dict exists $falling $name]} {
+      set arrival [expr {$arrival - $half_period}]
+    }
+    dict set arrivals $name $arrival
+    set cell [get_cells [string range $name 0 [string last / $name]-1]]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict set srams $name 1
+    }
+  }
+  list $arrivals $srams
+}
+
+proc spread_summary {label arrivals srams} {
+  set sram_times {}
+  set register_times {}
+  dict for {name arrival} $arrivals {
+    if {[dict exists $srams $name]} {
+      lappend sram_times $arrival
+    } else {
+      lappend register_times $arrival
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$sram_times {*}$register_times]
+  set latest [tcl::mathfunc::max {*}$sram_times {*}$register_times]
+  puts [format "%s, registers %.3f to %.3f ns, SRAM pins %.3f to %.3f ns, spread %.3f ns" $label \
+    [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] \
+    [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] [expr {$latest - $earliest}]]
+  return [tcl::mathfunc::min {*}$sram_times]
+}

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_db $::env(LAYOUT_DIR)/6_1_eco.odb
+read_db $::env(LAYOUT_DIR)/6_1_close.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(LAYER_RC)

@@ -47,7 +47,7 @@ define layout_stage
 	test $$status -eq 0
 endef
 
-.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture routed-picture check-floorplan cts hold groute route eco final
+.PHONY: floorplan power-grid scan-swap place placed-def place-report placed-picture routed-picture check-floorplan cts hold groute route eco close final
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 power-grid: $(LAYOUT_DIR)/2_power_grid.odb
@@ -58,6 +58,7 @@ hold: $(LAYOUT_DIR)/5_3_shift_hold.odb
 groute: $(LAYOUT_DIR)/5_4_groute.odb
 route: $(LAYOUT_DIR)/6_1_route.odb
 eco: $(LAYOUT_DIR)/6_1_eco.odb
+close: $(LAYOUT_DIR)/6_1_close.odb
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # FLOORPLAN
@@ -185,16 +186,25 @@ $(LAYOUT_DIR)/6_1_route.sha: $(LAYOUT_DIR)/5_4_groute.odb FORCE
 $(LAYOUT_DIR)/6_1_route.odb: $(LAYOUT_DIR)/6_1_route.sha
 	$(call layout_stage,6_1_route,route.tcl)
 
+# CLOCK TRIM
+# Delay cells in front of units that the routed tree brings late are taken out.
+$(LAYOUT_DIR)/6_1_clock.sha: $(LAYOUT_DIR)/6_1_route.odb FORCE
+	$(call content_stamp,$< flow/clock_trim.tcl flow/clock_units.tcl $(LAYOUT_DONT_USE) $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) \
+	    $(LAYOUT_COMMON),clock trim $(ROUTE_ARGS) $(EXTRACT_ARGS))
+
+$(LAYOUT_DIR)/6_1_clock.odb: $(LAYOUT_DIR)/6_1_clock.sha
+	$(call layout_stage,6_1_clock,clock_trim.tcl)
+
 # ECO
 # Timing repair on extracted wires and the last router violations, on the routed database,
 # first in shift mode and then in functional mode, each in a session of its own. The tree's
 # routed skew between neighbouring scan flip-flops shows only here.
-$(LAYOUT_DIR)/6_1_shift.sha: $(LAYOUT_DIR)/6_1_route.odb FORCE
+$(LAYOUT_DIR)/6_1_shift.sha: $(LAYOUT_DIR)/6_1_clock.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl $(ECO_HOOK) $(LAYOUT_DONT_USE) $(SHIFT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) \
 	    $(LAYOUT_COMMON),shift eco $(ECO_ROUTE_ARGS))
 
 $(LAYOUT_DIR)/6_1_shift.odb: $(LAYOUT_DIR)/6_1_shift.sha
-	$(call layout_stage,6_1_shift,eco.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)" ECO_FROM=6_1_route ECO_TO=6_1_shift ECO_SDC=$(SHIFT_SDC))
+	$(call layout_stage,6_1_shift,eco.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)" ECO_FROM=6_1_clock ECO_TO=6_1_shift ECO_SDC=$(SHIFT_SDC))
 
 $(LAYOUT_DIR)/6_1_eco.sha: $(LAYOUT_DIR)/6_1_shift.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl $(ECO_HOOK) $(LAYOUT_DONT_USE) $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) \
@@ -203,8 +213,18 @@ $(LAYOUT_DIR)/6_1_eco.sha: $(LAYOUT_DIR)/6_1_shift.odb FORCE
 $(LAYOUT_DIR)/6_1_eco.odb: $(LAYOUT_DIR)/6_1_eco.sha
 	$(call layout_stage,6_1_eco,eco.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)" ECO_FROM=6_1_shift ECO_TO=6_1_eco ECO_SDC=$(LAYOUT_SDC))
 
+# CLOSING REPAIR
+# The last limits, setup and hold on the whole extraction at sign-off's RC corners, with the
+# clocks of failing falling-edge captures delayed.
+$(LAYOUT_DIR)/6_1_close.sha: $(LAYOUT_DIR)/6_1_eco.odb FORCE
+	$(call content_stamp,$< flow/close.tcl flow/clock_units.tcl $(LAYOUT_DONT_USE) $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) \
+	    $(LAYOUT_FAST_LIBS) $(LAYOUT_COMMON),close $(ROUTE_ARGS) $(EXTRACT_ARGS))
+
+$(LAYOUT_DIR)/6_1_close.odb: $(LAYOUT_DIR)/6_1_close.sha
+	$(call layout_stage,6_1_close,close.tcl,FAST_LIBS="$(LAYOUT_FAST_LIBS)")
+
 # FINAL DATABASE, DEF, NETLIST AND GDS
-$(LAYOUT_DIR)/6_2_final.sha: $(LAYOUT_DIR)/6_1_eco.odb FORCE
+$(LAYOUT_DIR)/6_2_final.sha: $(LAYOUT_DIR)/6_1_close.odb FORCE
 	$(call content_stamp,$< flow/final.tcl $(LAYOUT_SDC) $(LAYER_RC) $(RC_RULES) $(LAYOUT_FAST_LIBS) $(LAYOUT_COMMON),final)
 
 $(LAYOUT_DIR)/6_2_final.odb: $(LAYOUT_DIR)/6_2_final.sha
@@ -221,7 +241,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # Router violations and the final stage's slack, held against the open items.
 .PHONY: check-route
 check-route: $(LAYOUT_DIR)/6_2_final.odb
-	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_DIR)/6_1_eco_drc.rpt --log $(LAYOUT_DIR)/6_2_final.log \
+	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_DIR)/6_1_close_drc.rpt --log $(LAYOUT_DIR)/6_2_final.log \
 	    --pending signoff/pending
 
 # MEASUREMENTS AND HAND-OFF VIEWS

@@ -125,6 +125,20 @@ set clock_falling_margin 0.10           ;# clock inverters to this before the la
 # read 0.01 ns under it.
 set clock_sram_lead_aim 0.235
 
+# ROUTED CLOCK TRIM
+# Registers at most this after the earliest SRAM clock pin, 0.08 ns inside the 0.6 ns spread for
+# what the ECO stages and sign-off's extraction add, and none closer than the floor to that pin.
+set clock_trim_spread 0.52
+set clock_trim_floor 0.05
+
+# CLOSING REPAIR
+# Sign-off's maximum and minimum RC over the nominal extraction, which the clock trim and the
+# closing repair scale the extracted wires by
+set close_slow_scale 1.12
+set close_fast_scale 0.88
+set close_setup_margin 0.03
+set close_limit_margin 5                ;# percent of the slew and capacitance limits
+
 # HOLD
 set hold_margin 0.10                    ;# SRAM inputs need it at the fast corner
 set hold_buffer sg13g2_buf_1
