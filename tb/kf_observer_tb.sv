@@ -2,13 +2,22 @@
 
 module kf_observer_tb;
 
+  // LANE COUNT
+  // The design's own count, four, unless KF_TB_LANES gives another (4 to 12). Sign-off builds
+  // the bench as it is and so the design as it stands; the runs at other lane counts define
+  // KF_TB_LANES, and only then does the bench pass the count to the design.
+`ifdef KF_TB_LANES
+  localparam int LANES = `KF_TB_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+
   // LIMITS
   localparam int MAX_LOAD = 16384;
   localparam int MAX_SAMPLES = 256;
   localparam int MAX_READBACK = 8192;
   localparam int LIST_SIZE = 16384;
   localparam int SAMPLE_PERIOD = 7750;
-  localparam int DEFAULT_LANES = 4;
   localparam int SAMPLE_WORDS = 9;
   localparam int ESTIMATE_WORDS = 12;
   localparam int TRANSFER_WAIT_LIMIT = 400;   // fabric cycles
@@ -145,7 +154,11 @@ module kf_observer_tb;
 
   assign ahb_hready = slave_data_phase ? ahb_hreadyout : other_ready;
 
+`ifdef KF_TB_LANES
+  kf_observer #(.LANES(LANES)) dut (
+`else
   kf_observer dut (
+`endif
     .core_clk      (core_clk),
     .fabric_clk    (fabric_clk),
     .core_rst_n    (core_rst_n),
@@ -519,7 +532,7 @@ module kf_observer_tb;
       shadow_value[slot] = 32'd0;
     end
     shadow_value[REG_STATUS / 4] = 32'h1;
-    shadow_value[REG_LANES / 4] = DEFAULT_LANES;
+    shadow_value[REG_LANES / 4] = LANES;
   endfunction
 
   // Status, program counter, copy selectors and counters move on their own while the
@@ -861,10 +874,10 @@ module kf_observer_tb;
     load_file = "load.hex";
     check_lines(folder, count_file, 4);
     $readmemh({folder, count_file}, count_mem);
-    if (count_mem[3] != DEFAULT_LANES) begin
-      count_file = $sformatf("count_l%0d.hex", DEFAULT_LANES);
-      if (data_lines({folder, $sformatf("load_l%0d.hex", DEFAULT_LANES)}, remark) >= 0) begin
-        load_file = $sformatf("load_l%0d.hex", DEFAULT_LANES);
+    if (count_mem[3] != LANES) begin
+      count_file = $sformatf("count_l%0d.hex", LANES);
+      if (data_lines({folder, $sformatf("load_l%0d.hex", LANES)}, remark) >= 0) begin
+        load_file = $sformatf("load_l%0d.hex", LANES);
       end
     end
     check_lines(folder, count_file, 4);
@@ -876,8 +889,8 @@ module kf_observer_tb;
     if (load_count < 1 || load_count > MAX_LOAD || sample_count < 1 || sample_count > MAX_SAMPLES || readback_count > MAX_READBACK) begin
       abort($sformatf("case %s: counts %0d %0d %0d are outside the bench's limits", name, load_count, sample_count, readback_count));
     end
-    if (case_lanes != DEFAULT_LANES) begin
-      abort($sformatf("case %s %s was made for %0d lanes, the design has %0d", name, count_file, case_lanes, DEFAULT_LANES));
+    if (case_lanes != LANES) begin
+      abort($sformatf("case %s %s was made for %0d lanes, the design has %0d", name, count_file, case_lanes, LANES));
     end
     check_lines(folder, load_file, load_count);
     check_lines(folder, "samples.hex", sample_count * SAMPLE_WORDS);
@@ -1241,8 +1254,8 @@ module kf_observer_tb;
     load_case();
     ahb_read(REG_LANES, data);
     lanes_read = data;
-    if (data !== DEFAULT_LANES) begin
-      fail($sformatf("LANES reads %0d, expected %0d", data, DEFAULT_LANES));
+    if (data !== LANES) begin
+      fail($sformatf("LANES reads %0d, expected %0d", data, LANES));
     end
     start_filter();
     core_tick();
@@ -1561,7 +1574,7 @@ module kf_observer_tb;
     list_add_full(REG_SENSOR_X + 16'hC, 1'b0, 32'd0, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd1);
     ahb_run_list();
     begin
-      logic [31:0] expected_data [16] = '{0, 32'h1111_0001, 0, DEFAULT_LANES, 32'h1111_0002, 0, 32'h1111_0001,
+      logic [31:0] expected_data [16] = '{0, 32'h1111_0001, 0, LANES, 32'h1111_0002, 0, 32'h1111_0001,
                                            0, 0, 0, 0, 0, 32'h2222_0000, 32'h2222_0001, 32'h2222_0002, 32'h2222_0003};
       for (int index = 0; index < 16; index++) begin
         if (list_error[index] !== (index == 5)) begin
@@ -1926,7 +1939,7 @@ module kf_observer_tb;
     larger = 32'h4040_0000;
     expected = '{32'h0000_0000, 32'h8000_0000, 32'h7FC0_0000, larger};
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 4; element++) begin
         list_add(work_address(lane, 16 + element), 1'b1, inputs[element]);
         list_add(work_address(lane, element), 1'b1, UNWRITTEN);
@@ -1958,7 +1971,7 @@ module kf_observer_tb;
     end
     ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 4; element++) begin
         list_add(work_address(lane, element), 1'b0, 32'd0);
       end
@@ -1984,7 +1997,7 @@ module kf_observer_tb;
     logic [31:0] status;
 
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 4; element++) begin
         list_add(work_address(lane, 16 + element), 1'b1, inputs[element]);
       end
@@ -2028,7 +2041,7 @@ module kf_observer_tb;
     end
     ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 7; element++) begin
         list_add(work_address(lane, element), 1'b0, 32'd0);
       end
@@ -2051,7 +2064,7 @@ module kf_observer_tb;
     logic [31:0] data;
 
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       list_add(work_address(lane, 16), 1'b1, 32'h0000_0000);
       list_add(work_address(lane, 17), 1'b1, 32'h3F80_0000);
     end
@@ -2071,12 +2084,12 @@ module kf_observer_tb;
         program_mem[first] = repeat_op(counts[index], 2, 12'h000, 2'd0);
         write_program(first + 6);
         list_clear();
-        for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
           list_add(bank_address(lane, SC_BASE, 0), 1'b1, UNWRITTEN);
         end
         ahb_run_list();
         run_self_halting_program();
-        for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
           ahb_read(bank_address(lane, SC_BASE, 0), data);
           if (data !== whole_float((nested + 1) * counts[index])) begin
             fail($sformatf("REPEAT of %0d passes%s: lane %0d counted %h, expected %h", counts[index], nested ? " nested in two" : "",
@@ -2130,11 +2143,11 @@ module kf_observer_tb;
         // the row gives the outer pass, the element the inner one
         for (int element = 0; element < 6; element++) begin
           if (shape == 0) begin
-            written = element <= 1 + row / DEFAULT_LANES;
+            written = element <= 1 + row / LANES;
           end else begin
-            written = row < 2 * DEFAULT_LANES && element < 3;
+            written = row < 2 * LANES && element < 3;
           end
-          value = written ? pattern(400 + shape, row % DEFAULT_LANES, 0, 0) : UNWRITTEN;
+          value = written ? pattern(400 + shape, row % LANES, 0, 0) : UNWRITTEN;
           data = list_rdata[element];
           if (data !== value) begin
             fail($sformatf("block offsets, %s: WORK row %0d element %0d holds %h, expected %h",
@@ -2151,7 +2164,7 @@ module kf_observer_tb;
   // The host writes the word of the last STORE as soon as it sees HALTED and must read
   // back its own value, because HALTED may rise only after every issued write has landed.
   task automatic check_halt_drain();
-    logic [31:0] loaded [DEFAULT_LANES];
+    logic [31:0] loaded [LANES];
     logic [31:0] host_value;
     logic [31:0] status;
     logic [31:0] data;
@@ -2159,7 +2172,7 @@ module kf_observer_tb;
 
     for (int round = 0; round < 4; round++) begin
       list_clear();
-      for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         loaded[lane] = pattern(300 + round, lane, 0, 0);
         list_add(work_address(lane, 16), 1'b1, loaded[lane]);
         for (int element = 0; element < 8; element++) begin
@@ -2204,7 +2217,7 @@ module kf_observer_tb;
 
       // every other store landed
       list_clear();
-      for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int element = 0; element < 8; element++) begin
           list_add(work_address(lane, element), 1'b0, 32'd0);
         end
@@ -3044,7 +3057,7 @@ module kf_observer_tb;
       watchdog();
     join_none
 
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    $display("test %s, seed %0d, core period %0.3f ns, %0d lanes", test_name, seed, core_period_ns, LANES);
     initial_reset();
 
     case (test_name)
