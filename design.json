@@ -64,7 +64,7 @@
       "+test=gaps +seed=1",
       "+test=gaps +seed=8",
       "+test=overrun +seed=2",
-      "+test=ahb +seed=3",
+      "+test=ahb,sequencer +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_core +seed=9",
       "+test=reset_ahb +seed=5",

@@ -84,17 +84,24 @@ module kf_observer_tb;
   localparam int OP_POSITION = 11;
   localparam int OP_INTERPOLATE = 12;
   localparam int OP_REPEAT = 16;
+  localparam int OP_NOP = 0;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_ROW = 1;
   localparam int SOURCE_DIVIDE = 5;
   localparam int SOURCE_RESERVED = 7;
   localparam int REGION_WORK = 2;
   localparam int REGION_SC = 6;
+  localparam int REGION_XV = 10;
   localparam int REGION_CONST = 12;
   localparam int WORK_BASE = 72;
   localparam int WORK_STRIDE = 12;
   localparam int SC_BASE = 162;
   localparam int CONST_BASE = 230;
+
+  // BLOCK STEPS AND ADJUSTMENTS
+  // A step of +1 for one field, in the order ra, rb, rd, element, delta, slot from the high bits.
+  localparam logic [11:0] STEP_ELEMENT = 12'h010;
+  localparam logic [1:0] ADJUST_MINUS_B = 2'd3;
 
   // LANE OPERATION KINDS AND FMA MODES
   localparam int LANE_FMA = 1;
@@ -192,6 +199,7 @@ module kf_observer_tb;
 
   // RUN SETTINGS
   string test_name;
+  string tests [$];
   int    seed;
   int    sample_limit;
   bit    keep_going;
@@ -272,6 +280,7 @@ module kf_observer_tb;
 
   // SHORT PROGRAMS
   logic [47:0] program_mem [64];
+  logic [47:0] case_program [64];          // the generator's words of a program
   logic [139:0] divide_mem [DIVIDE_DEPTH];
 
   // AHB TRANSFER LIST
@@ -1455,6 +1464,18 @@ module kf_observer_tb;
     return control(OP_BWRITE, {18'd0, 4'(region), 5'(row), 5'(element), 5'd0, 3'(SOURCE_DIVIDE)});
   endfunction
 
+  // Lane operation with every field.
+  function automatic logic [47:0] lane_op_at(int kind, int slot, int source, int region, int element, bit relative, int delta,
+                                             int ra, int rd, int mode, bit low);
+    return {2'(kind), 3'(slot), 3'(source), 4'(region), 5'(element), relative, 5'(delta), 5'(ra), 5'd0, 5'(rd), 3'(mode), 1'b0, low,
+            5'd0};
+  endfunction
+
+  // WAIT for bits 7:0 plus one cycles.
+  function automatic logic [47:0] wait_op(int bits);
+    return control(OP_WAIT, 40'(bits));
+  endfunction
+
   task automatic write_program(int count);
     for (int word = 0; word < count; word++) begin
       ahb_write(schedule_address(word, 0), program_mem[word][31:0]);
@@ -2290,6 +2311,248 @@ module kf_observer_tb;
     end
   endtask
 
+  // BACK-EDGE COST
+  // Specification, Cycle budget, Assumptions: a REPEAT back-edge costs 3 idle cycles, on top
+  // of what the block's last word costs by the same rules: a WAIT of bits n its n + 1 cycles, a
+  // taken SKIP and a skipped LOOP one issue cycle and 3 idle cycles of their own. Each block
+  // runs alone between MARK update start and MARK update end, so LAST_UPDATE_CYCLES counts
+  // the start MARK (1), the REPEAT words (1 each), the passes and the back-edges. The
+  // reference model counts the same figures for these programs.
+  task automatic check_back_edge_cost();
+    localparam int ROWS = 7;
+    logic [31:0] data;
+    int words;
+    int expected;
+    string what;
+
+    for (int row = 0; row < ROWS; row++) begin
+      case (row)
+        0: begin
+          what = "REPEAT 4 of [NOP; WAIT 2]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = control(OP_NOP, 40'd0);
+          program_mem[3] = wait_op(2);
+          words = 3;
+          expected = 1 + 1 + 4 * (1 + 3) + 3 * 3;
+        end
+        1: begin
+          what = "REPEAT 4 of [WAIT 5]";
+          program_mem[1] = repeat_op(4, 1, 12'h000, 2'd0);
+          program_mem[2] = wait_op(5);
+          words = 2;
+          expected = 1 + 1 + 4 * 6 + 3 * 3;
+        end
+        2: begin
+          what = "REPEAT 2 of [REPEAT 2 of [WAIT 3]]";
+          program_mem[1] = repeat_op(2, 2, 12'h000, 2'd0);
+          program_mem[2] = repeat_op(2, 1, 12'h000, 2'd0);
+          program_mem[3] = wait_op(3);
+          words = 3;
+          expected = 1 + 1 + 2 * (1 + 2 * 4 + 3) + 3;
+        end
+        3: begin
+          what = "REPEAT 3, adjust -b, of [LOOP inner 1 of NOP], skipped from the second pass";
+          program_mem[1] = repeat_op(3, 2, 12'h000, ADJUST_MINUS_B);
+          program_mem[2] = loop_op(1, 1, 1, 12'h000, 12'h000);
+          program_mem[3] = control(OP_NOP, 40'd0);
+          words = 3;
+          expected = 1 + 1 + (1 + 1) + 2 * (1 + 3) + 2 * 3;
+        end
+        4: begin
+          what = "REPEAT 4 of [NOP; SKIP 0, taken]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = control(OP_NOP, 40'd0);
+          program_mem[3] = control(OP_SKIP, 40'h800);    // no flag in the mask, negated: always taken
+          words = 3;
+          expected = 1 + 1 + 4 * (1 + 1 + 3) + 3 * 3;
+        end
+        5: begin
+          what = "REPEAT 4 of [WAIT 2; NOP]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = wait_op(2);
+          program_mem[3] = control(OP_NOP, 40'd0);
+          words = 3;
+          expected = 1 + 1 + 4 * (3 + 1) + 3 * 3;
+        end
+        default: begin
+          what = "REPEAT 4 of [NOP; WAIT 0]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = control(OP_NOP, 40'd0);
+          program_mem[3] = wait_op(0);
+          words = 3;
+          expected = 1 + 1 + 4 * (1 + 1) + 3 * 3;
+        end
+      endcase
+      program_mem[0] = control(OP_MARK, 40'd1);
+      program_mem[words + 1] = control(OP_MARK, 40'd2);
+      program_mem[words + 2] = control(OP_HALT, 40'd0);
+      write_program(words + 3);
+      run_self_halting_program();
+      ahb_read(REG_LAST_UPDATE_CYCLES, data);
+      $display("back-edge cost, %s: LAST_UPDATE_CYCLES %0d, cost rules %0d", what, data, expected);
+      if (data !== expected) begin
+        fail($sformatf("back-edge cost, %s: LAST_UPDATE_CYCLES is %0d, the cost rules give %0d", what, data, expected));
+      end
+    end
+  endtask
+
+  // CASE FILES OF SHORT PROGRAMS
+  // Files of tests/cases/NAME/ for this lane count: NAME.hex at four lanes, NAME_lN.hex at N.
+  function automatic string lane_file(string folder, string name);
+    return LANES == 4 ? {folder, name, ".hex"} : {folder, $sformatf("%s_l%0d.hex", name, LANES)};
+  endfunction
+
+  // Data lines of a file that a test needs; a missing or empty file ends the run.
+  task automatic case_file_lines(string path, int limit, output int count);
+    string remark;
+    count = data_lines(path, remark);
+    if (count < 0) begin
+      abort($sformatf("%s is missing (written by tests/unit/gen_bench_cases.py)", path));
+    end
+    if (count < 1 || count > limit) begin
+      abort($sformatf("%s has %0d data lines, outside 1 to %0d", path, count, limit));
+    end
+  endtask
+
+  // Writes the address and data pairs of a load file over AHB.
+  task automatic load_case_file(string path);
+    int count;
+    case_file_lines(path, MAX_LOAD, count);
+    $readmemh(path, load_mem, 0, count - 1);
+    list_clear();
+    for (int index = 0; index < count; index++) begin
+      list_add(load_mem[index][47:32], 1'b1, load_mem[index][31:0]);
+    end
+    ahb_run_list();
+    for (int index = 0; index < count; index++) begin
+      if (list_error[index] !== 1'b0 || !list_done[index]) begin
+        abort($sformatf("%s line %0d, write to %h: expected OKAY", path, index + 1, list_address[index]));
+      end
+      shadow_write(list_address[index], list_wdata[index]);
+    end
+  endtask
+
+  // The program in program_mem must be the one whose values the generator computed.
+  task automatic match_case_program(string path, int count);
+    int lines;
+    case_file_lines(path, 64, lines);
+    $readmemh(path, case_program, 0, lines - 1);
+    if (lines != count) begin
+      abort($sformatf("%s has %0d words, the bench's program %0d", path, lines, count));
+    end
+    for (int word = 0; word < count; word++) begin
+      if (case_program[word] !== program_mem[word]) begin
+        abort($sformatf("%s word %0d is %h, the bench's program has %h", path, word, case_program[word], program_mem[word]));
+      end
+    end
+  endtask
+
+  // A bank window address as a WORK row and element where it lies in WORK.
+  function automatic string place_of(logic [15:0] address);
+    int bank;
+    int word;
+    bank = (int'(address) - int'(BANK_WINDOW)) / 'h800;
+    word = (int'(address) - int'(BANK_WINDOW)) % 'h800 / 8;
+    if (address >= BANK_WINDOW && bank < 8 && word >= WORK_BASE && word < WORK_BASE + 3 * WORK_STRIDE) begin
+      return $sformatf("WORK row %0d element %0d", bank + 8 * ((word - WORK_BASE) / WORK_STRIDE),
+                       2 * ((word - WORK_BASE) % WORK_STRIDE) + int'(address[2]));
+    end
+    return $sformatf("address %h", address);
+  endfunction
+
+  // Reads every address of an expected file and returns how many differ, with the first.
+  task automatic compare_case_reads(string path, output int differ, output int total, output string first);
+    case_file_lines(path, MAX_READBACK, total);
+    $readmemh(path, readback_mem, 0, total - 1);
+    list_clear();
+    for (int index = 0; index < total; index++) begin
+      list_add(readback_mem[index][47:32], 1'b0, 32'd0);
+    end
+    ahb_run_list();
+    differ = 0;
+    first = "";
+    for (int index = 0; index < total; index++) begin
+      if (list_error[index] !== 1'b0 || list_rdata[index] !== readback_mem[index][31:0]) begin
+        if (differ == 0) begin
+          first = $sformatf("%s reads %h, expected %h", place_of(readback_mem[index][47:32]), list_rdata[index],
+                            readback_mem[index][31:0]);
+        end
+        differ++;
+      end
+    end
+  endtask
+
+  // BACK-EDGE DATA
+  // Each lane loads r0 to r3 from XV elements 0 to 3 of its row, and a REPEAT block chains
+  // r1 = r0 x XV[e] + r1 across its back-edges. At four and eight lanes the block is the FMA
+  // and WAIT 1, whose pass is exactly the FMA-to-FMA distance of 6 issue cycles, and the
+  // result goes to WORK element 4. At twelve lanes a STORE of r1 stands behind the back-edge
+  // exactly the FMA-to-STORE distance of 10 after the FMA (REPEAT 6 of [STORE; FMA; WAIT 4]),
+  // with the element stepped by the pass so every STORE shows. The skipped-LOOP block ends
+  // each pass on a LOOP that the adjustment skips from the second pass on, with WAIT 3 (WAIT
+  // 2 at twelve lanes) before it. Program order, by tests/cases/back_edge/ from the reference
+  // model, must hold in every WORK word the programs store, and the others keep their marker.
+  task automatic check_back_edge_data();
+    string folder;
+    string variant_name;
+    string what;
+    string first;
+    int words;
+    int differ;
+    int total;
+
+    folder = "tests/cases/back_edge/";
+    for (int variant = 0; variant < 2; variant++) begin
+      variant_name = "fma";
+      if (variant == 1) variant_name = "loop";
+      for (int r = 0; r < 4; r++) begin
+        program_mem[r] = lane_op_at(LANE_LOAD, 7, SOURCE_ROW, REGION_XV, r, 1'b0, 0, 0, r, 0, 1'b0);
+      end
+      program_mem[4] = wait_op(6);
+      if (variant == 0 && LANES <= 8) begin
+        what = "REPEAT 8 of [FMA r1 = r0 x XV[3] + r1; WAIT 1]";
+        program_mem[5] = repeat_op(8, 2, 12'h000, 2'd0);
+        program_mem[6] = lane_op_at(LANE_FMA, 0, SOURCE_ROW, REGION_XV, 3, 1'b0, 0, 0, 1, MODE_X_RD, 1'b0);
+        program_mem[7] = wait_op(1);
+        program_mem[8] = wait_op(12);
+        program_mem[9] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 4, 1'b0, 0, 1, 0, 0, 1'b0);
+        words = 10;
+      end else if (variant == 0) begin
+        what = "REPEAT 6 of [STORE r1; FMA r1 = r0 x XV[2+b] + r1; WAIT 4]";
+        program_mem[5] = repeat_op(6, 3, STEP_ELEMENT, 2'd0);
+        program_mem[6] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 4, 1'b0, 0, 1, 0, 0, 1'b0);
+        program_mem[7] = lane_op_at(LANE_FMA, 0, SOURCE_ROW, REGION_XV, 2, 1'b0, 0, 0, 1, MODE_X_RD, 1'b0);
+        program_mem[8] = wait_op(4);
+        program_mem[9] = wait_op(12);
+        program_mem[10] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 10, 1'b0, 0, 1, 0, 0, 1'b0);
+        words = 11;
+      end else begin
+        what = $sformatf("REPEAT 6, adjust -b, of [STORE r1; FMA r1 = r0 x XV[2+b] + r1; WAIT %0d; LOOP inner 1 of NOP]",
+                         LANES <= 8 ? 3 : 2);
+        program_mem[5] = repeat_op(6, 5, STEP_ELEMENT, ADJUST_MINUS_B);
+        program_mem[6] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 4, 1'b0, 0, 1, 0, 0, 1'b0);
+        program_mem[7] = lane_op_at(LANE_FMA, 0, SOURCE_ROW, REGION_XV, 2, 1'b0, 0, 0, 1, MODE_X_RD, 1'b0);
+        program_mem[8] = wait_op(LANES <= 8 ? 3 : 2);
+        program_mem[9] = loop_op(1, 1, 1, 12'h000, 12'h000);
+        program_mem[10] = control(OP_NOP, 40'd0);
+        program_mem[11] = wait_op(12);
+        program_mem[12] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 10, 1'b0, 0, 1, 0, 0, 1'b0);
+        words = 13;
+      end
+      program_mem[words] = control(OP_HALT, 40'd0);
+      words++;
+      match_case_program(lane_file(folder, {"program_", variant_name}), words);
+      load_case_file({folder, "load.hex"});
+      write_program(words);
+      run_self_halting_program();
+      compare_case_reads(lane_file(folder, {"expected_", variant_name}), differ, total, first);
+      $display("back-edge data, %s: %0d of %0d WORK words differ from program order", what, differ, total);
+      if (differ != 0) begin
+        fail($sformatf("back-edge data, %s: %0d of %0d WORK words differ from program order, first: %s", what, differ, total, first));
+      end
+    end
+  endtask
+
   function automatic logic [15:0] window_address(int memory, int word, int half);
     if (memory < 8) return bank_address(memory, word, half);
     if (memory < 11) return map_address(memory - 8, word, half);
@@ -2981,13 +3244,49 @@ module kf_observer_tb;
     halt_filter();
   endtask
 
+  // TEST LIST
+  // +test names a test, and after commas short-program tests that run behind it in the same
+  // simulation (+test=ahb,sequencer).
+  function automatic void split_tests(string text);
+    int start;
+    tests.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        tests.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  // Tests of short programs, each from any halted state; known is 0 for another name. The
+  // sequencer test runs them all and goes on after a failed check, so that one run reports
+  // each of them.
+  task automatic run_program_test(string name, output bit known);
+    known = 1'b1;
+    case (name)
+      "back_edge": begin
+        check_back_edge_cost();
+        check_back_edge_data();
+      end
+      "sequencer": begin
+        keep_going = 1'b1;
+        check_back_edge_cost();
+        check_back_edge_data();
+      end
+      default: known = 1'b0;
+    endcase
+  endtask
+
   // MAIN
   initial begin
+    bit known;
     // settings
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("samples=%d", sample_limit)) sample_limit = 0;
     keep_going = $test$plusargs("keep_going");
+    split_tests(test_name);
     trace_transfers = $test$plusargs("trace_transfers");
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 6.451;
     void'($urandom(seed));
@@ -3060,10 +3359,10 @@ module kf_observer_tb;
     $display("test %s, seed %0d, core period %0.3f ns, %0d lanes", test_name, seed, core_period_ns, LANES);
     initial_reset();
 
-    case (test_name)
+    case (tests[0])
       "workload", "errors", "stiff": begin
-        read_case(test_name);
-        run_case(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count, test_name == "workload");
+        read_case(tests[0]);
+        run_case(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count, tests[0] == "workload");
       end
       "gaps": begin
         read_case("workload");
@@ -3088,8 +3387,15 @@ module kf_observer_tb;
         read_case("workload");
         test_reset_both(sample_count > 3 ? 3 : sample_count);
       end
-      default: abort($sformatf("unknown test %s", test_name));
+      default: begin
+        run_program_test(tests[0], known);
+        if (!known) abort($sformatf("unknown test %s", tests[0]));
+      end
     endcase
+    for (int index = 1; index < tests.size(); index++) begin
+      run_program_test(tests[index], known);
+      if (!known) abort($sformatf("test %s cannot follow another test in one run", tests[index]));
+    end
     finish_run();
   end
 
