@@ -88,6 +88,7 @@ module kf_observer_tb;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_ROW = 1;
   localparam int SOURCE_DIVIDE = 5;
+  localparam int SOURCE_INTERP = 6;
   localparam int SOURCE_RESERVED = 7;
   localparam int REGION_WORK = 2;
   localparam int REGION_SC = 6;
@@ -100,7 +101,10 @@ module kf_observer_tb;
 
   // BLOCK STEPS AND ADJUSTMENTS
   // A step of +1 for one field, in the order ra, rb, rd, element, delta, slot from the high bits.
+  localparam logic [11:0] STEP_RA = 12'h400;
+  localparam logic [11:0] STEP_RD = 12'h040;
   localparam logic [11:0] STEP_ELEMENT = 12'h010;
+  localparam logic [11:0] STEP_DELTA = 12'h004;
   localparam logic [1:0] ADJUST_MINUS_B = 2'd3;
 
   // LANE OPERATION KINDS AND FMA MODES
@@ -281,6 +285,14 @@ module kf_observer_tb;
   // SHORT PROGRAMS
   logic [47:0] program_mem [64];
   logic [47:0] case_program [64];          // the generator's words of a program
+
+  // INTERPOLATOR RESULTS
+  localparam int INTERP_RESULTS = 72;
+  localparam int PAIR_AB = 0;                // x = a, y = b
+  localparam int PAIR_A2B = 1;               // x = a2, y = b
+  localparam int PAIR_AC = 2;                // x = a, y = c
+  logic [31:0] result_mem [INTERP_RESULTS];
+  logic [31:0] interp_expected [3][INTERP_RESULTS];
   logic [139:0] divide_mem [DIVIDE_DEPTH];
 
   // AHB TRANSFER LIST
@@ -2553,6 +2565,165 @@ module kf_observer_tb;
     end
   endtask
 
+  // INTERPOLATOR RESTARTS
+  // Specification, Interpolator: POSITION loads px and py, INTERPOLATE starts the unit, gx and
+  // gy are formed once, and the 72 results stay in the unit until the next INTERPOLATE. A stall
+  // only delays issue, so the results are those of program order. The positions a (x),
+  // b (y), c (y) and a2 (x) lie in WORK row 0 elements 16 to 19. Input A starts the unit at
+  // (a, b) and again at (a2, b) 2 to 490 issue cycles later, while the first interpolation
+  // runs. Input B starts it at (a, b) and loads y = c 1, 2 or 10 issue cycles later, and once
+  // more with a second INTERPOLATE after the first has ended, which must take c. Behind each
+  // start the readers stall until the unit is done: a loop of BWRITEs puts the 72 results into
+  // WORK rows 12 to 23 (sensor) and elements 0 to 5 (mode), and LOADs of source 6 put mode 0
+  // of the 12 sensors into elements 0 to 11 of every lane's own row. The expected results are
+  // the reference model's interpolator at the right position (tests/cases/interp_restart/).
+  function automatic string pair_name(int pair);
+    case (pair)
+      PAIR_AB: return "(a, b)";
+      PAIR_A2B: return "(a2, b)";
+      default: return "(a, c)";
+    endcase
+  endfunction
+
+  // The readers of every result and HALT, from program_mem[words] on.
+  task automatic add_interp_readers(inout int words);
+    program_mem[words] = loop_op(6, 12, 1, STEP_ELEMENT, STEP_DELTA);
+    program_mem[words + 1] = control(OP_BWRITE, {18'd0, 4'(REGION_WORK), 5'd12, 5'd0, 5'd0, 3'(SOURCE_INTERP)});
+    program_mem[words + 2] = repeat_op(12, 1, STEP_DELTA | STEP_RD, 2'd0);
+    program_mem[words + 3] = lane_op_at(LANE_LOAD, 7, SOURCE_INTERP, 0, 0, 1'b0, 0, 0, 1, 0, 1'b0);
+    program_mem[words + 4] = wait_op(4);
+    program_mem[words + 5] = repeat_op(12, 1, STEP_RA | STEP_ELEMENT, 2'd0);
+    program_mem[words + 6] = lane_op_at(LANE_STORE, 7, SOURCE_NONE, REGION_WORK, 0, 1'b0, 0, 1, 0, 0, 1'b0);
+    program_mem[words + 7] = control(OP_HALT, 40'd0);
+    words += 8;
+  endtask
+
+  // Idle words of exactly cycles issue cycles (0 to 512).
+  task automatic add_idle(inout int words, input int cycles);
+    while (cycles > 0) begin
+      program_mem[words] = wait_op(cycles > 256 ? 255 : cycles - 1);
+      cycles -= cycles > 256 ? 256 : cycles;
+      words++;
+    end
+  endtask
+
+  // Runs the program in program_mem and compares every result the readers wrote.
+  task automatic run_interp_program(int words, int pair, string what);
+    int total;
+    int differ;
+    int like [3];
+    logic [31:0] value;
+    string first;
+    string reader;
+
+    list_clear();
+    for (int index = 0; index < INTERP_RESULTS; index++) begin
+      list_add(work_address(12 + index / 6, index % 6), 1'b1, UNWRITTEN);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int sensor = 0; sensor < 12; sensor++) begin
+        list_add(work_address(lane, sensor), 1'b1, UNWRITTEN);
+      end
+    end
+    ahb_run_list();
+    write_program(words);
+    run_self_halting_program();
+
+    list_clear();
+    for (int index = 0; index < INTERP_RESULTS; index++) begin
+      list_add(work_address(12 + index / 6, index % 6), 1'b0, 32'd0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int sensor = 0; sensor < 12; sensor++) begin
+        list_add(work_address(lane, sensor), 1'b0, 32'd0);
+      end
+    end
+    ahb_run_list();
+    total = list_count;
+    differ = 0;
+    like = '{0, 0, 0};
+    first = "";
+    for (int entry = 0; entry < total; entry++) begin
+      int index;
+      index = entry < INTERP_RESULTS ? entry : 6 * ((entry - INTERP_RESULTS) % 12);
+      value = list_rdata[entry];
+      for (int other = 0; other < 3; other++) begin
+        if (value === interp_expected[other][index]) like[other]++;
+      end
+      if (value !== interp_expected[pair][index]) begin
+        if (differ == 0) begin
+          reader = ", LOAD";
+          if (entry < INTERP_RESULTS) reader = ", BWRITE";
+          first = $sformatf("%s (sensor %0d mode %0d%s) reads %h, expected %h", place_of(list_address[entry]), index / 6,
+                            index % 6, reader, value, interp_expected[pair][index]);
+        end
+        differ++;
+      end
+    end
+    $display("interpolator, %s: %0d of %0d results differ from those of %s; %0d are those of (a, b), %0d of (a2, b), %0d of (a, c)",
+             what, differ, total, pair_name(pair), like[PAIR_AB], like[PAIR_A2B], like[PAIR_AC]);
+    if (differ != 0) begin
+      fail($sformatf("interpolator, %s: %0d of %0d results differ from those of %s (%0d are those of (a, b), %0d of (a2, b), %0d of (a, c)), first: %s",
+                     what, differ, total, pair_name(pair), like[PAIR_AB], like[PAIR_A2B], like[PAIR_AC], first));
+    end
+  endtask
+
+  task automatic check_interp_restart();
+    string folder;
+    string names [3] = '{"results_ab", "results_a2b", "results_ac"};
+    int distances [6] = '{2, 5, 20, 100, 300, 490};
+    int y_distances [3] = '{1, 2, 10};
+    int words;
+    int count;
+
+    folder = "tests/cases/interp_restart/";
+    for (int pair = 0; pair < 3; pair++) begin
+      case_file_lines({folder, names[pair], ".hex"}, INTERP_RESULTS, count);
+      if (count != INTERP_RESULTS) begin
+        abort($sformatf("%s%s.hex has %0d results, expected %0d", folder, names[pair], count, INTERP_RESULTS));
+      end
+      $readmemh({folder, names[pair], ".hex"}, result_mem);
+      for (int index = 0; index < INTERP_RESULTS; index++) begin
+        interp_expected[pair][index] = result_mem[index];
+      end
+    end
+    load_case_file({folder, "load.hex"});
+    program_mem[0] = control_read(OP_POSITION, REGION_WORK, 16, 0, 25'd0);
+    program_mem[1] = control_read(OP_POSITION, REGION_WORK, 17, 0, 25'd1);
+    program_mem[2] = control(OP_INTERPOLATE, 40'd0);
+
+    // input A: a second INTERPOLATE at (a2, b) while the first runs
+    foreach (distances[index]) begin
+      words = 3;
+      add_idle(words, distances[index] - 2);
+      program_mem[words] = control_read(OP_POSITION, REGION_WORK, 19, 0, 25'd0);
+      program_mem[words + 1] = control(OP_INTERPOLATE, 40'd0);
+      words += 2;
+      add_interp_readers(words);
+      run_interp_program(words, PAIR_A2B, $sformatf("second INTERPOLATE at distance %0d from the first", distances[index]));
+    end
+
+    // input B: POSITION y c behind the INTERPOLATE at (a, b)
+    foreach (y_distances[index]) begin
+      words = 3;
+      add_idle(words, y_distances[index] - 1);
+      program_mem[words] = control_read(OP_POSITION, REGION_WORK, 18, 0, 25'd1);
+      words++;
+      add_interp_readers(words);
+      run_interp_program(words, PAIR_AB, $sformatf("POSITION y at distance %0d from INTERPOLATE", y_distances[index]));
+    end
+
+    // the y of input B belongs to the next INTERPOLATE, here after the first has ended
+    words = 3;
+    program_mem[words] = control_read(OP_POSITION, REGION_WORK, 18, 0, 25'd1);
+    words++;
+    add_idle(words, 512);
+    program_mem[words] = control(OP_INTERPOLATE, 40'd0);
+    words++;
+    add_interp_readers(words);
+    run_interp_program(words, PAIR_AC, "POSITION y at distance 1 from INTERPOLATE, then INTERPOLATE at distance 514 from the first");
+  endtask
+
   function automatic logic [15:0] window_address(int memory, int word, int half);
     if (memory < 8) return bank_address(memory, word, half);
     if (memory < 11) return map_address(memory - 8, word, half);
@@ -3269,10 +3440,12 @@ module kf_observer_tb;
         check_back_edge_cost();
         check_back_edge_data();
       end
+      "interp_restart": check_interp_restart();
       "sequencer": begin
         keep_going = 1'b1;
         check_back_edge_cost();
         check_back_edge_data();
+        check_interp_restart();
       end
       default: known = 1'b0;
     endcase

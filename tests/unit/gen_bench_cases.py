@@ -14,6 +14,9 @@ a LOOP that the adjustment skips from the second pass on. For each lane count th
 the program, which the bench compares with its own before it runs it, and every WORK word
 that the programs may store; the model runs the program as written, so the values are those
 of program order.
+
+interp_restart: the 72 interpolator results at three positions, from the model's interpolator
+alone, since the restart programs only decide which position the results must be of.
 """
 
 import argparse
@@ -34,6 +37,16 @@ SEED = 2027
 # WORK elements that the back-edge programs store, before and after the block
 STORE_FIRST = 4
 STORE_LAST = 10
+
+# INTERPOLATOR CASE
+# Positions in WORK row 0: a (x), b (y), c (y), a2 (x)
+POSITION_ELEMENTS = {"a": 16, "b": 17, "c": 18, "a2": 19}
+POSITIONS = {"a": 0.8125, "b": 0.4375, "c": -0.90625, "a2": -1.3125}
+GRID = {machine.GRID_SCALE_X: 2.0, machine.GRID_SCALE_Y: 1.75, machine.GRID_OFFSET_X: 7.25,
+        machine.GRID_OFFSET_Y: 7.5}
+SENSOR_X = [-4.5, -3.25, -2.0, -1.125, -0.5, 0.25, 0.875, 1.5, 2.25, 2.75, 3.125, 3.5]
+SENSOR_Y = [3.0, -2.5, 2.0, -1.75, 1.25, -0.75, 0.5, -0.25, 1.75, -3.0, 2.5, -1.25]
+PAIRS = {"ab": ("a", "b"), "a2b": ("a2", "b"), "ac": ("a", "c")}
 
 
 def suffix(lanes):
@@ -117,6 +130,43 @@ def run_program(lanes, words, writes):
     return [isa.assemble(word) for word in words], reads
 
 
+# INTERPOLATOR CASE
+
+def interp_load():
+    """Grid and sensor registers, every map word of distinct values, and the positions."""
+    rng = random.Random(SEED + 1)
+    writes = [(address, fp32.f2b(value)) for address, value in GRID.items()]
+    writes += [(machine.SENSOR_X + 4 * s, fp32.f2b(value)) for s, value in enumerate(SENSOR_X)]
+    writes += [(machine.SENSOR_Y + 4 * s, fp32.f2b(value)) for s, value in enumerate(SENSOR_Y)]
+    values = distinct_values(rng, machine.MAP_MACROS * 256 * 2, -0.25, 0.25)
+    for macro in range(machine.MAP_MACROS):
+        for word in range(256):
+            for half in range(2):
+                writes.append((machine.MAP_WINDOW + 0x800 * macro + 8 * word + 4 * half,
+                               values[(macro * 256 + word) * 2 + half]))
+    for name, element in POSITION_ELEMENTS.items():
+        writes.append((bank_address(isa.WORK, 0, element), fp32.f2b(POSITIONS[name])))
+    return writes
+
+
+def interp_results(writes):
+    model = machine.Machine(4, [])
+    for address, data in writes:
+        model.host_write(address, data)
+    results = {}
+    for pair, (x, y) in PAIRS.items():
+        results[pair] = machine.interpolate(model, fp32.f2b(POSITIONS[x]), fp32.f2b(POSITIONS[y]))
+    # every result must tell the positions apart, or a restart that was dropped could pass
+    for first in PAIRS:
+        for second in PAIRS:
+            if first < second:
+                same = [k for k in range(machine.INTERP_RESULTS)
+                        if results[first][k] == results[second][k]]
+                if same:
+                    raise ValueError("results %s of %s and %s are equal" % (same, first, second))
+    return results
+
+
 # FILES
 
 def all_files():
@@ -129,6 +179,10 @@ def all_files():
             files["back_edge/program_%s%s.hex" % (name, suffix(lanes))] = ["%012x" % w for w in words]
             files["back_edge/expected_%s%s.hex" % (name, suffix(lanes))] = [
                 "%04x%08x" % item for item in reads]
+    writes = interp_load()
+    files["interp_restart/load.hex"] = ["%04x%08x" % item for item in writes]
+    for pair, values in interp_results(writes).items():
+        files["interp_restart/results_%s.hex" % pair] = ["%08x" % value for value in values]
     return files
 
 
