@@ -87,6 +87,7 @@ module kf_observer_tb;
   localparam int OP_NOP = 0;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_ROW = 1;
+  localparam int SOURCE_BROADCAST = 3;
   localparam int SOURCE_DIVIDE = 5;
   localparam int SOURCE_INTERP = 6;
   localparam int SOURCE_RESERVED = 7;
@@ -319,6 +320,13 @@ module kf_observer_tb;
   // RANDOM NUMBERS
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // TEXT
+  // The item after the list and a separator, or alone after an empty list.
+  function automatic string joined(string list, string separator, string item);
+    if (list == "") return item;
+    return {list, separator, item};
   endfunction
 
   // FAILURE REPORTING
@@ -2724,6 +2732,85 @@ module kf_observer_tb;
     run_interp_program(words, PAIR_AC, "POSITION y at distance 1 from INTERPOLATE, then INTERPOLATE at distance 514 from the first");
   endtask
 
+  // DISTINCT WORDS
+  // A normal value in [2, 4) for element e of row q of region g, whose bits name all three.
+  function automatic logic [31:0] distinct_word(int region, int row, int element);
+    return {9'h080, 4'(region), 5'(row), 5'(element), 9'h15A};
+  endfunction
+
+  function automatic string distinct_name(logic [31:0] value);
+    if (value[31:23] === 9'h080 && value[8:0] === 9'h15A) begin
+      return $sformatf("row %0d element %0d", value[18:14], value[13:9]);
+    end
+    return $sformatf("%h", value);
+  endfunction
+
+  // BROADCAST READ WITH RELATIVE SET
+  // Specification, Operand sources: source 3 reads row delta of the region, one word sent to
+  // every lane, and relative does not apply to it, so every lane gets element `element` of row
+  // `delta`. Every WORK element holds its own distinct word; a LOAD and an FMA (1.0 times the
+  // operand) read WORK through source 3 with relative set, and each active lane stores both
+  // into elements 22 and 23 of its own row.
+  task automatic check_broadcast_relative();
+    localparam int CASES = 4;
+    int slots [CASES] = '{7, 0, 1, 7};
+    int elements [CASES] = '{3, 0, 10, 21};
+    int deltas [CASES] = '{5, 13, 22, 0};
+    logic [31:0] expected;
+    logic [31:0] data;
+    int row;
+    int differ;
+    string seen;
+    string what;
+
+    list_clear();
+    for (int q = 0; q < 24; q++) begin
+      for (int element = 0; element < 24; element++) begin
+        list_add(work_address(q, element), 1'b1, distinct_word(REGION_WORK, q, element));
+      end
+      list_add(bank_address(q % 8, CONST_BASE + q / 8, 0), 1'b1, 32'h3F80_0000);
+    end
+    ahb_run_list();
+
+    for (int index = 0; index < CASES; index++) begin
+      what = $sformatf("slot %0d, source 3, WORK element %0d, delta %0d, relative", slots[index], elements[index], deltas[index]);
+      expected = distinct_word(REGION_WORK, deltas[index], elements[index]);
+      list_clear();
+      for (int q = 0; q < 24; q++) begin
+        list_add(work_address(q, 22), 1'b1, UNWRITTEN);
+        list_add(work_address(q, 23), 1'b1, UNWRITTEN);
+      end
+      ahb_run_list();
+      program_mem[0] = lane_op_at(LANE_LOAD, slots[index], SOURCE_BROADCAST, REGION_WORK, elements[index], 1'b1, deltas[index], 0, 1, 0,
+                                  1'b0);
+      program_mem[1] = lane_op_at(LANE_LOAD, 7, SOURCE_ROW, REGION_CONST, 0, 1'b0, 0, 0, 2, 0, 1'b0);
+      program_mem[2] = lane_op_at(LANE_FMA, slots[index], SOURCE_BROADCAST, REGION_WORK, elements[index], 1'b1, deltas[index], 2, 3,
+                                  MODE_X_ZERO, 1'b0);
+      program_mem[3] = wait_op(12);
+      program_mem[4] = lane_op_at(LANE_STORE, slots[index], SOURCE_NONE, REGION_WORK, 22, 1'b0, 0, 1, 0, 0, 1'b0);
+      program_mem[5] = lane_op_at(LANE_STORE, slots[index], SOURCE_NONE, REGION_WORK, 23, 1'b0, 0, 3, 0, 0, 1'b0);
+      program_mem[6] = control(OP_HALT, 40'd0);
+      write_program(7);
+      run_self_halting_program();
+      differ = 0;
+      seen = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        row = slots[index] == 7 ? lane : lane + LANES * slots[index];
+        if (row >= 24) continue;
+        for (int element = 22; element < 24; element++) begin
+          ahb_read(work_address(row, element), data);
+          if (data !== expected) differ++;
+          if (element == 22) seen = joined(seen, ", ", distinct_name(data));
+        end
+      end
+      $display("broadcast read, %s: lanes loaded %s", what, seen);
+      if (differ != 0) begin
+        fail($sformatf("broadcast read, %s: %0d lane results are not row %0d element %0d (%h); the lanes loaded %s", what, differ,
+                       deltas[index], elements[index], expected, seen));
+      end
+    end
+  endtask
+
   function automatic logic [15:0] window_address(int memory, int word, int half);
     if (memory < 8) return bank_address(memory, word, half);
     if (memory < 11) return map_address(memory - 8, word, half);
@@ -3441,11 +3528,13 @@ module kf_observer_tb;
         check_back_edge_data();
       end
       "interp_restart": check_interp_restart();
+      "broadcast_relative": check_broadcast_relative();
       "sequencer": begin
         keep_going = 1'b1;
         check_back_edge_cost();
         check_back_edge_data();
         check_interp_restart();
+        check_broadcast_relative();
       end
       default: known = 1'b0;
     endcase
