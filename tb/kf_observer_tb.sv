@@ -93,12 +93,19 @@ module kf_observer_tb;
   localparam int SOURCE_RESERVED = 7;
   localparam int REGION_WORK = 2;
   localparam int REGION_SC = 6;
+  localparam int REGION_RN = 7;
+  localparam int REGION_HS = 8;
   localparam int REGION_XV = 10;
   localparam int REGION_CONST = 12;
   localparam int WORK_BASE = 72;
   localparam int WORK_STRIDE = 12;
   localparam int SC_BASE = 162;
   localparam int CONST_BASE = 230;
+  localparam int SC_STRIDE = 6;
+  localparam int RN_BASE = 174;
+  localparam int RN_STRIDE = 6;
+  localparam int HS_BASE = 186;
+  localparam int HS_STRIDE = 8;
 
   // BLOCK STEPS AND ADJUSTMENTS
   // A step of +1 for one field, in the order ra, rb, rd, element, delta, slot from the high bits.
@@ -327,6 +334,11 @@ module kf_observer_tb;
   function automatic string joined(string list, string separator, string item);
     if (list == "") return item;
     return {list, separator, item};
+  endfunction
+
+  function automatic string or_none(string text);
+    if (text == "") return "none";
+    return text;
   endfunction
 
   // FAILURE REPORTING
@@ -2811,6 +2823,116 @@ module kf_observer_tb;
     end
   endtask
 
+  // ROW-RELATIVE READS THAT WRAP
+  // Specification, Operand sources: source 1 reads row (r + delta) mod rows of the region, and
+  // Row ownership: each phase reads distinct banks, at every lane count from 4 to 12. In the
+  // 12-row regions SC, RN and HS every element holds its own distinct word. For each slot with an
+  // active lane, and slot 7, a REPEAT loads deltas 0 to 11 into r1 to r12 and one LOAD delta 18
+  // into r13, and a second REPEAT stores r1 to r13 into elements 0 to 12 of each lane's own
+  // WORK row (low set, so the lanes are those of the 12-row region). The lane of row r must
+  // hold row (r + delta) mod 12 for every delta. Above four lanes some of these reads put two
+  // lanes of one phase on one bank (delta 6 at eight and twelve lanes, for one).
+  function automatic logic [15:0] region_address(int region, int row, int element);
+    int base;
+    int stride;
+    case (region)
+      REGION_SC: begin base = SC_BASE; stride = SC_STRIDE; end
+      REGION_RN: begin base = RN_BASE; stride = RN_STRIDE; end
+      default: begin base = HS_BASE; stride = HS_STRIDE; end
+    endcase
+    return bank_address(row % 8, base + row / 8 * stride + element / 2, element % 2);
+  endfunction
+
+  task automatic check_row_wrap();
+    int regions [3] = '{REGION_SC, REGION_RN, REGION_HS};
+    int elements [3] = '{1, 5, 12};
+    string names [3] = '{"SC", "RN", "HS"};
+    int slots [4] = '{0, 1, 2, 7};
+    int row;
+    int source_row;
+    int differ;
+    int shown;
+    int total;
+    string wrong;
+    string deltas_wrong;
+    logic [31:0] expected;
+
+    list_clear();
+    foreach (regions[index]) begin
+      for (int q = 0; q < 12; q++) begin
+        for (int element = 0; element < (regions[index] == REGION_HS ? 2 * HS_STRIDE : 2 * SC_STRIDE); element++) begin
+          list_add(region_address(regions[index], q, element), 1'b1, distinct_word(regions[index], q, element));
+        end
+      end
+    end
+    ahb_run_list();
+
+    foreach (regions[index]) begin
+      foreach (slots[slot_index]) begin
+        if (slots[slot_index] != 7 && LANES * slots[slot_index] >= 12) continue;
+        list_clear();
+        for (int q = 0; q < 12; q++) begin
+          for (int element = 0; element <= 12; element++) begin
+            list_add(work_address(q, element), 1'b1, UNWRITTEN);
+          end
+        end
+        ahb_run_list();
+        program_mem[0] = repeat_op(12, 1, STEP_DELTA | STEP_RD, 2'd0);
+        program_mem[1] = lane_op_at(LANE_LOAD, slots[slot_index], SOURCE_ROW, regions[index], elements[index], 1'b0, 0, 0, 1, 0, 1'b0);
+        program_mem[2] = lane_op_at(LANE_LOAD, slots[slot_index], SOURCE_ROW, regions[index], elements[index], 1'b0, 18, 0, 13, 0, 1'b0);
+        program_mem[3] = wait_op(4);
+        program_mem[4] = repeat_op(13, 1, STEP_RA | STEP_ELEMENT, 2'd0);
+        program_mem[5] = lane_op_at(LANE_STORE, slots[slot_index], SOURCE_NONE, REGION_WORK, 0, 1'b0, 0, 1, 0, 0, 1'b1);
+        program_mem[6] = control(OP_HALT, 40'd0);
+        write_program(7);
+        run_self_halting_program();
+
+        list_clear();
+        for (int lane = 0; lane < LANES; lane++) begin
+          row = slots[slot_index] == 7 ? lane : lane + LANES * slots[slot_index];
+          if (row >= 12) continue;
+          for (int element = 0; element <= 12; element++) begin
+            list_add(work_address(row, element), 1'b0, 32'd0);
+          end
+        end
+        ahb_run_list();
+        // by delta, then lane: entry 13 k + e holds delta e (18 for e = 12) of the k-th active lane
+        total = list_count;
+        differ = 0;
+        shown = 0;
+        wrong = "";
+        deltas_wrong = "";
+        for (int element = 0; element <= 12; element++) begin
+          bit delta_wrong;
+          delta_wrong = 1'b0;
+          for (int entry = element; entry < total; entry += 13) begin
+            row = (slots[slot_index] == 7 ? 0 : LANES * slots[slot_index]) + entry / 13;
+            source_row = (row + (element == 12 ? 18 : element)) % 12;
+            expected = distinct_word(regions[index], source_row, elements[index]);
+            if (list_rdata[entry] !== expected) begin
+              differ++;
+              delta_wrong = 1'b1;
+              if (shown < 4) begin
+                wrong = joined(wrong, "; ", $sformatf("delta %0d, lane %0d read %s for %s", element == 12 ? 18 : element,
+                               entry / 13, distinct_name(list_rdata[entry]), distinct_name(expected)));
+                shown++;
+              end
+            end
+          end
+          if (delta_wrong) begin
+            deltas_wrong = joined(deltas_wrong, " ", $sformatf("%0d", element == 12 ? 18 : element));
+          end
+        end
+        $display("row-relative read of %s element %0d, slot %0d: %0d of %0d words wrong (deltas %s)", names[index], elements[index],
+                 slots[slot_index], differ, total, or_none(deltas_wrong));
+        if (differ != 0) begin
+          fail($sformatf("row-relative read of %s element %0d, slot %0d, %0d lanes: %0d of %0d words wrong (deltas %s); %s", names[index],
+                         elements[index], slots[slot_index], LANES, differ, total, deltas_wrong, wrong));
+        end
+      end
+    end
+  endtask
+
   function automatic logic [15:0] window_address(int memory, int word, int half);
     if (memory < 8) return bank_address(memory, word, half);
     if (memory < 11) return map_address(memory - 8, word, half);
@@ -3529,12 +3651,14 @@ module kf_observer_tb;
       end
       "interp_restart": check_interp_restart();
       "broadcast_relative": check_broadcast_relative();
+      "row_wrap": check_row_wrap();
       "sequencer": begin
         keep_going = 1'b1;
         check_back_edge_cost();
         check_back_edge_data();
         check_interp_restart();
         check_broadcast_relative();
+        check_row_wrap();
       end
       default: known = 1'b0;
     endcase
