@@ -215,6 +215,7 @@ module kf_observer_tb;
   int    seed;
   int    sample_limit;
   bit    keep_going;
+  bit    commit_check;            // every update must commit (the stiff case)
   bit    trace_transfers;
   real   core_period_ns;
   real   core_high_ns;
@@ -243,6 +244,7 @@ module kf_observer_tb;
   int strobe_cycle [MAX_SAMPLES];          // accepted strobe, by sample
   int stream_start_cycle [MAX_SAMPLES];    // first est_valid, by stream
   int stream_end_cycle [MAX_SAMPLES];      // est_last, by stream
+  logic stream_error [MAX_SAMPLES];        // est_error seen, by stream
   int latency_max;
 
   // CYCLE COUNTERS
@@ -487,6 +489,7 @@ module kf_observer_tb;
       est_word++;
       if (est_word == ESTIMATE_WORDS) begin
         if (est_done < MAX_SAMPLES) stream_end_cycle[est_done] = core_cycle;
+        if (est_done < MAX_SAMPLES) stream_error[est_done] = est_stream_error;
         if (est_done < MAX_SAMPLES && last_word_cycle[est_done] >= 0) begin
           if (core_cycle - last_word_cycle[est_done] > latency_max) begin
             latency_max = core_cycle - last_word_cycle[est_done];
@@ -980,6 +983,7 @@ module kf_observer_tb;
       strobe_cycle[index] = -1;
       stream_start_cycle[index] = -1;
       stream_end_cycle[index] = -1;
+      stream_error[index] = 1'bx;
       sample_words_accepted[index] = 0;
     end
     sample_tail_known = 1'b0;
@@ -1287,9 +1291,42 @@ module kf_observer_tb;
     end
   endtask
 
+  // COMMITS
+  // Specification, Commit rules: an update commits by FLIP of both copies, which COPY_SELECT
+  // shows. Every update of a case with clean samples must commit (the plan review's R-1 for
+  // the stiff start), so COPY_SELECT must toggle both bits after the first update and after
+  // each sample, and a sample whose commands and readings are all finite must not be sent
+  // with est_error.
+  function automatic bit sample_clean(int sample);
+    logic [63:0] word;
+    for (int index = 0; index < SAMPLE_WORDS; index++) begin
+      word = sample_mem[sample * SAMPLE_WORDS + index];
+      if (word[62:55] == 8'hFF || word[30:23] == 8'hFF) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Reads COPY_SELECT after an update and tells whether the update committed.
+  task automatic read_commit(inout logic [1:0] previous, inout string shown, output bit committed);
+    logic [31:0] data;
+    ahb_read(REG_COPY_SELECT, data);
+    shown = joined(shown, " ", $sformatf("%0d", data));
+    committed = data[1:0] === ~previous;
+    if (data[31:2] !== '0 || (data[1:0] !== previous && !committed)) begin
+      fail($sformatf("COPY_SELECT reads %h after %h: the P and K copies must flip together", data, previous));
+    end
+    previous = data[1:0];
+  endtask
+
   // CASE FLOW
   task automatic run_case(int samples, bit print_figures);
     logic [31:0] data;
+    logic [1:0] copies;
+    bit committed;
+    int commits;
+    string copies_seen;
+    string flagged;
+    string commit_failure;
     reset_stream_state(samples);
     plan_plain(0, samples);
     load_case();
@@ -1298,18 +1335,53 @@ module kf_observer_tb;
     if (data !== LANES) begin
       fail($sformatf("LANES reads %0d, expected %0d", data, LANES));
     end
+    copies = 2'd0;
+    commits = 0;
+    copies_seen = "";
+    if (commit_check) begin
+      ahb_expect(REG_COPY_SELECT, 32'd0, '1);
+    end
     start_filter();
+    if (commit_check) begin
+      read_commit(copies, copies_seen, committed);
+      commits += committed;
+    end
     core_tick();
     fork
       drive_samples(0, samples);
     join_none
     for (int sample = 0; sample < samples; sample++) begin
       check_after_sample(sample);
+      if (commit_check) begin
+        read_commit(copies, copies_seen, committed);
+        commits += committed;
+      end
     end
     wait_drivers();
     halt_filter();
     if (est_done != samples) begin
       fail($sformatf("%0d estimate streams for %0d samples", est_done, samples));
+    end
+    if (commit_check) begin
+      flagged = "";
+      for (int sample = 0; sample < samples; sample++) begin
+        if (sample_clean(sample) && stream_error[sample] !== 1'b0) begin
+          flagged = joined(flagged, " ", $sformatf("%0d", sample));
+        end
+      end
+      $display("%s case: %0d of %0d updates committed (COPY_SELECT after each: %s); clean samples sent with est_error: %s", tests[0],
+               commits, samples + 1, copies_seen, or_none(flagged));
+      commit_failure = "";
+      if (commits != samples + 1) begin
+        commit_failure = $sformatf("%0d of %0d updates committed (COPY_SELECT after the first update and after each sample: %s)",
+                                   commits, samples + 1, copies_seen);
+      end
+      if (flagged != "") begin
+        commit_failure = joined(commit_failure, "; ", {"clean samples sent with est_error: ", flagged});
+      end
+      if (commit_failure != "") begin
+        fail($sformatf("%s case: %s", tests[0], commit_failure));
+      end
     end
     if (samples == sample_count) begin
       check_readbacks(1'b1);
@@ -3673,6 +3745,7 @@ module kf_observer_tb;
     if (!$value$plusargs("samples=%d", sample_limit)) sample_limit = 0;
     keep_going = $test$plusargs("keep_going");
     split_tests(test_name);
+    commit_check = tests[0] == "stiff";
     trace_transfers = $test$plusargs("trace_transfers");
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 6.451;
     void'($urandom(seed));
