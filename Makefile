@@ -101,6 +101,7 @@ tool-versions:
 -include flow/flow.mk
 include tools/equiv.mk
 include tools/netsim.mk
+include tools/bench.mk
 
 # TESTS
 # The test command of the README and of CI. Sign-off's own checks run through the signoff
@@ -113,7 +114,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # The flow runs at full size through detailed routing. The route check fails on a router
 # violation or negative slack that signoff/pending does not list, and the last netlist of the
 # flow is then proved equal to the RTL.
-test: test-python test-unit signoff-function audit-synth check-floorplan audit-place signoff-early \
+test: test-python test-unit signoff-function bench-lanes audit-synth check-floorplan audit-place signoff-early \
       check-route audit-layout equiv-final scan-sim reset-sim
 
 test-python:
