@@ -2,13 +2,22 @@
 
 module kf_observer_tb;
 
+  // LANE COUNT
+  // The design's own count, four, unless KF_TB_LANES gives another (4 to 12). Sign-off builds
+  // the bench as it is and so the design as it stands; the runs at other lane counts define
+  // KF_TB_LANES, and only then does the bench pass the count to the design.
+`ifdef KF_TB_LANES
+  localparam int LANES = `KF_TB_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+
   // LIMITS
   localparam int MAX_LOAD = 16384;
   localparam int MAX_SAMPLES = 256;
   localparam int MAX_READBACK = 8192;
   localparam int LIST_SIZE = 16384;
   localparam int SAMPLE_PERIOD = 7750;
-  localparam int DEFAULT_LANES = 4;
   localparam int SAMPLE_WORDS = 9;
   localparam int ESTIMATE_WORDS = 12;
   localparam int TRANSFER_WAIT_LIMIT = 400;   // fabric cycles
@@ -75,17 +84,36 @@ module kf_observer_tb;
   localparam int OP_POSITION = 11;
   localparam int OP_INTERPOLATE = 12;
   localparam int OP_REPEAT = 16;
+  localparam int OP_NOP = 0;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_ROW = 1;
+  localparam int SOURCE_BROADCAST = 3;
   localparam int SOURCE_DIVIDE = 5;
+  localparam int SOURCE_INTERP = 6;
   localparam int SOURCE_RESERVED = 7;
   localparam int REGION_WORK = 2;
   localparam int REGION_SC = 6;
+  localparam int REGION_RN = 7;
+  localparam int REGION_HS = 8;
+  localparam int REGION_XV = 10;
   localparam int REGION_CONST = 12;
   localparam int WORK_BASE = 72;
   localparam int WORK_STRIDE = 12;
   localparam int SC_BASE = 162;
   localparam int CONST_BASE = 230;
+  localparam int SC_STRIDE = 6;
+  localparam int RN_BASE = 174;
+  localparam int RN_STRIDE = 6;
+  localparam int HS_BASE = 186;
+  localparam int HS_STRIDE = 8;
+
+  // BLOCK STEPS AND ADJUSTMENTS
+  // A step of +1 for one field, in the order ra, rb, rd, element, delta, slot from the high bits.
+  localparam logic [11:0] STEP_RA = 12'h400;
+  localparam logic [11:0] STEP_RD = 12'h040;
+  localparam logic [11:0] STEP_ELEMENT = 12'h010;
+  localparam logic [11:0] STEP_DELTA = 12'h004;
+  localparam logic [1:0] ADJUST_MINUS_B = 2'd3;
 
   // LANE OPERATION KINDS AND FMA MODES
   localparam int LANE_FMA = 1;
@@ -145,7 +173,11 @@ module kf_observer_tb;
 
   assign ahb_hready = slave_data_phase ? ahb_hreadyout : other_ready;
 
+`ifdef KF_TB_LANES
+  kf_observer #(.LANES(LANES)) dut (
+`else
   kf_observer dut (
+`endif
     .core_clk      (core_clk),
     .fabric_clk    (fabric_clk),
     .core_rst_n    (core_rst_n),
@@ -179,9 +211,11 @@ module kf_observer_tb;
 
   // RUN SETTINGS
   string test_name;
+  string tests [$];
   int    seed;
   int    sample_limit;
   bit    keep_going;
+  bit    commit_check;            // every update must commit (the stiff case)
   bit    trace_transfers;
   real   core_period_ns;
   real   core_high_ns;
@@ -210,6 +244,7 @@ module kf_observer_tb;
   int strobe_cycle [MAX_SAMPLES];          // accepted strobe, by sample
   int stream_start_cycle [MAX_SAMPLES];    // first est_valid, by stream
   int stream_end_cycle [MAX_SAMPLES];      // est_last, by stream
+  logic stream_error [MAX_SAMPLES];        // est_error seen, by stream
   int latency_max;
 
   // CYCLE COUNTERS
@@ -259,6 +294,15 @@ module kf_observer_tb;
 
   // SHORT PROGRAMS
   logic [47:0] program_mem [64];
+  logic [47:0] case_program [64];          // the generator's words of a program
+
+  // INTERPOLATOR RESULTS
+  localparam int INTERP_RESULTS = 72;
+  localparam int PAIR_AB = 0;                // x = a, y = b
+  localparam int PAIR_A2B = 1;               // x = a2, y = b
+  localparam int PAIR_AC = 2;                // x = a, y = c
+  logic [31:0] result_mem [INTERP_RESULTS];
+  logic [31:0] interp_expected [3][INTERP_RESULTS];
   logic [139:0] divide_mem [DIVIDE_DEPTH];
 
   // AHB TRANSFER LIST
@@ -285,6 +329,18 @@ module kf_observer_tb;
   // RANDOM NUMBERS
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // TEXT
+  // The item after the list and a separator, or alone after an empty list.
+  function automatic string joined(string list, string separator, string item);
+    if (list == "") return item;
+    return {list, separator, item};
+  endfunction
+
+  function automatic string or_none(string text);
+    if (text == "") return "none";
+    return text;
   endfunction
 
   // FAILURE REPORTING
@@ -433,6 +489,7 @@ module kf_observer_tb;
       est_word++;
       if (est_word == ESTIMATE_WORDS) begin
         if (est_done < MAX_SAMPLES) stream_end_cycle[est_done] = core_cycle;
+        if (est_done < MAX_SAMPLES) stream_error[est_done] = est_stream_error;
         if (est_done < MAX_SAMPLES && last_word_cycle[est_done] >= 0) begin
           if (core_cycle - last_word_cycle[est_done] > latency_max) begin
             latency_max = core_cycle - last_word_cycle[est_done];
@@ -519,7 +576,7 @@ module kf_observer_tb;
       shadow_value[slot] = 32'd0;
     end
     shadow_value[REG_STATUS / 4] = 32'h1;
-    shadow_value[REG_LANES / 4] = DEFAULT_LANES;
+    shadow_value[REG_LANES / 4] = LANES;
   endfunction
 
   // Status, program counter, copy selectors and counters move on their own while the
@@ -861,10 +918,10 @@ module kf_observer_tb;
     load_file = "load.hex";
     check_lines(folder, count_file, 4);
     $readmemh({folder, count_file}, count_mem);
-    if (count_mem[3] != DEFAULT_LANES) begin
-      count_file = $sformatf("count_l%0d.hex", DEFAULT_LANES);
-      if (data_lines({folder, $sformatf("load_l%0d.hex", DEFAULT_LANES)}, remark) >= 0) begin
-        load_file = $sformatf("load_l%0d.hex", DEFAULT_LANES);
+    if (count_mem[3] != LANES) begin
+      count_file = $sformatf("count_l%0d.hex", LANES);
+      if (data_lines({folder, $sformatf("load_l%0d.hex", LANES)}, remark) >= 0) begin
+        load_file = $sformatf("load_l%0d.hex", LANES);
       end
     end
     check_lines(folder, count_file, 4);
@@ -876,8 +933,8 @@ module kf_observer_tb;
     if (load_count < 1 || load_count > MAX_LOAD || sample_count < 1 || sample_count > MAX_SAMPLES || readback_count > MAX_READBACK) begin
       abort($sformatf("case %s: counts %0d %0d %0d are outside the bench's limits", name, load_count, sample_count, readback_count));
     end
-    if (case_lanes != DEFAULT_LANES) begin
-      abort($sformatf("case %s %s was made for %0d lanes, the design has %0d", name, count_file, case_lanes, DEFAULT_LANES));
+    if (case_lanes != LANES) begin
+      abort($sformatf("case %s %s was made for %0d lanes, the design has %0d", name, count_file, case_lanes, LANES));
     end
     check_lines(folder, load_file, load_count);
     check_lines(folder, "samples.hex", sample_count * SAMPLE_WORDS);
@@ -926,6 +983,7 @@ module kf_observer_tb;
       strobe_cycle[index] = -1;
       stream_start_cycle[index] = -1;
       stream_end_cycle[index] = -1;
+      stream_error[index] = 1'bx;
       sample_words_accepted[index] = 0;
     end
     sample_tail_known = 1'b0;
@@ -1233,29 +1291,97 @@ module kf_observer_tb;
     end
   endtask
 
+  // COMMITS
+  // Specification, Commit rules: an update commits by FLIP of both copies, which COPY_SELECT
+  // shows. Every update of a case with clean samples must commit (the plan review's R-1 for
+  // the stiff start), so COPY_SELECT must toggle both bits after the first update and after
+  // each sample, and a sample whose commands and readings are all finite must not be sent
+  // with est_error.
+  function automatic bit sample_clean(int sample);
+    logic [63:0] word;
+    for (int index = 0; index < SAMPLE_WORDS; index++) begin
+      word = sample_mem[sample * SAMPLE_WORDS + index];
+      if (word[62:55] == 8'hFF || word[30:23] == 8'hFF) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Reads COPY_SELECT after an update and tells whether the update committed.
+  task automatic read_commit(inout logic [1:0] previous, inout string shown, output bit committed);
+    logic [31:0] data;
+    ahb_read(REG_COPY_SELECT, data);
+    shown = joined(shown, " ", $sformatf("%0d", data));
+    committed = data[1:0] === ~previous;
+    if (data[31:2] !== '0 || (data[1:0] !== previous && !committed)) begin
+      fail($sformatf("COPY_SELECT reads %h after %h: the P and K copies must flip together", data, previous));
+    end
+    previous = data[1:0];
+  endtask
+
   // CASE FLOW
   task automatic run_case(int samples, bit print_figures);
     logic [31:0] data;
+    logic [1:0] copies;
+    bit committed;
+    int commits;
+    string copies_seen;
+    string flagged;
+    string commit_failure;
     reset_stream_state(samples);
     plan_plain(0, samples);
     load_case();
     ahb_read(REG_LANES, data);
     lanes_read = data;
-    if (data !== DEFAULT_LANES) begin
-      fail($sformatf("LANES reads %0d, expected %0d", data, DEFAULT_LANES));
+    if (data !== LANES) begin
+      fail($sformatf("LANES reads %0d, expected %0d", data, LANES));
+    end
+    copies = 2'd0;
+    commits = 0;
+    copies_seen = "";
+    if (commit_check) begin
+      ahb_expect(REG_COPY_SELECT, 32'd0, '1);
     end
     start_filter();
+    if (commit_check) begin
+      read_commit(copies, copies_seen, committed);
+      commits += committed;
+    end
     core_tick();
     fork
       drive_samples(0, samples);
     join_none
     for (int sample = 0; sample < samples; sample++) begin
       check_after_sample(sample);
+      if (commit_check) begin
+        read_commit(copies, copies_seen, committed);
+        commits += committed;
+      end
     end
     wait_drivers();
     halt_filter();
     if (est_done != samples) begin
       fail($sformatf("%0d estimate streams for %0d samples", est_done, samples));
+    end
+    if (commit_check) begin
+      flagged = "";
+      for (int sample = 0; sample < samples; sample++) begin
+        if (sample_clean(sample) && stream_error[sample] !== 1'b0) begin
+          flagged = joined(flagged, " ", $sformatf("%0d", sample));
+        end
+      end
+      $display("%s case: %0d of %0d updates committed (COPY_SELECT after each: %s); clean samples sent with est_error: %s", tests[0],
+               commits, samples + 1, copies_seen, or_none(flagged));
+      commit_failure = "";
+      if (commits != samples + 1) begin
+        commit_failure = $sformatf("%0d of %0d updates committed (COPY_SELECT after the first update and after each sample: %s)",
+                                   commits, samples + 1, copies_seen);
+      end
+      if (flagged != "") begin
+        commit_failure = joined(commit_failure, "; ", {"clean samples sent with est_error: ", flagged});
+      end
+      if (commit_failure != "") begin
+        fail($sformatf("%s case: %s", tests[0], commit_failure));
+      end
     end
     if (samples == sample_count) begin
       check_readbacks(1'b1);
@@ -1442,6 +1568,18 @@ module kf_observer_tb;
     return control(OP_BWRITE, {18'd0, 4'(region), 5'(row), 5'(element), 5'd0, 3'(SOURCE_DIVIDE)});
   endfunction
 
+  // Lane operation with every field.
+  function automatic logic [47:0] lane_op_at(int kind, int slot, int source, int region, int element, bit relative, int delta,
+                                             int ra, int rd, int mode, bit low);
+    return {2'(kind), 3'(slot), 3'(source), 4'(region), 5'(element), relative, 5'(delta), 5'(ra), 5'd0, 5'(rd), 3'(mode), 1'b0, low,
+            5'd0};
+  endfunction
+
+  // WAIT for bits 7:0 plus one cycles.
+  function automatic logic [47:0] wait_op(int bits);
+    return control(OP_WAIT, 40'(bits));
+  endfunction
+
   task automatic write_program(int count);
     for (int word = 0; word < count; word++) begin
       ahb_write(schedule_address(word, 0), program_mem[word][31:0]);
@@ -1561,7 +1699,7 @@ module kf_observer_tb;
     list_add_full(REG_SENSOR_X + 16'hC, 1'b0, 32'd0, SIZE_WORD, TRANS_SEQ, 1'b1, 3'd1);
     ahb_run_list();
     begin
-      logic [31:0] expected_data [16] = '{0, 32'h1111_0001, 0, DEFAULT_LANES, 32'h1111_0002, 0, 32'h1111_0001,
+      logic [31:0] expected_data [16] = '{0, 32'h1111_0001, 0, LANES, 32'h1111_0002, 0, 32'h1111_0001,
                                            0, 0, 0, 0, 0, 32'h2222_0000, 32'h2222_0001, 32'h2222_0002, 32'h2222_0003};
       for (int index = 0; index < 16; index++) begin
         if (list_error[index] !== (index == 5)) begin
@@ -1926,7 +2064,7 @@ module kf_observer_tb;
     larger = 32'h4040_0000;
     expected = '{32'h0000_0000, 32'h8000_0000, 32'h7FC0_0000, larger};
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 4; element++) begin
         list_add(work_address(lane, 16 + element), 1'b1, inputs[element]);
         list_add(work_address(lane, element), 1'b1, UNWRITTEN);
@@ -1958,7 +2096,7 @@ module kf_observer_tb;
     end
     ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 4; element++) begin
         list_add(work_address(lane, element), 1'b0, 32'd0);
       end
@@ -1984,7 +2122,7 @@ module kf_observer_tb;
     logic [31:0] status;
 
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 4; element++) begin
         list_add(work_address(lane, 16 + element), 1'b1, inputs[element]);
       end
@@ -2028,7 +2166,7 @@ module kf_observer_tb;
     end
     ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int element = 0; element < 7; element++) begin
         list_add(work_address(lane, element), 1'b0, 32'd0);
       end
@@ -2051,7 +2189,7 @@ module kf_observer_tb;
     logic [31:0] data;
 
     list_clear();
-    for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       list_add(work_address(lane, 16), 1'b1, 32'h0000_0000);
       list_add(work_address(lane, 17), 1'b1, 32'h3F80_0000);
     end
@@ -2071,12 +2209,12 @@ module kf_observer_tb;
         program_mem[first] = repeat_op(counts[index], 2, 12'h000, 2'd0);
         write_program(first + 6);
         list_clear();
-        for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
           list_add(bank_address(lane, SC_BASE, 0), 1'b1, UNWRITTEN);
         end
         ahb_run_list();
         run_self_halting_program();
-        for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
           ahb_read(bank_address(lane, SC_BASE, 0), data);
           if (data !== whole_float((nested + 1) * counts[index])) begin
             fail($sformatf("REPEAT of %0d passes%s: lane %0d counted %h, expected %h", counts[index], nested ? " nested in two" : "",
@@ -2130,11 +2268,11 @@ module kf_observer_tb;
         // the row gives the outer pass, the element the inner one
         for (int element = 0; element < 6; element++) begin
           if (shape == 0) begin
-            written = element <= 1 + row / DEFAULT_LANES;
+            written = element <= 1 + row / LANES;
           end else begin
-            written = row < 2 * DEFAULT_LANES && element < 3;
+            written = row < 2 * LANES && element < 3;
           end
-          value = written ? pattern(400 + shape, row % DEFAULT_LANES, 0, 0) : UNWRITTEN;
+          value = written ? pattern(400 + shape, row % LANES, 0, 0) : UNWRITTEN;
           data = list_rdata[element];
           if (data !== value) begin
             fail($sformatf("block offsets, %s: WORK row %0d element %0d holds %h, expected %h",
@@ -2151,7 +2289,7 @@ module kf_observer_tb;
   // The host writes the word of the last STORE as soon as it sees HALTED and must read
   // back its own value, because HALTED may rise only after every issued write has landed.
   task automatic check_halt_drain();
-    logic [31:0] loaded [DEFAULT_LANES];
+    logic [31:0] loaded [LANES];
     logic [31:0] host_value;
     logic [31:0] status;
     logic [31:0] data;
@@ -2159,7 +2297,7 @@ module kf_observer_tb;
 
     for (int round = 0; round < 4; round++) begin
       list_clear();
-      for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         loaded[lane] = pattern(300 + round, lane, 0, 0);
         list_add(work_address(lane, 16), 1'b1, loaded[lane]);
         for (int element = 0; element < 8; element++) begin
@@ -2204,7 +2342,7 @@ module kf_observer_tb;
 
       // every other store landed
       list_clear();
-      for (int lane = 0; lane < DEFAULT_LANES; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int element = 0; element < 8; element++) begin
           list_add(work_address(lane, element), 1'b0, 32'd0);
         end
@@ -2272,6 +2410,596 @@ module kf_observer_tb;
           fail($sformatf("map %0d written right after HALTED: map %0d word %0d reads %h%s, expected %h", target, (entry - WORDS) / WORDS,
                          17 * (entry % WORDS), list_rdata[entry], list_error[entry] ? " with ERROR" : "",
                          expected[(entry - WORDS) / WORDS][entry % WORDS]));
+        end
+      end
+    end
+  endtask
+
+  // BACK-EDGE COST
+  // Specification, Cycle budget, Assumptions: a REPEAT back-edge costs 3 idle cycles, on top
+  // of what the block's last word costs by the same rules: a WAIT of bits n its n + 1 cycles, a
+  // taken SKIP and a skipped LOOP one issue cycle and 3 idle cycles of their own. Each block
+  // runs alone between MARK update start and MARK update end, so LAST_UPDATE_CYCLES counts
+  // the start MARK (1), the REPEAT words (1 each), the passes and the back-edges. The
+  // reference model counts the same figures for these programs.
+  task automatic check_back_edge_cost();
+    localparam int ROWS = 7;
+    logic [31:0] data;
+    int words;
+    int expected;
+    string what;
+
+    for (int row = 0; row < ROWS; row++) begin
+      case (row)
+        0: begin
+          what = "REPEAT 4 of [NOP; WAIT 2]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = control(OP_NOP, 40'd0);
+          program_mem[3] = wait_op(2);
+          words = 3;
+          expected = 1 + 1 + 4 * (1 + 3) + 3 * 3;
+        end
+        1: begin
+          what = "REPEAT 4 of [WAIT 5]";
+          program_mem[1] = repeat_op(4, 1, 12'h000, 2'd0);
+          program_mem[2] = wait_op(5);
+          words = 2;
+          expected = 1 + 1 + 4 * 6 + 3 * 3;
+        end
+        2: begin
+          what = "REPEAT 2 of [REPEAT 2 of [WAIT 3]]";
+          program_mem[1] = repeat_op(2, 2, 12'h000, 2'd0);
+          program_mem[2] = repeat_op(2, 1, 12'h000, 2'd0);
+          program_mem[3] = wait_op(3);
+          words = 3;
+          expected = 1 + 1 + 2 * (1 + 2 * 4 + 3) + 3;
+        end
+        3: begin
+          what = "REPEAT 3, adjust -b, of [LOOP inner 1 of NOP], skipped from the second pass";
+          program_mem[1] = repeat_op(3, 2, 12'h000, ADJUST_MINUS_B);
+          program_mem[2] = loop_op(1, 1, 1, 12'h000, 12'h000);
+          program_mem[3] = control(OP_NOP, 40'd0);
+          words = 3;
+          expected = 1 + 1 + (1 + 1) + 2 * (1 + 3) + 2 * 3;
+        end
+        4: begin
+          what = "REPEAT 4 of [NOP; SKIP 0, taken]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = control(OP_NOP, 40'd0);
+          program_mem[3] = control(OP_SKIP, 40'h800);    // no flag in the mask, negated: always taken
+          words = 3;
+          expected = 1 + 1 + 4 * (1 + 1 + 3) + 3 * 3;
+        end
+        5: begin
+          what = "REPEAT 4 of [WAIT 2; NOP]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = wait_op(2);
+          program_mem[3] = control(OP_NOP, 40'd0);
+          words = 3;
+          expected = 1 + 1 + 4 * (3 + 1) + 3 * 3;
+        end
+        default: begin
+          what = "REPEAT 4 of [NOP; WAIT 0]";
+          program_mem[1] = repeat_op(4, 2, 12'h000, 2'd0);
+          program_mem[2] = control(OP_NOP, 40'd0);
+          program_mem[3] = wait_op(0);
+          words = 3;
+          expected = 1 + 1 + 4 * (1 + 1) + 3 * 3;
+        end
+      endcase
+      program_mem[0] = control(OP_MARK, 40'd1);
+      program_mem[words + 1] = control(OP_MARK, 40'd2);
+      program_mem[words + 2] = control(OP_HALT, 40'd0);
+      write_program(words + 3);
+      run_self_halting_program();
+      ahb_read(REG_LAST_UPDATE_CYCLES, data);
+      $display("back-edge cost, %s: LAST_UPDATE_CYCLES %0d, cost rules %0d", what, data, expected);
+      if (data !== expected) begin
+        fail($sformatf("back-edge cost, %s: LAST_UPDATE_CYCLES is %0d, the cost rules give %0d", what, data, expected));
+      end
+    end
+  endtask
+
+  // CASE FILES OF SHORT PROGRAMS
+  // Files of tests/cases/NAME/ for this lane count: NAME.hex at four lanes, NAME_lN.hex at N.
+  function automatic string lane_file(string folder, string name);
+    return LANES == 4 ? {folder, name, ".hex"} : {folder, $sformatf("%s_l%0d.hex", name, LANES)};
+  endfunction
+
+  // Data lines of a file that a test needs; a missing or empty file ends the run.
+  task automatic case_file_lines(string path, int limit, output int count);
+    string remark;
+    count = data_lines(path, remark);
+    if (count < 0) begin
+      abort($sformatf("%s is missing (written by tests/unit/gen_bench_cases.py)", path));
+    end
+    if (count < 1 || count > limit) begin
+      abort($sformatf("%s has %0d data lines, outside 1 to %0d", path, count, limit));
+    end
+  endtask
+
+  // Writes the address and data pairs of a load file over AHB.
+  task automatic load_case_file(string path);
+    int count;
+    case_file_lines(path, MAX_LOAD, count);
+    $readmemh(path, load_mem, 0, count - 1);
+    list_clear();
+    for (int index = 0; index < count; index++) begin
+      list_add(load_mem[index][47:32], 1'b1, load_mem[index][31:0]);
+    end
+    ahb_run_list();
+    for (int index = 0; index < count; index++) begin
+      if (list_error[index] !== 1'b0 || !list_done[index]) begin
+        abort($sformatf("%s line %0d, write to %h: expected OKAY", path, index + 1, list_address[index]));
+      end
+      shadow_write(list_address[index], list_wdata[index]);
+    end
+  endtask
+
+  // The program in program_mem must be the one whose values the generator computed.
+  task automatic match_case_program(string path, int count);
+    int lines;
+    case_file_lines(path, 64, lines);
+    $readmemh(path, case_program, 0, lines - 1);
+    if (lines != count) begin
+      abort($sformatf("%s has %0d words, the bench's program %0d", path, lines, count));
+    end
+    for (int word = 0; word < count; word++) begin
+      if (case_program[word] !== program_mem[word]) begin
+        abort($sformatf("%s word %0d is %h, the bench's program has %h", path, word, case_program[word], program_mem[word]));
+      end
+    end
+  endtask
+
+  // A bank window address as a WORK row and element where it lies in WORK.
+  function automatic string place_of(logic [15:0] address);
+    int bank;
+    int word;
+    bank = (int'(address) - int'(BANK_WINDOW)) / 'h800;
+    word = (int'(address) - int'(BANK_WINDOW)) % 'h800 / 8;
+    if (address >= BANK_WINDOW && bank < 8 && word >= WORK_BASE && word < WORK_BASE + 3 * WORK_STRIDE) begin
+      return $sformatf("WORK row %0d element %0d", bank + 8 * ((word - WORK_BASE) / WORK_STRIDE),
+                       2 * ((word - WORK_BASE) % WORK_STRIDE) + int'(address[2]));
+    end
+    return $sformatf("address %h", address);
+  endfunction
+
+  // Reads every address of an expected file and returns how many differ, with the first.
+  task automatic compare_case_reads(string path, output int differ, output int total, output string first);
+    case_file_lines(path, MAX_READBACK, total);
+    $readmemh(path, readback_mem, 0, total - 1);
+    list_clear();
+    for (int index = 0; index < total; index++) begin
+      list_add(readback_mem[index][47:32], 1'b0, 32'd0);
+    end
+    ahb_run_list();
+    differ = 0;
+    first = "";
+    for (int index = 0; index < total; index++) begin
+      if (list_error[index] !== 1'b0 || list_rdata[index] !== readback_mem[index][31:0]) begin
+        if (differ == 0) begin
+          first = $sformatf("%s reads %h, expected %h", place_of(readback_mem[index][47:32]), list_rdata[index],
+                            readback_mem[index][31:0]);
+        end
+        differ++;
+      end
+    end
+  endtask
+
+  // BACK-EDGE DATA
+  // Each lane loads r0 to r3 from XV elements 0 to 3 of its row, and a REPEAT block chains
+  // r1 = r0 x XV[e] + r1 across its back-edges. At four and eight lanes the block is the FMA
+  // and WAIT 1, whose pass is exactly the FMA-to-FMA distance of 6 issue cycles, and the
+  // result goes to WORK element 4. At twelve lanes a STORE of r1 stands behind the back-edge
+  // exactly the FMA-to-STORE distance of 10 after the FMA (REPEAT 6 of [STORE; FMA; WAIT 4]),
+  // with the element stepped by the pass so every STORE shows. The skipped-LOOP block ends
+  // each pass on a LOOP that the adjustment skips from the second pass on, with WAIT 3 (WAIT
+  // 2 at twelve lanes) before it. Program order, by tests/cases/back_edge/ from the reference
+  // model, must hold in every WORK word the programs store, and the others keep their marker.
+  task automatic check_back_edge_data();
+    string folder;
+    string variant_name;
+    string what;
+    string first;
+    int words;
+    int differ;
+    int total;
+
+    folder = "tests/cases/back_edge/";
+    for (int variant = 0; variant < 2; variant++) begin
+      variant_name = "fma";
+      if (variant == 1) variant_name = "loop";
+      for (int r = 0; r < 4; r++) begin
+        program_mem[r] = lane_op_at(LANE_LOAD, 7, SOURCE_ROW, REGION_XV, r, 1'b0, 0, 0, r, 0, 1'b0);
+      end
+      program_mem[4] = wait_op(6);
+      if (variant == 0 && LANES <= 8) begin
+        what = "REPEAT 8 of [FMA r1 = r0 x XV[3] + r1; WAIT 1]";
+        program_mem[5] = repeat_op(8, 2, 12'h000, 2'd0);
+        program_mem[6] = lane_op_at(LANE_FMA, 0, SOURCE_ROW, REGION_XV, 3, 1'b0, 0, 0, 1, MODE_X_RD, 1'b0);
+        program_mem[7] = wait_op(1);
+        program_mem[8] = wait_op(12);
+        program_mem[9] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 4, 1'b0, 0, 1, 0, 0, 1'b0);
+        words = 10;
+      end else if (variant == 0) begin
+        what = "REPEAT 6 of [STORE r1; FMA r1 = r0 x XV[2+b] + r1; WAIT 4]";
+        program_mem[5] = repeat_op(6, 3, STEP_ELEMENT, 2'd0);
+        program_mem[6] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 4, 1'b0, 0, 1, 0, 0, 1'b0);
+        program_mem[7] = lane_op_at(LANE_FMA, 0, SOURCE_ROW, REGION_XV, 2, 1'b0, 0, 0, 1, MODE_X_RD, 1'b0);
+        program_mem[8] = wait_op(4);
+        program_mem[9] = wait_op(12);
+        program_mem[10] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 10, 1'b0, 0, 1, 0, 0, 1'b0);
+        words = 11;
+      end else begin
+        what = $sformatf("REPEAT 6, adjust -b, of [STORE r1; FMA r1 = r0 x XV[2+b] + r1; WAIT %0d; LOOP inner 1 of NOP]",
+                         LANES <= 8 ? 3 : 2);
+        program_mem[5] = repeat_op(6, 5, STEP_ELEMENT, ADJUST_MINUS_B);
+        program_mem[6] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 4, 1'b0, 0, 1, 0, 0, 1'b0);
+        program_mem[7] = lane_op_at(LANE_FMA, 0, SOURCE_ROW, REGION_XV, 2, 1'b0, 0, 0, 1, MODE_X_RD, 1'b0);
+        program_mem[8] = wait_op(LANES <= 8 ? 3 : 2);
+        program_mem[9] = loop_op(1, 1, 1, 12'h000, 12'h000);
+        program_mem[10] = control(OP_NOP, 40'd0);
+        program_mem[11] = wait_op(12);
+        program_mem[12] = lane_op_at(LANE_STORE, 0, SOURCE_NONE, REGION_WORK, 10, 1'b0, 0, 1, 0, 0, 1'b0);
+        words = 13;
+      end
+      program_mem[words] = control(OP_HALT, 40'd0);
+      words++;
+      match_case_program(lane_file(folder, {"program_", variant_name}), words);
+      load_case_file({folder, "load.hex"});
+      write_program(words);
+      run_self_halting_program();
+      compare_case_reads(lane_file(folder, {"expected_", variant_name}), differ, total, first);
+      $display("back-edge data, %s: %0d of %0d WORK words differ from program order", what, differ, total);
+      if (differ != 0) begin
+        fail($sformatf("back-edge data, %s: %0d of %0d WORK words differ from program order, first: %s", what, differ, total, first));
+      end
+    end
+  endtask
+
+  // INTERPOLATOR RESTARTS
+  // Specification, Interpolator: POSITION loads px and py, INTERPOLATE starts the unit, gx and
+  // gy are formed once, and the 72 results stay in the unit until the next INTERPOLATE. A stall
+  // only delays issue, so the results are those of program order. The positions a (x),
+  // b (y), c (y) and a2 (x) lie in WORK row 0 elements 16 to 19. Input A starts the unit at
+  // (a, b) and again at (a2, b) 2 to 490 issue cycles later, while the first interpolation
+  // runs. Input B starts it at (a, b) and loads y = c 1, 2 or 10 issue cycles later, and once
+  // more with a second INTERPOLATE after the first has ended, which must take c. Behind each
+  // start the readers stall until the unit is done: a loop of BWRITEs puts the 72 results into
+  // WORK rows 12 to 23 (sensor) and elements 0 to 5 (mode), and LOADs of source 6 put mode 0
+  // of the 12 sensors into elements 0 to 11 of every lane's own row. The expected results are
+  // the reference model's interpolator at the right position (tests/cases/interp_restart/).
+  function automatic string pair_name(int pair);
+    case (pair)
+      PAIR_AB: return "(a, b)";
+      PAIR_A2B: return "(a2, b)";
+      default: return "(a, c)";
+    endcase
+  endfunction
+
+  // The readers of every result and HALT, from program_mem[words] on.
+  task automatic add_interp_readers(inout int words);
+    program_mem[words] = loop_op(6, 12, 1, STEP_ELEMENT, STEP_DELTA);
+    program_mem[words + 1] = control(OP_BWRITE, {18'd0, 4'(REGION_WORK), 5'd12, 5'd0, 5'd0, 3'(SOURCE_INTERP)});
+    program_mem[words + 2] = repeat_op(12, 1, STEP_DELTA | STEP_RD, 2'd0);
+    program_mem[words + 3] = lane_op_at(LANE_LOAD, 7, SOURCE_INTERP, 0, 0, 1'b0, 0, 0, 1, 0, 1'b0);
+    program_mem[words + 4] = wait_op(4);
+    program_mem[words + 5] = repeat_op(12, 1, STEP_RA | STEP_ELEMENT, 2'd0);
+    program_mem[words + 6] = lane_op_at(LANE_STORE, 7, SOURCE_NONE, REGION_WORK, 0, 1'b0, 0, 1, 0, 0, 1'b0);
+    program_mem[words + 7] = control(OP_HALT, 40'd0);
+    words += 8;
+  endtask
+
+  // Idle words of exactly cycles issue cycles (0 to 512).
+  task automatic add_idle(inout int words, input int cycles);
+    while (cycles > 0) begin
+      program_mem[words] = wait_op(cycles > 256 ? 255 : cycles - 1);
+      cycles -= cycles > 256 ? 256 : cycles;
+      words++;
+    end
+  endtask
+
+  // Runs the program in program_mem and compares every result the readers wrote.
+  task automatic run_interp_program(int words, int pair, string what);
+    int total;
+    int differ;
+    int like [3];
+    logic [31:0] value;
+    string first;
+    string reader;
+
+    list_clear();
+    for (int index = 0; index < INTERP_RESULTS; index++) begin
+      list_add(work_address(12 + index / 6, index % 6), 1'b1, UNWRITTEN);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int sensor = 0; sensor < 12; sensor++) begin
+        list_add(work_address(lane, sensor), 1'b1, UNWRITTEN);
+      end
+    end
+    ahb_run_list();
+    write_program(words);
+    run_self_halting_program();
+
+    list_clear();
+    for (int index = 0; index < INTERP_RESULTS; index++) begin
+      list_add(work_address(12 + index / 6, index % 6), 1'b0, 32'd0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int sensor = 0; sensor < 12; sensor++) begin
+        list_add(work_address(lane, sensor), 1'b0, 32'd0);
+      end
+    end
+    ahb_run_list();
+    total = list_count;
+    differ = 0;
+    like = '{0, 0, 0};
+    first = "";
+    for (int entry = 0; entry < total; entry++) begin
+      int index;
+      index = entry < INTERP_RESULTS ? entry : 6 * ((entry - INTERP_RESULTS) % 12);
+      value = list_rdata[entry];
+      for (int other = 0; other < 3; other++) begin
+        if (value === interp_expected[other][index]) like[other]++;
+      end
+      if (value !== interp_expected[pair][index]) begin
+        if (differ == 0) begin
+          reader = ", LOAD";
+          if (entry < INTERP_RESULTS) reader = ", BWRITE";
+          first = $sformatf("%s (sensor %0d mode %0d%s) reads %h, expected %h", place_of(list_address[entry]), index / 6,
+                            index % 6, reader, value, interp_expected[pair][index]);
+        end
+        differ++;
+      end
+    end
+    $display("interpolator, %s: %0d of %0d results differ from those of %s; %0d are those of (a, b), %0d of (a2, b), %0d of (a, c)",
+             what, differ, total, pair_name(pair), like[PAIR_AB], like[PAIR_A2B], like[PAIR_AC]);
+    if (differ != 0) begin
+      fail($sformatf("interpolator, %s: %0d of %0d results differ from those of %s (%0d are those of (a, b), %0d of (a2, b), %0d of (a, c)), first: %s",
+                     what, differ, total, pair_name(pair), like[PAIR_AB], like[PAIR_A2B], like[PAIR_AC], first));
+    end
+  endtask
+
+  task automatic check_interp_restart();
+    string folder;
+    string names [3] = '{"results_ab", "results_a2b", "results_ac"};
+    int distances [6] = '{2, 5, 20, 100, 300, 490};
+    int y_distances [3] = '{1, 2, 10};
+    int words;
+    int count;
+
+    folder = "tests/cases/interp_restart/";
+    for (int pair = 0; pair < 3; pair++) begin
+      case_file_lines({folder, names[pair], ".hex"}, INTERP_RESULTS, count);
+      if (count != INTERP_RESULTS) begin
+        abort($sformatf("%s%s.hex has %0d results, expected %0d", folder, names[pair], count, INTERP_RESULTS));
+      end
+      $readmemh({folder, names[pair], ".hex"}, result_mem);
+      for (int index = 0; index < INTERP_RESULTS; index++) begin
+        interp_expected[pair][index] = result_mem[index];
+      end
+    end
+    load_case_file({folder, "load.hex"});
+    program_mem[0] = control_read(OP_POSITION, REGION_WORK, 16, 0, 25'd0);
+    program_mem[1] = control_read(OP_POSITION, REGION_WORK, 17, 0, 25'd1);
+    program_mem[2] = control(OP_INTERPOLATE, 40'd0);
+
+    // input A: a second INTERPOLATE at (a2, b) while the first runs
+    foreach (distances[index]) begin
+      words = 3;
+      add_idle(words, distances[index] - 2);
+      program_mem[words] = control_read(OP_POSITION, REGION_WORK, 19, 0, 25'd0);
+      program_mem[words + 1] = control(OP_INTERPOLATE, 40'd0);
+      words += 2;
+      add_interp_readers(words);
+      run_interp_program(words, PAIR_A2B, $sformatf("second INTERPOLATE at distance %0d from the first", distances[index]));
+    end
+
+    // input B: POSITION y c behind the INTERPOLATE at (a, b)
+    foreach (y_distances[index]) begin
+      words = 3;
+      add_idle(words, y_distances[index] - 1);
+      program_mem[words] = control_read(OP_POSITION, REGION_WORK, 18, 0, 25'd1);
+      words++;
+      add_interp_readers(words);
+      run_interp_program(words, PAIR_AB, $sformatf("POSITION y at distance %0d from INTERPOLATE", y_distances[index]));
+    end
+
+    // the y of input B belongs to the next INTERPOLATE, here after the first has ended
+    words = 3;
+    program_mem[words] = control_read(OP_POSITION, REGION_WORK, 18, 0, 25'd1);
+    words++;
+    add_idle(words, 512);
+    program_mem[words] = control(OP_INTERPOLATE, 40'd0);
+    words++;
+    add_interp_readers(words);
+    run_interp_program(words, PAIR_AC, "POSITION y at distance 1 from INTERPOLATE, then INTERPOLATE at distance 514 from the first");
+  endtask
+
+  // DISTINCT WORDS
+  // A normal value in [2, 4) for element e of row q of region g, whose bits name all three.
+  function automatic logic [31:0] distinct_word(int region, int row, int element);
+    return {9'h080, 4'(region), 5'(row), 5'(element), 9'h15A};
+  endfunction
+
+  function automatic string distinct_name(logic [31:0] value);
+    if (value[31:23] === 9'h080 && value[8:0] === 9'h15A) begin
+      return $sformatf("row %0d element %0d", value[18:14], value[13:9]);
+    end
+    return $sformatf("%h", value);
+  endfunction
+
+  // BROADCAST READ WITH RELATIVE SET
+  // Specification, Operand sources: source 3 reads row delta of the region, one word sent to
+  // every lane, and relative does not apply to it, so every lane gets element `element` of row
+  // `delta`. Every WORK element holds its own distinct word; a LOAD and an FMA (1.0 times the
+  // operand) read WORK through source 3 with relative set, and each active lane stores both
+  // into elements 22 and 23 of its own row.
+  task automatic check_broadcast_relative();
+    localparam int CASES = 4;
+    int slots [CASES] = '{7, 0, 1, 7};
+    int elements [CASES] = '{3, 0, 10, 21};
+    int deltas [CASES] = '{5, 13, 22, 0};
+    logic [31:0] expected;
+    logic [31:0] data;
+    int row;
+    int differ;
+    string seen;
+    string what;
+
+    list_clear();
+    for (int q = 0; q < 24; q++) begin
+      for (int element = 0; element < 24; element++) begin
+        list_add(work_address(q, element), 1'b1, distinct_word(REGION_WORK, q, element));
+      end
+      list_add(bank_address(q % 8, CONST_BASE + q / 8, 0), 1'b1, 32'h3F80_0000);
+    end
+    ahb_run_list();
+
+    for (int index = 0; index < CASES; index++) begin
+      what = $sformatf("slot %0d, source 3, WORK element %0d, delta %0d, relative", slots[index], elements[index], deltas[index]);
+      expected = distinct_word(REGION_WORK, deltas[index], elements[index]);
+      list_clear();
+      for (int q = 0; q < 24; q++) begin
+        list_add(work_address(q, 22), 1'b1, UNWRITTEN);
+        list_add(work_address(q, 23), 1'b1, UNWRITTEN);
+      end
+      ahb_run_list();
+      program_mem[0] = lane_op_at(LANE_LOAD, slots[index], SOURCE_BROADCAST, REGION_WORK, elements[index], 1'b1, deltas[index], 0, 1, 0,
+                                  1'b0);
+      program_mem[1] = lane_op_at(LANE_LOAD, 7, SOURCE_ROW, REGION_CONST, 0, 1'b0, 0, 0, 2, 0, 1'b0);
+      program_mem[2] = lane_op_at(LANE_FMA, slots[index], SOURCE_BROADCAST, REGION_WORK, elements[index], 1'b1, deltas[index], 2, 3,
+                                  MODE_X_ZERO, 1'b0);
+      program_mem[3] = wait_op(12);
+      program_mem[4] = lane_op_at(LANE_STORE, slots[index], SOURCE_NONE, REGION_WORK, 22, 1'b0, 0, 1, 0, 0, 1'b0);
+      program_mem[5] = lane_op_at(LANE_STORE, slots[index], SOURCE_NONE, REGION_WORK, 23, 1'b0, 0, 3, 0, 0, 1'b0);
+      program_mem[6] = control(OP_HALT, 40'd0);
+      write_program(7);
+      run_self_halting_program();
+      differ = 0;
+      seen = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        row = slots[index] == 7 ? lane : lane + LANES * slots[index];
+        if (row >= 24) continue;
+        for (int element = 22; element < 24; element++) begin
+          ahb_read(work_address(row, element), data);
+          if (data !== expected) differ++;
+          if (element == 22) seen = joined(seen, ", ", distinct_name(data));
+        end
+      end
+      $display("broadcast read, %s: lanes loaded %s", what, seen);
+      if (differ != 0) begin
+        fail($sformatf("broadcast read, %s: %0d lane results are not row %0d element %0d (%h); the lanes loaded %s", what, differ,
+                       deltas[index], elements[index], expected, seen));
+      end
+    end
+  endtask
+
+  // ROW-RELATIVE READS THAT WRAP
+  // Specification, Operand sources: source 1 reads row (r + delta) mod rows of the region, and
+  // Row ownership: each phase reads distinct banks, at every lane count from 4 to 12. In the
+  // 12-row regions SC, RN and HS every element holds its own distinct word. For each slot with an
+  // active lane, and slot 7, a REPEAT loads deltas 0 to 11 into r1 to r12 and one LOAD delta 18
+  // into r13, and a second REPEAT stores r1 to r13 into elements 0 to 12 of each lane's own
+  // WORK row (low set, so the lanes are those of the 12-row region). The lane of row r must
+  // hold row (r + delta) mod 12 for every delta. Above four lanes some of these reads put two
+  // lanes of one phase on one bank (delta 6 at eight and twelve lanes, for one).
+  function automatic logic [15:0] region_address(int region, int row, int element);
+    int base;
+    int stride;
+    case (region)
+      REGION_SC: begin base = SC_BASE; stride = SC_STRIDE; end
+      REGION_RN: begin base = RN_BASE; stride = RN_STRIDE; end
+      default: begin base = HS_BASE; stride = HS_STRIDE; end
+    endcase
+    return bank_address(row % 8, base + row / 8 * stride + element / 2, element % 2);
+  endfunction
+
+  task automatic check_row_wrap();
+    int regions [3] = '{REGION_SC, REGION_RN, REGION_HS};
+    int elements [3] = '{1, 5, 12};
+    string names [3] = '{"SC", "RN", "HS"};
+    int slots [4] = '{0, 1, 2, 7};
+    int row;
+    int source_row;
+    int differ;
+    int shown;
+    int total;
+    string wrong;
+    string deltas_wrong;
+    logic [31:0] expected;
+
+    list_clear();
+    foreach (regions[index]) begin
+      for (int q = 0; q < 12; q++) begin
+        for (int element = 0; element < (regions[index] == REGION_HS ? 2 * HS_STRIDE : 2 * SC_STRIDE); element++) begin
+          list_add(region_address(regions[index], q, element), 1'b1, distinct_word(regions[index], q, element));
+        end
+      end
+    end
+    ahb_run_list();
+
+    foreach (regions[index]) begin
+      foreach (slots[slot_index]) begin
+        if (slots[slot_index] != 7 && LANES * slots[slot_index] >= 12) continue;
+        list_clear();
+        for (int q = 0; q < 12; q++) begin
+          for (int element = 0; element <= 12; element++) begin
+            list_add(work_address(q, element), 1'b1, UNWRITTEN);
+          end
+        end
+        ahb_run_list();
+        program_mem[0] = repeat_op(12, 1, STEP_DELTA | STEP_RD, 2'd0);
+        program_mem[1] = lane_op_at(LANE_LOAD, slots[slot_index], SOURCE_ROW, regions[index], elements[index], 1'b0, 0, 0, 1, 0, 1'b0);
+        program_mem[2] = lane_op_at(LANE_LOAD, slots[slot_index], SOURCE_ROW, regions[index], elements[index], 1'b0, 18, 0, 13, 0, 1'b0);
+        program_mem[3] = wait_op(4);
+        program_mem[4] = repeat_op(13, 1, STEP_RA | STEP_ELEMENT, 2'd0);
+        program_mem[5] = lane_op_at(LANE_STORE, slots[slot_index], SOURCE_NONE, REGION_WORK, 0, 1'b0, 0, 1, 0, 0, 1'b1);
+        program_mem[6] = control(OP_HALT, 40'd0);
+        write_program(7);
+        run_self_halting_program();
+
+        list_clear();
+        for (int lane = 0; lane < LANES; lane++) begin
+          row = slots[slot_index] == 7 ? lane : lane + LANES * slots[slot_index];
+          if (row >= 12) continue;
+          for (int element = 0; element <= 12; element++) begin
+            list_add(work_address(row, element), 1'b0, 32'd0);
+          end
+        end
+        ahb_run_list();
+        // by delta, then lane: entry 13 k + e holds delta e (18 for e = 12) of the k-th active lane
+        total = list_count;
+        differ = 0;
+        shown = 0;
+        wrong = "";
+        deltas_wrong = "";
+        for (int element = 0; element <= 12; element++) begin
+          bit delta_wrong;
+          delta_wrong = 1'b0;
+          for (int entry = element; entry < total; entry += 13) begin
+            row = (slots[slot_index] == 7 ? 0 : LANES * slots[slot_index]) + entry / 13;
+            source_row = (row + (element == 12 ? 18 : element)) % 12;
+            expected = distinct_word(regions[index], source_row, elements[index]);
+            if (list_rdata[entry] !== expected) begin
+              differ++;
+              delta_wrong = 1'b1;
+              if (shown < 4) begin
+                wrong = joined(wrong, "; ", $sformatf("delta %0d, lane %0d read %s for %s", element == 12 ? 18 : element,
+                               entry / 13, distinct_name(list_rdata[entry]), distinct_name(expected)));
+                shown++;
+              end
+            end
+          end
+          if (delta_wrong) begin
+            deltas_wrong = joined(deltas_wrong, " ", $sformatf("%0d", element == 12 ? 18 : element));
+          end
+        end
+        $display("row-relative read of %s element %0d, slot %0d: %0d of %0d words wrong (deltas %s)", names[index], elements[index],
+                 slots[slot_index], differ, total, or_none(deltas_wrong));
+        if (differ != 0) begin
+          fail($sformatf("row-relative read of %s element %0d, slot %0d, %0d lanes: %0d of %0d words wrong (deltas %s); %s", names[index],
+                         elements[index], slots[slot_index], LANES, differ, total, deltas_wrong, wrong));
         end
       end
     end
@@ -2968,13 +3696,56 @@ module kf_observer_tb;
     halt_filter();
   endtask
 
+  // TEST LIST
+  // +test names a test, and after commas short-program tests that run behind it in the same
+  // simulation (+test=ahb,sequencer).
+  function automatic void split_tests(string text);
+    int start;
+    tests.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        tests.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  // Tests of short programs, each from any halted state; known is 0 for another name. The
+  // sequencer test runs them all and goes on after a failed check, so that one run reports
+  // each of them.
+  task automatic run_program_test(string name, output bit known);
+    known = 1'b1;
+    case (name)
+      "back_edge": begin
+        check_back_edge_cost();
+        check_back_edge_data();
+      end
+      "interp_restart": check_interp_restart();
+      "broadcast_relative": check_broadcast_relative();
+      "row_wrap": check_row_wrap();
+      "sequencer": begin
+        keep_going = 1'b1;
+        check_back_edge_cost();
+        check_back_edge_data();
+        check_interp_restart();
+        check_broadcast_relative();
+        check_row_wrap();
+      end
+      default: known = 1'b0;
+    endcase
+  endtask
+
   // MAIN
   initial begin
+    bit known;
     // settings
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("samples=%d", sample_limit)) sample_limit = 0;
     keep_going = $test$plusargs("keep_going");
+    split_tests(test_name);
+    commit_check = tests[0] == "stiff";
     trace_transfers = $test$plusargs("trace_transfers");
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 6.451;
     void'($urandom(seed));
@@ -3044,13 +3815,13 @@ module kf_observer_tb;
       watchdog();
     join_none
 
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    $display("test %s, seed %0d, core period %0.3f ns, %0d lanes", test_name, seed, core_period_ns, LANES);
     initial_reset();
 
-    case (test_name)
+    case (tests[0])
       "workload", "errors", "stiff": begin
-        read_case(test_name);
-        run_case(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count, test_name == "workload");
+        read_case(tests[0]);
+        run_case(sample_limit > 0 && sample_limit < sample_count ? sample_limit : sample_count, tests[0] == "workload");
       end
       "gaps": begin
         read_case("workload");
@@ -3075,8 +3846,15 @@ module kf_observer_tb;
         read_case("workload");
         test_reset_both(sample_count > 3 ? 3 : sample_count);
       end
-      default: abort($sformatf("unknown test %s", test_name));
+      default: begin
+        run_program_test(tests[0], known);
+        if (!known) abort($sformatf("unknown test %s", tests[0]));
+      end
     endcase
+    for (int index = 1; index < tests.size(); index++) begin
+      run_program_test(tests[index], known);
+      if (!known) abort($sformatf("test %s cannot follow another test in one run", tests[index]));
+    end
     finish_run();
   end
 
