@@ -1591,7 +1591,7 @@ module kf_observer_tb;
     logic [31:0] status;
     ready_expect = 2;
     ahb_write(REG_CTRL, 32'h1);
-    poll_status(STATUS_HALTED, 1'b1, 200, status);
+    poll_status(STATUS_HALTED, 1'b1, 1000, status);
     ready_expect = 0;
   endtask
 

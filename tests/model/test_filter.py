@@ -62,7 +62,7 @@ def test_stiff_case_flags_no_clean_sample(generated):
 
 
 @pytest.mark.parametrize("lanes", [4, 12])
-def test_stiff_start_of_the_defect_list(generated, lanes):
+def test_stiff_start_at_1e8_times_r(generated, lanes):
     """R = 1e-12 on the diagonal, initial position covariance 1e-4 (1e8 R), 16 clean samples:
     all 17 updates commit, no pivot is clamped and no sample is flagged."""
     directory, summary = generated
