@@ -139,8 +139,10 @@ repair_timing -setup -setup_margin $close_setup_margin
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
-# Only new and resized cells are legalized: a legalization of the whole design moved cells
-# round the new ones and cost 0.3 ns on the write-data paths of the banks (first trial).
+# Only new and resized cells are legalized, and without the placement's padding: a legalization
+# of the whole design moved cells round the new ones and cost 0.3 ns on the write-data paths of
+# the banks, and with the padding a resized cell of a crossbar read path went 63 um away (trials
+# of this stage).
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -150,12 +152,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
-keep_padding
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set_placement_padding -global -left 0 -right 0
 global_route -end_incremental
 filler_placement $filler_cells
 global_connect
