@@ -458,6 +458,24 @@ trunk off Metal2 on global routes, but detailed routes of the wide nets carried 
 the capacitance that the balance had read (R23 trial F1), and the routed skew was 0.567 ns
 against 0.554 ns without it (trials F2 and F3). The builder's own nets keep its default rule.
 
+Routed trim
+~~~~~~~~~~~
+
+The design's own global route, after the tree stage, can send tree nets round crowded ground
+beside the banks, and the balance cannot see that. On the first layout of the current RTL the
+falling-edge write registers of banks 0 and 1 came 0.25 ns later, against the register mean,
+on the routed tree than on the tree stage's routes, and the spread over the clocked sinks was
+0.74 ns. So after detailed routing a stage of its own (``flow/clock_trim.tcl``) extracts the
+routed design, scales the capacitance to sign-off's maximum RC (1.12) and reads every
+register and SRAM clock pin of ``core_clk``. It takes balance delay cells out in front of late
+units, nearest first, until every register comes at most 0.52 ns after the earliest SRAM pin:
+
+* no register may come closer than 0.05 ns to that pin
+* no cell that feeds an SRAM clock pin is taken out, so the SRAM lead stays as the balance set it
+* each cell's loads move to its input net, and the nets are routed again incrementally
+
+The later ECO stages then repair timing with the trimmed tree.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
@@ -558,6 +576,24 @@ the same placement and measured in the same way.
    * - setup and hold slack after the global-route repair
      - -0.50 and +0.06 ns
      - -0.48 and +0.08 ns
+
+Repair after routing
+--------------------
+
+After detailed routing and the routed trim, the ECO stages repair timing in shift mode and
+then in functional mode with the router's own repair, which prices wires at the nominal
+extraction and keeps a margin for sign-off's maximum RC. A last stage (``flow/close.tcl``)
+then extracts the whole design, scales it to sign-off's maximum and minimum RC (1.12 and 0.88),
+and mends what is left:
+
+* a falling-edge register that misses setup gets delay cells in front of its clock inverter,
+  where the paths it launches to the SRAM pins keep their slack and its latest register stays
+  within the trim's 0.52 ns of the earliest SRAM pin (the schedule table's address register,
+  fed from the register port across the die, took two on the first layout)
+* slew and capacitance limits with 5 % margin, then setup with 0.03 ns, and hold only where it
+  misses its margin
+* only new and resized cells are legalized, without the placement's padding, and their nets
+  routed again
 
 Results
 -------
