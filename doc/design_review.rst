@@ -219,8 +219,8 @@ worked cases through the changed plan. The findings and what became of them:
      - model tests of operand sources: every delta of each 12-row region at 4 to 12
        lanes, and the cost of a split read and the distances from its extra cycle
    * - R2-5
-     - The update scaled to eight lanes (3,563 cycles) hides the eight-lane program's
-       4,411 cycles and its 198-cycle latency.
+     - The update scaled to eight lanes (3,543 cycles) hides the eight-lane program's
+       4,385 cycles and its 198-cycle latency.
      - serious at eight lanes
      - Both are stated as open in the plan and the README. A reciprocal square root and
        two divides in flight would shorten the factor.

@@ -376,7 +376,8 @@ Clock tree
 ``core_clk`` enters at the middle of the north edge, over the span between the bank columns.
 The skew limit of 0.6 ns holds over the clocked sinks, the registers and the SRAM clock pins
 with their lead; a clock gate's own clock pin is no skew sink, because the clock-gating checks
-hold its enable. This is the tree of release 1.1 (run R23). Release 1.0's tree (run R14, tag
+hold its enable. This is the tree of release 1.1 (run R23), which release 1.2 (run R24) trims
+on its routed wires (section Routed trim). Release 1.0's tree (run R14, tag
 ``v1.0``) had one inverter at each branch point for both ways out of it and read 3.297 ns of
 insertion and 0.729 ns of skew; a leaf-cell tree that met the insertion delay but not sign-off's
 setup is kept on the branch ``leaf-cell-tree`` (runs R16 to R22).

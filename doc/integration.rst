@@ -9,11 +9,11 @@ ports on its north edge. What is seen at the ports and registers is given in the
 specification (Newberga-KF interface), and these notes cover what the SoC needs to place,
 clock, power and test the block.
 
-Release 1.1. The sign-off command passes on the released layout (SIGNOFF PASS), and the
+Release 1.2. The sign-off command passes on the released layout (SIGNOFF PASS), and the
 ``core_clk`` insertion delay and skew meet the specification; the crossbar's longest route
-still misses its budget (README, section Status). Figures below come from run R23, the release
-run (the record "R23 balanced clock tree, release 1.1" and its whole sign-off run), unless a
-sentence says otherwise. The
+still misses its budget (README, section Status). Figures below come from run R24, the release
+run (the record "R24 mended sequencer, address generator and AHB slave, new layout" and its
+whole sign-off run), unless a sentence says otherwise. The
 hand-off views are built by ``make views`` and are the only source for the SoC's flow.
 
 Hand-off views
@@ -67,8 +67,8 @@ Size, pins and layers
 
 The die is 2,769.12 x 1,735.02 um (4.804 mm²), with the core 9.60 um inside it on the east
 and west and 7.56 um inside it on the north and south (the floorplan note, section Outline).
-It holds the 12 SRAM macros and, in R23, 115,224 synthesized cells (1,823,120 um² by the
-outline stage), which came to 151,226 instances in the final netlist.
+It holds the 12 SRAM macros and, in R24, 116,827 synthesized cells, which came to 149,683
+instances in the final netlist.
 
 Every port is a pin on the die edge. The order, layer and pitch follow the floorplan note
 (section Pins):
@@ -111,7 +111,7 @@ and the north end of the edge, and ``core_clk`` lies at the middle of the north 
 pin-order view gives every port's direction, edge, layer, centre and size, read from the
 routed database. ``make views`` also writes the same ports grouped by bus as a table
 (``build/layout/pin_order.rst``). The table below is that file for the R14 layout, whose pins
-R23 keeps, pasted as
+R24 keeps (the same file), pasted as
 ``flow/pin_order.py`` wrote it; it is regenerated with the views and must be pasted again
 when the pins move. Positions are pin centres on the die edge.
 
@@ -347,11 +347,11 @@ built to the same insertion delay. The SoC therefore brings ``core_clk`` to the 
 the observers and of both neighbors at the same time, and the three trees then meet at
 their registers.
 
-R23 meets that cap. Its clock report at the slow corner reads a ``core_clk`` insertion of
-2.63 ns (registers 2.21 to 2.63 ns, mean 2.39 ns) and a skew of 0.53 ns over the clocked sinks,
-the registers and the SRAM clock pins (the SRAM pins 2.10 to 2.26 ns). The clock gates' own
-pins, which are no skew sinks, arrive from 1.26 to 2.24 ns. ``fabric_clk`` reads 1.87 ns with a
-spread of 0.36 ns. At the typical and fast corners ``core_clk`` reads 1.61 and 1.02 ns.
+R24 meets that cap. Its clock report at the slow corner reads a ``core_clk`` insertion of
+2.64 ns (registers 2.24 to 2.64 ns, mean 2.42 ns) and a skew of 0.50 ns over the clocked sinks,
+the registers and the SRAM clock pins (the SRAM pins 2.14 to 2.26 ns). The clock gates' own
+pins, which are no skew sinks, arrive from 1.29 to 2.21 ns. ``fabric_clk`` reads 2.02 ns with a
+spread of 0.39 ns. At the typical and fast corners ``core_clk`` reads 1.61 and 1.03 ns.
 Release 1.0 (R14) read 3.30 ns of insertion and 0.73 ns of skew.
 
 For balancing, each corner's insertion delay of both clocks as the timing models give it
@@ -361,14 +361,14 @@ point that the port budgets count from (``-reference_pin``). The SoC should brin
 the block's pin that much ahead of its own registers of the same interface, and take the mean,
 not the minimum or the maximum, as the block's latency. The table is generated: ``make
 model-comparison`` writes it beside the comparison, and ``make model-notes`` copies it into
-``doc/model_figures.rst``, which this page includes; the figures below are those of run R23's
+``doc/model_figures.rst``, which this page includes; the figures below are those of run R24's
 layout and sign-off, and a release run refreshes them with the same two targets.
 
 .. include:: model_figures.rst
 
 The SRAM clock pins are brought ahead of the register mean inside the block (the floorplan
-note, section Clock tree), which is why each model's minimum lies well under the mean; R23
-measured a lead of 0.225 ns, inside the window of 0.2 to 0.3 ns.
+note, section Clock tree), which is why each model's minimum lies well under the mean; R24
+measured a lead of 0.212 ns, inside the window of 0.2 to 0.3 ns.
 
 ``fabric_clk`` enters through one ``sg13g2_buf_4`` at its pin, so the port is one cell input
 (``core_clk`` likewise drives one ``sg13g2_inv_4``). Up to R13 the tree builder's first
@@ -426,7 +426,7 @@ the one to close on.
 Left out of the comparison, and listed in it with both figures: ``core_rst_n``, bounded only by
 a max delay that ignores clock latency (``set_max_delay -ignore_clock_latency``). A Liberty
 check counts from the clock pin and holds the block's clock latency, so the model reads that
-port about one clock latency above sign-off (1.68 ns at the slow corner in R23); the SoC must carry the
+port about one clock latency above sign-off (1.71 ns at the slow corner in R24); the SoC must carry the
 bound with the constraints view (``kf_observer_func.sdc``), not from the model. Unread inputs
 (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``) have a port delay but no
 path, and have no arc in the model.
@@ -489,8 +489,8 @@ synchronizers is bounded to one ``core_clk`` period (6.451 ns). In scan shift ev
 The timing models are written in functional mode, from the constraints without the
 driving cells, so that the SoC's own drivers are timed against them. The scan inputs and
 outputs are held at 0 there and carry no arcs. Shift mode has no model and is timed by the
-SoC with the scan constraints view. In R23 sign-off meets setup and hold in both modes at
-every corner (worst setup +0.008 ns, func, slow; worst hold +0.108 ns, scan_shift, fast).
+SoC with the scan constraints view. In R24 sign-off meets setup and hold in both modes at
+every corner (worst setup +0.025 ns, func, slow; worst hold +0.095 ns, scan_shift, fast).
 
 Resets
 ------
@@ -513,10 +513,10 @@ ring and no pin on any other layer.
 
 The specification allows 3 % static drop per rail, and the drops of the block and of the
 SoC's grid add. The block's sign-off feeds each net at its supply pins, the TopMetal1
-straps, as ideal sources, so its figure is the block's share alone. R23 reads 0.114 % on VDD
-and 0.102 % on VSS, which leaves the SoC's grid 2.89 % and 2.90 % down to the straps. R23's
-power at the typical corner in the workload run is 118.4 mW per instance (88.2 mW internal,
-30.2 mW switching, 31.3 mW of it in the clock network).
+straps, as ideal sources, so its figure is the block's share alone. R24 reads 0.091 % on VDD
+and 0.107 % on VSS, which leaves the SoC's grid 2.91 % and 2.89 % down to the straps. R24's
+power at the typical corner in the workload run is 118.1 mW per instance (88.1 mW internal,
+30.0 mW switching, 31.5 mW of it in the clock network).
 
 Scan
 ----
@@ -527,7 +527,7 @@ Scan
    * - item
      - value
    * - chains
-     - 8, ``scan_in[i]`` to ``scan_out[i]``, of 2,329 or 2,330 flip-flops (R23)
+     - 8, ``scan_in[i]`` to ``scan_out[i]``, of 2,329 or 2,330 flip-flops (R24)
    * - shift
      - 20 MHz (50 ns) on both clocks, ``scan_en`` = 1 and ``test_mode`` = 1
    * - functional use
@@ -541,7 +541,7 @@ Scan
 through ``core_rst_n`` directly. ``scan_en`` holds every clock gate open and selects the scan
 input of every flip-flop, so it must reach the block as a clean level for the whole shift.
 The chains are stitched by location after placement, so their order is fixed by the layout
-and is read from the netlist view. The shift simulation passed on all 8 chains of R23's final
+and is read from the netlist view. The shift simulation passed on all 8 chains of R24's final
 netlist.
 
 Loading and starting

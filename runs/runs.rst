@@ -210,6 +210,25 @@ removal of the divide unit's CLAMP logic. The outline was fixed from that RTL's 
      - 0
      - 0
      - 1,823,120
+   * - T1, mended RTL on the flow of release 1.1
+     - f411bd1
+     - make signoff; sign-off failed on the bench, slack and electrical, the clock report on
+       its spread (0.739 ns)
+     - +0.009 (routed); sign-off -0.053
+     - 0.00 (routed)
+     - +0.103 (routed); sign-off +0.110
+     - 0
+     - 0
+     - 1,838,042
+   * - R24, mended RTL, routed clock trim and closing repair, release 1.2
+     - 31e15ca
+     - make signoff, SIGNOFF PASS, every own check, clock report and model comparison
+     - +0.160 (routed, nominal); -0.003 (closing repair at 1.12 RC); sign-off +0.025
+     - 0.00 (routed)
+     - +0.101 (routed); sign-off +0.095
+     - 0
+     - 0
+     - 1,838,042
 
 Routed figures up to R12 came from a final stage that timed the design without its wire load
 (see the R13 record); they read far better than sign-off did.
@@ -238,3 +257,6 @@ Records:
 * R23: ``r23_balanced_tree.rst``, one inverter per branch and per column at the top of the
   tree, a balance on global routes that only delays early units, its trials and full-flow
   trials, and the release run of release 1.1
+* T1 and R24: ``r24_mended_rtl.rst``, the mended sequencer, address generator, AHB slave, scan
+  stitching and stiff-start method, the first layout of that RTL (T1), the routed clock trim
+  and closing repair, and the release run of release 1.2
