@@ -197,10 +197,38 @@ and from the stages and the clock report:
      - not run
      - 2,330 um, slack 3.15 ns
 
-The control mutants caught fell from 18 to 17 of 20. The survivors that sign-off lists are in
-the bank's read pending logic, the sequencer's unreset stage registers, the schedule table's
-read data, the map host enable and the interpolator's unreset coordinate. They are listed here
-and in the README; no test was added for them in this run.
+Mutant survivors
+----------------
+
+The control mutants caught fell from 18 to 17 of 20. Sign-off's mutant check alone, rerun on
+the same tree after R24 (503 s), gave the same draw and the same five survivors. Each was read
+for a test from the specification, and each is equivalent at the ports as the specification
+defines them, so no test was added:
+
+* 10, bank 0's capture register also loads after a write: the SRAM output changes only on a
+  read, so after any read the capture already holds it. They differ only after power-up or a
+  core reset between a read's SRAM edge and its capture edge, and nothing uses a capture
+  without a read of its own first.
+* 24, ``u_seq.stage`` never reset: in the mutated netlist only ``stage[1].host`` loses its
+  reset. Its reader ``stage[2].host`` keeps its own, and during a core reset ``host_valid`` is
+  low, so the five or more core edges of the shortest reset load 0 into it.
+* 99, the schedule macro's read enable held at 1: a schedule-window write then reads the
+  merged word through. The sequencer fetches nothing while the window is open, and a start
+  fetches word 0 afresh. Only ``ahb_hrdata`` after a write differs, which the interface does
+  not define.
+* 108, map 0's enable held at 1 for host accesses: macro 0 then reads its interpolator address
+  in idle cycles, but the interpolator uses only captures taken two cycles after its own
+  reads. A trial with the mutant applied by hand, a map write during a run and the bus idle
+  through the interpolation gave all 120 results exact. Only ``ahb_hrdata`` after a map 0
+  write differs.
+* 109, ``u_interp.coordinate_y`` never reset: a stale ``uy`` is written at the first datapath
+  edges after a reset, and every interpolation writes ``uy`` for sensor 0 before its first use.
+  A trial with the mutant applied by hand and a core reset in five rounds gave all 120
+  results exact.
+
+The arguments for 10 and 99 rest on the SRAM's behavioural model holding its output during a
+write; the macro's datasheet was not read. The R11 record gives the same arguments for the
+survivors of its draw (its 109 is 108 here).
 
 The coverage misses two lines of the FMA (``rtl/kf_fma.sv`` 370 and 371) and one branch of the
 top level (``rtl/kf_observer.sv`` 50).
