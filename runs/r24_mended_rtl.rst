@@ -233,11 +233,23 @@ survivors of its draw (its 109 is 108 here).
 The coverage misses two lines of the FMA (``rtl/kf_fma.sv`` 370 and 371) and one branch of the
 top level (``rtl/kf_observer.sv`` 50).
 
+DRC with the kit's extra rules
+------------------------------
+
+``make drc-extra-rules`` in R24's clone, after the whole sign-off, ran ``signoff run
+signoff/kf_observer_extra_rules.toml --only drc`` on R24's GDS from 14:47 to 16:42 UTC, with
+the CI run beside it for its first 20 minutes. It passed, with no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6901 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    deck: ran 862 KLayout rules; markers in .../signoff/extra_rules/drc
+
 What was not run
 ----------------
 
-* DRC with the kit's extra rules on R24's layout: ``make drc-extra-rules`` was started in the
-  same clone after the whole sign-off; its outcome is in the README.
 * The scan_shift mode has no timing model, as before.
 * The flow's own worst setup at 1.12 times the nominal capacitance carries no clock
   reconvergence credit and read 0.03 ns (R24) and 0.12 ns (T1) below sign-off's worst setup;
