@@ -3005,6 +3005,112 @@ module kf_observer_tb;
     end
   endtask
 
+  // STICKY FLAGS
+  // Specification, Control instructions: CLEAR_FLAGS (code 6) clears LANE_BAD and DS_BAD, and
+  // SKIP (code 5) only reads them. A DS of a NaN sets DS_BAD and an FMA of a NaN sets LANE_BAD
+  // in every lane. Each SKIP stands in front of one BWRITE of the divide result into WORK row
+  // 20, so each element of that row shows whether its SKIP was taken; element 0 is written
+  // with no SKIP in front. The program and the pattern are those of the model test of the
+  // sticky flags, which runs them on the reference model.
+  task automatic check_clear_flags();
+    localparam int MARKERS = 10;
+    localparam int MARKER_ROW = 20;
+    localparam logic [31:0] NAN = 32'h7FC0_0000;
+    localparam logic [39:0] ON_LANE_BAD = 40'h041;   // skip one word if LANE_BAD
+    localparam logic [39:0] ON_DS_BAD = 40'h081;     // skip one word if DS_BAD
+    bit written [MARKERS] = '{1, 1, 0, 0, 1, 1, 0, 0, 1, 1};
+    string shows [MARKERS] = '{"reference, no SKIP",
+                               "LANE_BAD clear after the first CLEAR_FLAGS",
+                               "DS_BAD set by a non-finite divide result",
+                               "DS_BAD still set after a SKIP that read it",
+                               "DS_BAD clear after CLEAR_FLAGS",
+                               "DS_BAD clear after CLEAR_FLAGS, with no SKIP since the DS",
+                               "LANE_BAD set by a non-finite lane result",
+                               "LANE_BAD still set after a SKIP that read it",
+                               "LANE_BAD clear after CLEAR_FLAGS, with both flags set before it",
+                               "DS_BAD clear after the same CLEAR_FLAGS"};
+    logic [47:0] nan_divide;
+    logic [47:0] nan_product;
+    logic [31:0] seen [MARKERS];
+    logic [31:0] expected;
+    int words;
+    int misses;
+
+    list_clear();
+    list_add(bank_address(1, CONST_BASE, 0), 1'b1, NAN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      list_add(work_address(lane, 16), 1'b1, NAN);
+    end
+    for (int element = 0; element < MARKERS; element++) begin
+      list_add(work_address(MARKER_ROW, element), 1'b1, UNWRITTEN);
+    end
+    ahb_run_list();
+
+    nan_divide = control_read(OP_DS, REGION_CONST, 0, 1, 25'd0);
+    nan_product = lane_op(LANE_FMA, SOURCE_NONE, 0, 0, 1, 1, 5, MODE_RB_ZERO, 1'b0);
+    words = 0;
+    program_mem[words++] = control(OP_CLEAR_FLAGS, 40'd0);
+    program_mem[words++] = nan_divide;
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 0);
+    program_mem[words++] = wait_op(31);
+    program_mem[words++] = control(OP_SKIP, ON_LANE_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 1);
+    program_mem[words++] = control(OP_SKIP, ON_DS_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 2);
+    program_mem[words++] = control(OP_SKIP, ON_DS_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 3);
+    program_mem[words++] = control(OP_CLEAR_FLAGS, 40'd0);
+    program_mem[words++] = control(OP_SKIP, ON_DS_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 4);
+    program_mem[words++] = nan_divide;
+    program_mem[words++] = wait_op(31);
+    program_mem[words++] = control(OP_CLEAR_FLAGS, 40'd0);
+    program_mem[words++] = control(OP_SKIP, ON_DS_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 5);
+    program_mem[words++] = lane_op(LANE_LOAD, SOURCE_ROW, REGION_WORK, 16, 0, 0, 1, 0, 1'b0);
+    program_mem[words++] = wait_op(7);
+    program_mem[words++] = nan_product;
+    program_mem[words++] = wait_op(15);
+    program_mem[words++] = control(OP_SKIP, ON_LANE_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 6);
+    program_mem[words++] = control(OP_SKIP, ON_LANE_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 7);
+    program_mem[words++] = nan_product;
+    program_mem[words++] = nan_divide;
+    program_mem[words++] = wait_op(31);
+    program_mem[words++] = control(OP_CLEAR_FLAGS, 40'd0);
+    program_mem[words++] = control(OP_SKIP, ON_LANE_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 8);
+    program_mem[words++] = control(OP_SKIP, ON_DS_BAD);
+    program_mem[words++] = bwrite_divide(REGION_WORK, MARKER_ROW, 9);
+    program_mem[words++] = control(OP_HALT, 40'd0);
+    write_program(words);
+    run_self_halting_program();
+
+    list_clear();
+    for (int element = 0; element < MARKERS; element++) begin
+      list_add(work_address(MARKER_ROW, element), 1'b0, 32'd0);
+    end
+    ahb_run_list();
+    for (int element = 0; element < MARKERS; element++) begin
+      seen[element] = list_rdata[element];
+    end
+    if (seen[0] === UNWRITTEN) begin
+      fail("sticky flags: the BWRITE with no SKIP in front did not write its marker");
+    end
+    misses = 0;
+    for (int element = 0; element < MARKERS; element++) begin
+      expected = written[element] ? seen[0] : UNWRITTEN;
+      if (seen[element] !== expected) begin
+        misses++;
+        fail($sformatf("sticky flags, marker %0d (%s): its SKIP was %s", element, shows[element],
+                       written[element] ? "taken, expected not taken" : "not taken, expected taken"));
+      end
+    end
+    $display("sticky flags: %0d of %0d markers as expected", MARKERS - misses, MARKERS);
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CLAMPED);
+  endtask
+
   function automatic logic [15:0] window_address(int memory, int word, int half);
     if (memory < 8) return bank_address(memory, word, half);
     if (memory < 11) return map_address(memory - 8, word, half);
@@ -3724,6 +3830,7 @@ module kf_observer_tb;
       "interp_restart": check_interp_restart();
       "broadcast_relative": check_broadcast_relative();
       "row_wrap": check_row_wrap();
+      "clear_flags": check_clear_flags();
       "sequencer": begin
         keep_going = 1'b1;
         check_back_edge_cost();
@@ -3731,6 +3838,7 @@ module kf_observer_tb;
         check_interp_restart();
         check_broadcast_relative();
         check_row_wrap();
+        check_clear_flags();
       end
       default: known = 1'b0;
     endcase
